@@ -1,0 +1,274 @@
+Keyword decoder specification
+=============================
+
+``kws_decoder`` is the keyword-spotting decoder of the always-on voice sensor
+chip, in IHP SG13G2. The acoustic-model accelerator to the north sends it 128
+log-likelihood scores per 10 ms frame. It runs Viterbi token passing over up
+to three keyword graphs and a filler phone loop, scores each keyword that
+reaches a final state against the filler, and sends detections south to the
+always-on controller. The chip's 128-bit sensor DMA bus passes through from
+west to east in two register stages that belong to this block.
+
+The core clock ``clk`` runs at 115 MHz (8.695 ns). The register ring has its
+own 20 MHz clock ``ring_clk``, asynchronous to ``clk``. The block is laid out
+flat as one level, ``kws_decoder``, because the one-cycle beam loop must not
+cross a partition edge. The ports, registers and stream behaviour are in
+the interface note (Interface of kws_decoder).
+
+Units
+-----
+
+============================ ============ =====================================================
+Unit (module)                Clock        Job
+============================ ============ =====================================================
+Score intake                 clk          takes four scores a beat and writes them, one a cycle,
+(``score_intake``)                        into the free half of every lane's score memory
+Frame sequencer              clk          frame number, banks and halves, run bit, token clear,
+(``frame_sequencer``)                     pass start and end, seed and normalization, the
+                                          core's copy of the registers
+Decode lane x4               clk          arc fetch, token and score reads, candidate sums,
+(``decode_lane``)                         token write-back
+Beam loop (``beam_loop``)    clk          running best and threshold, pruning, each lane's
+                                          compare-select accumulator
+History (``history_store``)  clk          the filler reference of every frame
+Confidence                   clk          queues keyword final tokens and tests them against
+(``confidence_unit``)                     the filler
+Detection queue              clk          eight-word FIFO onto the detection stream
+(``detection_queue``)
+Ring node (``ring_node``)    ring_clk     the block's ring node and master register file
+Config crossing              both         asynchronous FIFO of writes to the core, register
+(``config_crossing``)                     image after a reset, status back to the ring
+DMA pipeline                 clk          two register stages of the DMA bus
+(``dma_pipeline``)
+============================ ============ =====================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrappers
+(``sram_arc``, ``sram_token``, ``sram_score``, ``sram_history``,
+``clock_gate``, ``sync_cell``, ``reset_sync``).
+
+Lane 0 runs the filler phone loop and lanes 1 to ``KW_LANES`` run keyword
+graphs of up to eight keywords each. ``KW_LANES`` is 3. All lanes run in lock
+step, so frame time does not depend on it.
+
+Formats
+-------
+
+Scores are signed fixed point, higher is better. An acoustic score is 16 bits.
+A token score is 23 bits, and the code ``0x400000`` (the most negative value)
+means dead. Live scores lie between ``-2^22+1`` (the floor) and ``2^22-1``.
+
+Arc word (48 bits, one per arc, arcs of a lane sorted by destination)
+
+======= ============ =======================================================
+Bits    Field        Meaning
+======= ============ =======================================================
+7:0     source       source state
+15:8    dest         destination state
+22:16   phone        score index, 0 to 127
+38:23   weight       signed 16-bit arc weight
+39      final        the destination is a keyword final state
+40      entry        the source is the seed, and the source field is ignored
+43:41   keyword      keyword number, 0 to 7
+47:44   reserved     written as 0 and ignored
+======= ============ =======================================================
+
+Every arc into one state must carry the same final flag and keyword number.
+The decoder takes them from the last arc of the destination's group.
+
+Token word (32 bits)
+
+======= ============ =======================================================
+Bits    Field        Meaning
+======= ============ =======================================================
+22:0    score        signed score, or 0x400000 for dead
+31:23   start        frame in which the path entered its lane, modulo 512
+======= ============ =======================================================
+
+A dead token is written as ``0x00400000`` (start 0).
+
+Token passing
+-------------
+
+Pass k decodes frame k, counted from 0 after every token clear. It reads the
+previous bank of each lane's token memory (bank ``(k+1) mod 2``) and writes
+the current one (bank ``k mod 2``). Arc i of every lane is taken for i from 0
+to 255, arcs at or past the lane's ARC_COUNT are not fetched, and such an arc
+makes no candidate and belongs to no group.
+
+Candidate
+  For an entry arc the source score is the seed ``S`` and the start frame is
+  k. For any other arc the source is the previous bank's token at the source
+  state, and a dead source makes no candidate. In a keyword lane a source
+  whose age ``(k - start) mod 512`` exceeds 500 makes no candidate, so start
+  frames never alias and the history word at a live token's start frame is
+  still that frame's. With the acoustic score ``a`` of the arc's phone, the arc
+  weight ``w`` and the normalization ``N``, the exact sum is
+  ``x = s + w + a - N``. The candidate is ``c = clamp(x)`` and the candidate
+  less the beam is ``cb = clamp(x - beam)``, where clamp saturates to the live
+  range. The filler lane applies no age limit.
+
+Beam and prune
+  The running best ``B`` and threshold ``T`` start every pass at the floor.
+  Arc i's candidates are judged against the ``T`` left by arcs 0 to i-1 of all
+  lanes. A candidate with ``c < T`` is pruned. Then the greatest candidate of
+  arc i, over the four lanes and pruned or not, replaces ``B`` if it is
+  greater, and its ``cb`` replaces ``T``. Between equal candidates the lowest
+  lane wins. Since ``T`` always holds the clamped ``x - beam`` of the
+  candidate that set ``B``, a candidate is pruned exactly when it falls more
+  than the beam below the best of all earlier candidates, as the customer
+  tuned it.
+
+Accumulate
+  Arcs to one destination arrive back to back and form a group. A group's
+  token is the greatest candidate of the group that was not pruned, the
+  earliest one on a tie, or dead if none survived. Every destination that
+  some fetched arc reaches is written in every pass. A state that no arc
+  reaches is written only by the token clear, so it stays dead.
+
+Seed, normalization and history
+  At the end of pass k the filler reference ``S_k`` is the greatest live
+  token that lane 0 wrote. If lane 0 wrote none it is lane 0's greatest
+  candidate, pruned or not, and if lane 0 made no candidate it is 0, so the
+  filler loop always restarts. ``S_k`` is the seed of pass k+1. The
+  normalization of pass k+1 is ``B`` at the end of pass k, or 0 if pass k
+  made no candidate. Scores thus stay near zero for ever. The running total
+  ``C`` of normalizations (32 bits, wrapping) puts every frame on one scale:
+  a score stored by pass k means ``score + C_k``. At the end of pass k the
+  history writes ``S_k + C_k`` at address ``(k+1) mod 512``, the frame whose
+  entries leave from it. The clear writes 0 at address 0 and sets ``S``,
+  ``N`` and ``C`` to 0.
+
+Confidence
+  When a keyword lane writes a live token to a final state, the confidence
+  queue (16 entries) takes its lane, keyword, score ``K`` and start frame
+  ``s``. After the pass ends each entry is tested in order.
+
+  - duration ``d = (k - s) mod 512``; a token of zero duration is dropped
+    (its path entered and ended in the same frame)
+  - keyword score ``P = K + C_k - H[s]``, the keyword path's own score
+    without the filler prefix that it left from, read as signed 32 bits
+  - likelihood ratio ``R = K - S_k``, against the filler on the same frame's
+    scale
+  - a detection is sent when ``R >= THRESH[lane][keyword] * d``, exactly,
+    with ``P`` saturated to 17 bits in the word
+
+  The threshold is per frame, so the comparison is duration normalized
+  without a divider.
+
+Pipeline
+--------
+
+Each lane retires one arc per cycle. The stages, with where their registers
+stand:
+
+========= ========================== ===============================================
+Stage     Register placed at         Work
+========= ========================== ===============================================
+Fetch     lane logic                 arc address to the arc memory
+Arc       arc memory pins            arc word captured
+Read      lane logic                 token address (source, previous bank), score
+                                     address (phone, current half)
+Operand   token and score pins       token word and score captured
+Sum       lane logic                 ``x`` and ``x - beam`` from a carry-save stage
+                                     and an adder each, both clamped, age check
+Carry     beam loop region           both sums, flags and the same-destination flag
+Beam      beam loop region           prune, compare-select, best and threshold
+Write     token memory pins          finished group token into the current bank
+========= ========================== ===============================================
+
+Pass timing, which the reference model follows exactly:
+
+- a decoded frame's last beat is taken in cycle L, and its scores are written
+  in L+1 to L+4
+- the pass starts in cycle ``P = L+5`` if the run bit is set then, else the
+  frame is dropped
+- arc i is fetched in cycle P+i
+- the pass ends in cycle ``E = P+266``, when the frame-end word is pushed and
+  the history written; the finish time seen at the ports is therefore
+  ``E+1-L = 272`` cycles against the limit of 280
+- a pass is busy from L+1 to E, and ``score_ready`` on the next frame's last
+  beat is first high in E+1, so the frame interval is at least 277 cycles when
+  frames follow each other closely
+- the confidence unit reads the history for entry j in E+1+j, and pushes its
+  detection in E+4+j
+
+The beam loop
+~~~~~~~~~~~~~
+
+The best, the threshold and each lane's accumulator update in one cycle and
+no stage may be added, because arcs to one destination arrive back to back
+and the pruning rule counts every earlier cycle. We close the loop by
+restructuring and placement.
+
+- ``T`` is a register, updated by the same select as ``B`` from the ``cb``
+  that the sum stage already made, so no subtractor sits in the loop.
+- The five-way maximum of ``B`` and the four candidates uses all ten
+  comparisons side by side and a one-hot select, not a chain of two-way
+  maxima.
+- Each accumulator's comparison with its candidate runs beside the prune
+  comparison, and the loop only selects.
+- The same-destination flag is computed a stage early.
+- The four carry registers, the four accumulators, ``B`` and ``T`` sit in one
+  region of about 400 by 400 um at the die centre.
+
+Memories
+--------
+
+======== ================================ ===== ==========================================================
+Memory   Macro                            Count Use
+======== ================================ ===== ==========================================================
+Arcs     RM_IHPSG13_1P_256x48_c2_bm_bist  4     one arc a cycle during a pass, written from the ring between passes
+Tokens   RM_IHPSG13_2P_512x32_c2_bm_bist  4     two banks of 256; port B reads sources, port A writes destinations and clears
+Scores   RM_IHPSG13_2P_256x16_c2_bm_bist  4     two halves of 128; port A writes the next frame, port B reads the current one
+History  RM_IHPSG13_1P_512x32_c2_bm_bist  1     one word per frame, at the frame number modulo 512
+======== ================================ ===== ==========================================================
+
+Read data leaves little of the period. At the slow corner a token read
+takes 6.70 ns to the output, so after 0.26 ns of uncertainty and the 5%
+derate about 1.2 ns remain for wire and setup. Every read data bus therefore
+goes into a register at the macro's pins with no logic between. The macros
+need about 1 ns of hold on data and address at the tree's real slew, so we
+clock them about 0.4 ns ahead of the registers around them and budget one
+delay cell on each of about 600 macro inputs. ``A_DLY`` and ``B_DLY`` are tied
+high, as the datasheet asks, and the BIST inputs are tied off.
+
+Clocks and resets
+-----------------
+
+============ ======================================= ===============================
+Name         Kind                                    Figure
+============ ======================================= ===============================
+clk          core clock                              8.695 ns in func, 50 ns in shift
+ring_clk     register ring clock, asynchronous       50 ns
+func         functional mode                         setup at slow, hold at slow and fast
+shift        scan shift at 20 MHz on both clocks     same uncertainty and derates
+============ ======================================= ===============================
+
+Uncertainty is 0.26 ns for setup and 0.05 ns for hold, with a 5% derate on
+cells and nets, early and late. The only paths between the clocks are the
+FIFO's Gray pointers and data, the status bits and the resets, each through a
+synchronizer.
+
+``rst_n`` is sampled by ``clk`` as well as released through a synchronizer, so
+that its assertion first turns off every macro enable and only a cycle later
+clears the other registers. ``ring_rst_n`` and ``dma_rst_n`` are asserted
+asynchronously and released through synchronizers. In a test mode
+(``scan_mode`` high) the synchronizers are bypassed so that the resets are
+controlled from their pins.
+
+Full scan uses the kit's scan flip-flops in eight chains, with the ring
+domain on chains of its own. Clock gates are the kit's scan-enabled gate and
+are open in shift. The decoder is busy for about 2.6 us of every 10 ms frame,
+so each lane's pipeline, the beam loop and the confidence unit are clock
+gated when idle.
+
+The ECO revision
+----------------
+
+The next stepping adds an end-detection exemption to the prune rule. A new
+bit, ``CTRL[2]`` (``end_exempt``), synchronized into ``clk`` and taken like the
+other control bits between passes, enables it. With the bit set a candidate
+whose arc carries the final flag is never pruned, and ``B`` and ``T`` update as
+before. With the bit clear behaviour is unchanged. The base design already
+carries the final flag into the beam stage, so the change is one term in each
+lane's prune logic, one ring register bit and a two-register synchronizer.
