@@ -1,0 +1,171 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place equiv equiv-synth early check bench model ci clean FORCE
+
+export PDK_ROOT ?= /opt/pdk
+
+# DESIGN
+field = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+DESIGN := $(call field,["top"])
+RTL := $(call field,["files"])
+MACROS := $(call field,["macros"])
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+           $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+       $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+SDC := constraints/func.sdc
+SIGNOFF := signoff/$(DESIGN).toml
+SIGNOFF_INPUTS := $(SIGNOFF) signoff/$(DESIGN).limits.toml design.json constraints/func.sdc constraints/shift.sdc
+
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN := $(BUILD)/floorplan/$(DESIGN).odb
+FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
+PLACED := $(BUILD)/place/$(DESIGN).odb
+PLACED_DEF := $(BUILD)/place/$(DESIGN).def
+CHAINS := $(BUILD)/place/scan_chains.txt
+LATER_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/views.tcl
+FLOW_COMMON := $(filter-out $(LATER_STAGES),$(wildcard flow/*.tcl flow/*.mk))
+
+all: place
+
+# CONTENT STAMPS
+# A stamp lists the sums of a stage's inputs and is rewritten only when they
+# change, so a file that is touched but not changed redoes nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS) $(THREADS) $(1)'; sha256sum Makefile tools/tools.mk $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(DESIGN),design.json $(RTL) $(SDC) $(LIBERTY) $(LEF) tools/synth.tcl scripts/cell_count.py)
+
+$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+	$(call stamp,,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl)
+
+$(STAMPS)/place.sha: $(FLOORPLAN) FORCE
+	$(call stamp,,$(FLOORPLAN) $(SDC) $(FLOW_COMMON) flow/place.tcl)
+
+$(STAMPS)/equiv-synth.sha: $(NETLIST) FORCE
+	$(call stamp,,$(NETLIST) $(RTL) tools/equiv.sh)
+
+$(STAMPS)/equiv.sha: $(PLACED) $(NETLIST) FORCE
+	$(call stamp,,$(PLACED) $(NETLIST) $(RTL) tools/equiv.sh)
+
+$(STAMPS)/early.sha: $(PLACED_DEF) FORCE
+	$(call stamp,,$(PLACED_DEF) $(SIGNOFF_INPUTS))
+
+$(STAMPS)/check.sha: $(PLACED_DEF) FORCE
+	$(call stamp,,$(FLOORPLAN_DEF) $(PLACED_DEF) $(CHAINS) flow/settings.tcl scripts/check_floorplan.py)
+
+$(STAMPS)/bench.sha: FORCE
+	$(call stamp,,$(SIGNOFF_INPUTS) $(RTL) $(shell find tb tests model -type f -not -path '*/__pycache__/*' | sort))
+
+$(STAMPS)/model.sha: FORCE
+	$(call stamp,,$(shell find model tests -name '*.py' -not -path '*/__pycache__/*' | sort))
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@echo "synthesis: $@"
+	@mkdir -p $(SYNTH_DIR)
+	@rm -rf $(SYNTH_DIR)/stages
+	@DESIGN_TOP=$(DESIGN) RTL_FILES='$(RTL)' LIBERTY='$(LIBERTY)' LEF='$(LEF)' SDC=$(SDC) \
+	    SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@python3 scripts/cell_count.py $@ $(addprefix --liberty ,$(LIBERTY)) $(addprefix --macro ,$(MACROS)) \
+	    --json $(SYNTH_DIR)/cells.json > $(SYNTH_DIR)/report.txt
+	@cat $(SYNTH_DIR)/timing.txt >> $(SYNTH_DIR)/report.txt
+	@sed -n '/^Group/,/^without/p' $(SYNTH_DIR)/report.txt
+
+# LAYOUT
+# A stage fails on its exit code, and also on any error line in its log.
+LAYOUT_ENV := DESIGN_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) THREADS=$(THREADS)
+define layout
+	@echo "$(1): $@"
+	@mkdir -p $(@D)
+	@$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).log; exit 1; }
+	@if grep -E '^(\[ERROR|ERROR)' $(@D)/$(1).log; then exit 1; fi
+endef
+
+floorplan: $(FLOORPLAN)
+
+$(FLOORPLAN) $(FLOORPLAN_DEF) &: $(STAMPS)/floorplan.sha
+	$(call layout,floorplan)
+	@test -s $(FLOORPLAN) && test -s $(FLOORPLAN_DEF)
+
+place: $(PLACED)
+
+$(PLACED) $(PLACED_DEF) $(CHAINS) &: $(STAMPS)/place.sha
+	$(call layout,place)
+	@test -s $(PLACED) && test -s $(PLACED_DEF) && test -s $(CHAINS)
+
+# EQUIVALENCE
+# The synthesized netlist is compared with the RTL, and so is the placed one,
+# with scan, in functional mode.
+EQUIV_ENV := DESIGN_TOP=$(DESIGN) RTL_FILES='$(RTL)' LIBERTY='$(LIBERTY)' THREADS=$(THREADS)
+
+equiv-synth: $(BUILD)/equiv/synth.pass
+equiv: $(BUILD)/equiv/place.pass
+
+$(BUILD)/equiv/synth.pass: $(STAMPS)/equiv-synth.sha
+	@echo "equivalence: $(NETLIST)"
+	@rm -f $@
+	@$(EQUIV_ENV) $(EQUIV) $(BUILD)/equiv/synth $(NETLIST) $(SYNTH_DIR)/stages
+	@touch $@
+
+$(BUILD)/equiv/place.pass: $(STAMPS)/equiv.sha
+	@echo "equivalence: $(PLACED)"
+	@rm -f $@
+	@$(EQUIV_ENV) $(EQUIV) $(BUILD)/equiv/place $(PLACED) $(SYNTH_DIR)/stages scan
+	@touch $@
+
+# CHECKS
+early: $(BUILD)/early.pass
+
+$(BUILD)/early.pass: $(STAMPS)/early.sha
+	@rm -f $@
+	signoff run $(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+	@touch $@
+
+check: $(BUILD)/check.pass
+
+$(BUILD)/check.pass: $(STAMPS)/check.sha
+	@rm -f $@
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --chains $(CHAINS) $(PLACED_DEF)
+	@touch $@
+
+bench: $(BUILD)/bench.pass
+
+$(BUILD)/bench.pass: $(STAMPS)/bench.sha
+	@rm -f $@
+	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+	@touch $@
+
+model: $(BUILD)/model.pass
+
+$(BUILD)/model.pass: $(STAMPS)/model.sha
+	@rm -f $@
+	python3 -m pytest -q model
+	@touch $@
+
+# CI
+CI_STEPS := model synth equiv-synth floorplan place equiv early check bench
+
+ci:
+	@for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done
+
+clean:
+	rm -rf $(BUILD) build/signoff/early build/signoff/bench
