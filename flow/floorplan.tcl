@@ -1,0 +1,79 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/macros.tcl
+source $flow_dir/pins.tcl
+set out_dir $design_dir/floorplan
+file mkdir $out_dir
+
+# NETLIST
+read_kit
+read_verilog $env(NETLIST)
+link_design $design
+set memories [find_macros]
+
+# CORE SIZE
+# Flops count at the size of their scan twins. Where the macro rows need more
+# than the utilization target gives, the core grows to fit them.
+lassign [scan_equivalent_area] cell_area macro_area
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+set core_height [expr {$core_width / $aspect_ratio}]
+lassign [macro_rows_extent $memories] least_width least_height
+set core_width [expr {max($core_width, $least_width)}]
+set core_height [expr {max($core_height, $least_height)}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+set die_width [expr {$core_width + 2 * $die_margin_x}]
+set die_height [expr {$core_height + 2 * $die_margin_y}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin_x $die_margin_y [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_pitch $site_width -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# MACROS
+set places [place_memories $memories]
+check_memories $memories
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y \
+  -row_min_width [expr {$topmetal1_strap_pitch + $topmetal1_strap_width}]
+
+# PINS
+place_block_pins
+
+# SCAN FLOPS
+set swapped [swap_scan_flops]
+
+# POWER GRID
+source $flow_dir/pdn.tcl
+set grid_failed 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning -error_file $out_dir/grid_$net.rpt} message]} {
+    puts "ERROR: power grid $net: $message"
+    set grid_failed 1
+  }
+}
+
+# FIGURES
+set report [open $out_dir/floorplan.txt w]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+figure $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+figure $report [format "least core for the macro rows %.2f x %.2f um" $least_width $least_height]
+figure $report [format "scan cell area %.0f um2 (%d flops swapped), macro area %.0f um2, utilization %.3f" \
+                $cell_area $swapped $macro_area $utilization]
+dict for {key place} $places {
+  lassign $place x y orient
+  figure $report [format "%-8s %-45s %9.3f %9.3f %s" $key [[dict get $memories $key] getName] $x $y $orient]
+}
+close $report
+
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+if {$grid_failed} {
+  exit 1
+}

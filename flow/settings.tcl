@@ -1,0 +1,108 @@
+# DESIGN
+set design kws_decoder
+set design_dir [expr {[info exists env(DESIGN_DIR)] ? $env(DESIGN_DIR) : "build/kws_decoder"}]
+set threads [expr {[info exists env(THREADS)] ? min($env(THREADS), 4) : 4}]
+set_thread_count $threads
+
+# KIT
+set kit_dir $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+set macro_lefs [lmap master $macro_masters {string cat $kit_dir/sg13g2_sram/lef/$master.lef}]
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set manufacturing_grid 0.005
+
+# CORNERS
+set corners {slow fast}
+set corner_libs(slow) [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend corner_libs(slow) $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  lappend corner_libs(fast) $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# SESSION
+proc read_kit {} {
+  global tech_lef cell_lef macro_lefs corners corner_libs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $corner_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc figure {channel text} {
+  puts $channel $text
+  puts $text
+}
+
+# LAYERS
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set top_signal_layer Metal5
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+set estimate_layers {Metal2 Metal3}
+
+# FLOORPLAN
+set target_utilization 0.50
+set utilization_band 0.03
+set aspect_ratio 2.0
+set die_margin_x 10.08
+set die_margin_y 11.34
+set pin_channel 60.0
+set macro_side_gap 19.2
+set centre_gap_min 240.0
+set macro_halo_x 4.8
+set macro_halo_y 3.78
+set history_offset 57.6
+
+# PINS
+set pin_pitch_tracks 4
+set south_pin_gap 3.84
+
+# REGIONS
+set beam_side_min 280.0
+set beam_side_max 480.0
+set beam_fill 0.55
+set beam_fill_max 0.65
+set dma_reach 150.0
+set dma_margin 20.0
+
+# POWER
+set rail_width 0.44
+set metal5_strap_width 1.6
+set metal5_strap_pitch 30.24
+set topmetal1_strap_width 4.0
+set topmetal1_strap_pitch 75.6
+set topmetal1_strap_offset 18.9
+
+# PLACEMENT
+set place_density 0.60
+
+# SCAN
+set scan_chain_count 8
+set ring_chain_max 2
+set ring_scan_chains {6 7}
+set async_ports {rst_n ring_rst_n dma_rst_n}
+set scan_enable_fanout_max 16
+set scan_swap {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}

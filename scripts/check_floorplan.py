@@ -1,0 +1,594 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+MACRO_NAME = re.compile(r"g_lane\\?\[(\d+)\\?\][./]u_lane[./]u_(arc|token|score)_ram[./]u_macro$")
+HISTORY_NAME = re.compile(r"u_history[./]u_history_ram[./]u_macro$")
+ORIENT_PIN_EDGE = {"N": "south", "FS": "north", "S": "north", "FN": "south"}
+DIE_PORT_SIDES = [
+    ("score_*", "north"),
+    ("dma_in_*", "west"),
+    ("dma_out_*", "east"),
+    ("ring_*", "south"),
+    ("det_*", "south"),
+    ("clk", "south"),
+    ("rst_n", "south"),
+    ("dma_rst_n", "south"),
+    ("scan_*", "south"),
+]
+ROUTING_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+
+# SETTINGS
+def read_settings(path):
+    settings = {}
+    text = open(path).read()
+    for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)\s*$", text, re.M):
+        name, value = match.groups()
+        if value.startswith("{"):
+            settings[name] = value.strip("{}").split()
+            continue
+        try:
+            settings[name] = float(value)
+        except ValueError:
+            settings[name] = value
+    return settings
+
+
+# LEF
+def read_lef(path, macros):
+    text = open(path).read()
+    for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+        name, body = match.groups()
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+        kind = re.search(r"CLASS (\w+)", body)
+        pins = {}
+        for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.M | re.S):
+            pin_name, pin_body = pin.groups()
+            direction = re.search(r"DIRECTION (\w+)", pin_body)
+            use = re.search(r"USE (\w+)", pin_body)
+            rects = [tuple(map(float, r)) for r in re.findall(
+                r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin_body)]
+            pins[pin_name] = {
+                "direction": direction.group(1) if direction else "INOUT",
+                "use": use.group(1) if use else "SIGNAL",
+                "rects": rects,
+            }
+        macros[name] = {
+            "class": kind.group(1) if kind else "CORE",
+            "size": tuple(map(float, size.groups())) if size else (0.0, 0.0),
+            "pins": pins,
+        }
+
+
+# DEF
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design = {"units": units, "die": die, "components": {}, "pins": {}, "nets": {},
+              "special": defaultdict(list), "regions": {}, "groups": {}}
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"- (\S+) (\S+)", entry)
+        if not match:
+            continue
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        design["components"][match.group(1)] = {
+            "master": match.group(2),
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"- (\S+) \+ NET (\S+)", entry)
+        if not match:
+            continue
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        design["pins"][match.group(1)] = {
+            "net": match.group(2),
+            "special": "+ SPECIAL" in entry,
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(1)) / units if place else None,
+            "y": int(place.group(2)) / units if place else None,
+        }
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for entry in section.split(";\n"):
+        match = re.search(r"- (\S+)", entry)
+        if match:
+            design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";\n"):
+            match = re.search(r"- (\S+)", entry)
+            if not match:
+                continue
+            for wire in re.finditer(r"(?:ROUTED|NEW) (\w+) (\d+) \+ SHAPE (\w+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", entry):
+                layer, width, shape, x0, y0, x1, y1 = wire.groups()
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                design["special"][match.group(1)].append(
+                    (layer, int(width) / units, shape, int(x0) / units, int(y0) / units, int(x1) / units, int(y1) / units))
+            design["special"][match.group(1) + ":text"] = entry
+
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    if section:
+        for match in re.finditer(r"- (\S+) \( (\d+) (\d+) \) \( (\d+) (\d+) \)", section.group(1)):
+            design["regions"][match.group(1)] = [int(v) / units for v in match.groups()[1:]]
+    section = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            words = entry.split()
+            if len(words) > 1 and words[0] == "-":
+                region = re.search(r"\+ REGION (\S+)", entry)
+                members = [w for w in words[2:] if not w.startswith("+")]
+                if region:
+                    members = members[:members.index("+")] if "+" in members else members
+                design["groups"][words[1]] = [w for w in members if w != region.group(1)] if region else members
+    return design
+
+
+# GEOMETRY
+def macro_box(component, lef):
+    width, height = lef[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def front_box(box, edge, depth):
+    x0, y0, x1, y1 = box
+    return {"south": (x0, y0 - depth, x1, y0), "north": (x0, y1, x1, y1 + depth),
+            "west": (x0 - depth, y0, x0, y1), "east": (x1, y0, x1 + depth, y1)}[edge]
+
+
+def pin_edge_of_master(master):
+    edges = set()
+    width, height = master["size"]
+    for pin in master["pins"].values():
+        if pin["use"] != "SIGNAL":
+            continue
+        for x0, y0, x1, y1 in pin["rects"]:
+            if y0 <= 0.0:
+                edges.add("south")
+            elif y1 >= height:
+                edges.add("north")
+            elif x0 <= 0.0:
+                edges.add("west")
+            elif x1 >= width:
+                edges.add("east")
+    return edges
+
+
+def port_matches(name, pattern):
+    base = re.sub(r"\[\d+\]$", "", name)
+    if pattern.endswith("*"):
+        return base.startswith(pattern[:-1])
+    return base == pattern
+
+
+class Report:
+    def __init__(self):
+        self.failed = []
+
+    def line(self, ok, item, text):
+        print(f"{'PASS' if ok else 'FAIL'} {item}: {text}")
+        if not ok:
+            self.failed.append(item)
+
+    def info(self, item, text):
+        print(f"INFO {item}: {text}")
+
+
+# CHECKS
+def check_utilization(report, settings, floorplan, placed, lef, core):
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    def utilization(design, swap):
+        cells = macros = 0.0
+        for component in design["components"].values():
+            master = swap.get(component["master"], component["master"])
+            width, height = lef[master]["size"]
+            if lef[master]["class"] == "BLOCK":
+                macros += width * height
+            elif master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+                continue
+            else:
+                cells += width * height
+        return cells, macros, (cells + macros) / core_area
+
+    swap = dict(zip(settings["scan_swap"][0::2], settings["scan_swap"][1::2]))
+    cells, macros, value = utilization(floorplan, swap)
+    target = settings["target_utilization"]
+    band = settings["utilization_band"]
+    report.line(abs(value - target) <= band, "utilization",
+                f"floorplan {value:.3f} (scan cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2), "
+                f"allowed {target - band:.2f} to {target + band:.2f}")
+    cells, macros, value = utilization(placed, swap)
+    report.info("utilization", f"placed {value:.3f} (cells {cells:.0f} um2 after repair)")
+
+
+def check_aspect(report, settings, core):
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    ratio = width / height
+    report.line(abs(ratio - settings["aspect_ratio"]) <= 0.15,
+                "aspect", f"core {width:.2f} x {height:.2f} um, {ratio:.2f}:1 east-west")
+
+
+def check_macros(report, settings, design, lef, core, grid):
+    memories = {}
+    for name, component in design["components"].items():
+        if lef[component["master"]]["class"] != "BLOCK":
+            continue
+        match = MACRO_NAME.search(name)
+        if match:
+            memories[f"{match.group(2)}{match.group(1)}"] = name
+        elif HISTORY_NAME.search(name):
+            memories["history"] = name
+        else:
+            report.line(False, "macros", f"{name} belongs to no memory of the plan")
+    report.line(len(memories) == 13, "macros", f"{len(memories)} of 13 memories found")
+
+    centre_y = (core[1] + core[3]) / 2.0
+    boxes = {key: macro_box(design["components"][name], lef) for key, name in memories.items()}
+    channel = settings["pin_channel"]
+    for key, name in sorted(memories.items()):
+        component = design["components"][name]
+        box = boxes[key]
+        inside = box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6
+        on_grid = all(abs(v / grid - round(v / grid)) < 1e-6 for v in (component["x"], component["y"]))
+        fixed = component["status"] in ("FIXED", "FIRM")
+        clashes = [other for other, other_box in boxes.items() if other != key and overlaps(box, other_box)]
+        edges = pin_edge_of_master(lef[component["master"]])
+        edge = ORIENT_PIN_EDGE.get(component["orient"])
+        wanted = "south" if (box[1] + box[3]) / 2.0 > centre_y else "north"
+        front = front_box(box, edge, channel) if edge else None
+        blocked = [other for other, other_box in boxes.items() if other != key and front and overlaps(front, other_box)]
+        in_core = front is not None and front[1] >= core[1] - 1e-6 and front[3] <= core[3] + 1e-6
+        depth = channel
+        if edge:
+            gaps = [channel * 10]
+            for other, other_box in boxes.items():
+                if other == key or not (other_box[0] < box[2] and box[0] < other_box[2]):
+                    continue
+                if edge == "south" and other_box[3] <= box[1]:
+                    gaps.append(box[1] - other_box[3])
+                if edge == "north" and other_box[1] >= box[3]:
+                    gaps.append(other_box[1] - box[3])
+            depth = min(gaps)
+        ok = inside and on_grid and fixed and not clashes and edges == {"south"} and edge == wanted and not blocked and in_core
+        report.line(ok, f"macro {key}",
+                    f"{component['orient']} at ({component['x']:.3f}, {component['y']:.3f}), pins face {edge} (want {wanted}), "
+                    f"channel {'open' if depth >= channel * 10 else f'{depth:.1f} um'}"
+                    + ("" if inside else ", outside the core") + ("" if on_grid else ", off grid")
+                    + ("" if fixed else ", not fixed") + (f", overlaps {clashes}" if clashes else "")
+                    + (f", channel blocked by {blocked}" if blocked else "") + ("" if in_core else ", channel leaves the core"))
+    return boxes
+
+
+def check_pins(report, settings, design):
+    die = design["die"]
+    centre_x = (die[0] + die[2]) / 2.0
+    top = ROUTING_ORDER.index(settings["top_signal_layer"])
+    wrong = []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        if pin["x"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        x, y = pin["x"], pin["y"]
+        side = min((abs(x - die[0]), "west"), (abs(x - die[2]), "east"), (abs(y - die[1]), "south"), (abs(y - die[3]), "north"))[1]
+        wanted = next((s for pattern, s in DIE_PORT_SIDES if port_matches(name, pattern)), None)
+        if wanted is None:
+            wrong.append(f"{name} has no side in the plan")
+        elif side != wanted:
+            wrong.append(f"{name} on {side}, want {wanted}")
+        if pin["layer"] not in ROUTING_ORDER or ROUTING_ORDER.index(pin["layer"]) > top or pin["layer"] == "Metal1":
+            wrong.append(f"{name} on {pin['layer']}")
+    clk = design["pins"].get("clk")
+    clk_offset = abs(clk["x"] - centre_x) if clk and clk["x"] is not None else math.inf
+    report.line(not wrong, "pins", f"{len(design['pins'])} pins by interface and edge, clk {clk_offset:.1f} um from the south centre"
+                + (f"; {len(wrong)} wrong, such as {wrong[:3]}" if wrong else ""))
+    report.line(clk_offset <= 20.0, "clock pin", f"clk {clk_offset:.1f} um from the centre of the south edge")
+
+
+def cell_fill(design, lef, box):
+    area = 0.0
+    for component in design["components"].values():
+        master = lef[component["master"]]
+        if master["class"] == "BLOCK" or component["x"] is None:
+            continue
+        width, height = master["size"]
+        x = component["x"] + width / 2.0
+        y = component["y"] + height / 2.0
+        if box[0] <= x < box[2] and box[1] <= y < box[3]:
+            area += width * height
+    return area / ((box[2] - box[0]) * (box[3] - box[1]))
+
+
+def check_regions(report, settings, design, lef):
+    die = design["die"]
+    region = design["regions"].get("beam_loop")
+    if region is None:
+        report.line(False, "beam region", "no region beam_loop")
+        return
+    width = region[2] - region[0]
+    height = region[3] - region[1]
+    offset = math.hypot((region[0] + region[2] - die[0] - die[2]) / 2.0, (region[1] + region[3] - die[1] - die[3]) / 2.0)
+    fill = cell_fill(design, lef, region)
+    members = len(design["groups"].get("beam_loop", []))
+    report.line(offset <= 0.25 * max(width, height) and settings["beam_side_min"] - 1 <= width <= settings["beam_side_max"] + 1,
+                "beam region", f"{width:.0f} x {height:.0f} um, centre {offset:.0f} um from the die centre, {members} cells")
+    report.line(fill <= settings["beam_fill_max"], "beam fill",
+                f"placed fill {fill:.3f} (plan {settings['beam_fill']:.2f}, ceiling {settings['beam_fill_max']:.2f})")
+    for name in ("dma_stage1", "dma_stage2"):
+        box = design["regions"].get(name)
+        if box is None:
+            report.line(False, name, "region missing")
+            continue
+        edge_gap = box[0] - die[0] if name == "dma_stage1" else die[2] - box[2]
+        reach = box[2] - box[0]
+        report.line(reach <= settings["dma_reach"] + 1 and edge_gap <= settings["die_margin_x"] + 1, name,
+                    f"{reach:.0f} um wide at the {'west' if name == 'dma_stage1' else 'east'} edge, fill {cell_fill(design, lef, box):.3f}")
+
+
+def connectivity(design):
+    pins_of = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            pins_of[(inst, pin)] = net
+    return pins_of
+
+
+def net_driver(design, lef, net):
+    for inst, pin in design["nets"].get(net, []):
+        if inst == "PIN":
+            if pin in design["pins"] and not pin.startswith("scan_out"):
+                return ("PIN", pin)
+            continue
+        master = lef[design["components"][inst]["master"]]
+        if master["pins"].get(pin, {}).get("direction") == "OUTPUT":
+            return (inst, pin)
+    return None
+
+
+def clock_port(design, lef, pins_of, inst, cache):
+    net = pins_of.get((inst, "CLK"))
+    trail = []
+    for _ in range(32):
+        if net is None:
+            return None
+        if net in cache:
+            result = cache[net]
+            break
+        trail.append(net)
+        driver = net_driver(design, lef, net)
+        if driver is None:
+            result = None
+            break
+        if driver[0] == "PIN":
+            result = driver[1]
+            break
+        net = pins_of.get((driver[0], "CLK")) or pins_of.get((driver[0], "A"))
+    else:
+        result = None
+    for visited in trail:
+        cache[visited] = result
+    return result
+
+
+def check_chains(report, settings, design, lef, chain_file):
+    scan_masters = set(settings["scan_swap"][1::2])
+    flops = {name for name, c in design["components"].items() if c["master"] in scan_masters}
+    pins_of = connectivity(design)
+    chains = []
+    for line in open(chain_file):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "chain":
+            chains.append({"index": int(words[1]), "clock": words[3], "in": words[5], "out": words[7], "flops": []})
+        else:
+            chains[-1]["flops"].append(words[0])
+
+    cache = {}
+    faults = []
+    lengths = defaultdict(list)
+    seen = set()
+    for chain in chains:
+        members = chain["flops"]
+        seen.update(members)
+        net = design["pins"].get(chain["in"], {}).get("net")
+        for flop in members:
+            if flop not in flops:
+                faults.append(f"{flop} is no scan register")
+                break
+            if net is None or not behind_buffers(design, lef, pins_of, pins_of.get((flop, "SCD")), net):
+                faults.append(f"chain {chain['index']} broken at {flop}")
+                break
+            net = pins_of.get((flop, "Q"))
+        out_net = design["pins"].get(chain["out"], {}).get("net")
+        if net is None or not behind_buffers(design, lef, pins_of, out_net, net):
+            faults.append(f"{chain['out']} is not driven by the end of chain {chain['index']}")
+        clocks = {clock_port(design, lef, pins_of, flop, cache) for flop in members}
+        if clocks != {chain["clock"]}:
+            faults.append(f"chain {chain['index']} mixes clocks {sorted(map(str, clocks))}")
+        lengths[chain["clock"]].append(len(members))
+        last = members[-1] if members else None
+        if last and first_stage(design, lef, pins_of, flops, last, chain["clock"], settings["async_ports"], cache):
+            faults.append(f"chain {chain['index']} ends on the synchronizer stage {last}")
+    missing = flops - seen
+    ring = [c for c in chains if c["clock"] == "ring_clk"]
+    report.line(len(chains) == settings["scan_chain_count"] and not faults and not missing, "scan chains",
+                f"{len(chains)} chains, lengths {dict(lengths)}"
+                + (f"; {len(missing)} registers on no chain" if missing else "")
+                + (f"; {faults[:3]}" if faults else ""))
+    ring_indices = sorted(c["index"] for c in ring)
+    wanted = sorted(int(v) for v in settings["ring_scan_chains"])
+    report.line(1 <= len(ring) <= settings["ring_chain_max"] and ring_indices == wanted, "ring chains",
+                f"chains {ring_indices} hold the ring_clk registers (constraints give {wanted})")
+    balanced = all(max(v) - min(v) <= 2 for v in lengths.values())
+    report.line(balanced, "chain balance", "within 2 registers in each clock domain")
+
+
+def source_through_buffers(design, lef, pins_of, net):
+    for _ in range(32):
+        driver = net_driver(design, lef, net)
+        if driver is None or driver[0] == "PIN":
+            return driver
+        if not re.match(r"sg13g2_(buf|inv)_\d+$", design["components"][driver[0]]["master"]):
+            return driver
+        net = pins_of.get((driver[0], "A"))
+    return None
+
+
+def first_stage(design, lef, pins_of, flops, flop, clock, async_ports, cache):
+    source = source_through_buffers(design, lef, pins_of, pins_of.get((flop, "D")))
+    if source is None:
+        return False
+    if source[0] == "PIN":
+        return source[1] in async_ports
+    if source[0] in flops:
+        return clock_port(design, lef, pins_of, source[0], cache) != clock
+    if design["components"][source[0]]["master"].startswith("sg13g2_tie"):
+        reset = source_through_buffers(design, lef, pins_of, pins_of.get((flop, "RESET_B")))
+        return reset is not None and reset[0] == "PIN" and reset[1] in async_ports
+    return False
+
+
+def behind_buffers(design, lef, pins_of, net, source):
+    inverted = False
+    for _ in range(32):
+        if net == source:
+            return not inverted
+        driver = net_driver(design, lef, net)
+        if driver is None or driver[0] == "PIN":
+            return False
+        master = design["components"][driver[0]]["master"]
+        if not re.match(r"sg13g2_(buf|inv)_\d+$", master):
+            return False
+        inverted ^= "_inv_" in master
+        net = pins_of.get((driver[0], "A"))
+    return False
+
+
+def check_layers(report, settings):
+    top = ROUTING_ORDER.index("Metal5")
+    wrong = []
+    for name in ("signal_layers", "clock_layers"):
+        for layer in str(settings.get(name, "")).split("-"):
+            if layer not in ROUTING_ORDER or ROUTING_ORDER.index(layer) > top:
+                wrong.append(f"{name} {settings.get(name)}")
+    for name in ("top_signal_layer",):
+        if ROUTING_ORDER.index(settings[name]) > top:
+            wrong.append(name)
+    for layer in settings["pin_layers_horizontal"] + settings["pin_layers_vertical"]:
+        if ROUTING_ORDER.index(layer) > ROUTING_ORDER.index("Metal4"):
+            wrong.append(f"pin layer {layer}")
+    report.line(not wrong, "routing layers", f"signals {settings['signal_layers']}, clocks {settings['clock_layers']}"
+                + (f"; above Metal5: {wrong}" if wrong else ""))
+
+
+def check_straps(report, settings, design, core):
+    faults = []
+    figures = []
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    for net in ("VDD", "VSS"):
+        wires = design["special"].get(net, [])
+        metal5 = [w for w in wires if w[0] == "Metal5" and w[2] == "STRIPE"]
+        top1 = [w for w in wires if w[0] == "TopMetal1" and w[2] == "STRIPE"]
+        if any(w[0] == "TopMetal2" for w in wires) or re.search(r"TopVia2|via6|TopMetal2", design["special"].get(net + ":text", "")):
+            faults.append(f"{net} on TopMetal2")
+        if not metal5 or any(w[4] != w[6] for w in metal5):
+            faults.append(f"{net} Metal5 straps not east-west")
+        elif max(w[5] for w in metal5) - min(w[3] for w in metal5) < 0.95 * core_width:
+            faults.append(f"{net} Metal5 straps do not cross the core")
+        if not top1 or any(w[3] != w[5] for w in top1):
+            faults.append(f"{net} TopMetal1 straps not north-south")
+        elif max(w[6] for w in top1) - min(w[4] for w in top1) < 0.95 * core_height:
+            faults.append(f"{net} TopMetal1 straps do not cross the core")
+        pin = design["pins"].get(net)
+        if not pin or pin["layer"] not in (None, "TopMetal1"):
+            faults.append(f"{net} block pin not on TopMetal1")
+        if metal5 and top1:
+            ys = sorted({w[4] for w in metal5})
+            xs = sorted({w[3] for w in top1})
+            pitch5 = min(b - a for a, b in zip(ys, ys[1:])) if len(ys) > 1 else 0
+            pitch1 = min(b - a for a, b in zip(xs, xs[1:])) if len(xs) > 1 else 0
+            figures.append(f"{net} Metal5 {len(ys)} x {metal5[0][1]:.2f} um at {pitch5:.2f} um, "
+                           f"TopMetal1 {len(xs)} x {top1[0][1]:.2f} um at {pitch1:.2f} um")
+    report.line(not faults, "power straps", "; ".join(figures + faults))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks the floorplan and placement against the plan.")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--floorplan", help="default the floorplan stage's DEF beside the placed one")
+    parser.add_argument("placed", nargs="?", default="build/kws_decoder/place/kws_decoder.def")
+    parser.add_argument("--chains", help="default scan_chains.txt beside the placed DEF")
+    parser.add_argument("--lef", action="append", help="LEF files; default the kit's from PDK_ROOT")
+    args = parser.parse_args()
+    place_dir = os.path.dirname(os.path.abspath(args.placed))
+    if args.floorplan is None:
+        args.floorplan = os.path.join(os.path.dirname(place_dir), "floorplan", os.path.basename(args.placed))
+    if args.chains is None:
+        args.chains = os.path.join(place_dir, "scan_chains.txt")
+
+    for path in (args.settings, args.floorplan, args.placed, args.chains):
+        if not os.path.isfile(path):
+            print(f"FAIL inputs: {path} is missing")
+            return 1
+    settings = read_settings(args.settings)
+    lefs = args.lef
+    if not lefs:
+        kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+        lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+        lefs += [os.path.join(kit, "sg13g2_sram", "lef", f"{m}.lef") for m in settings["macro_masters"]]
+    lef = {}
+    for path in lefs:
+        read_lef(path, lef)
+
+    floorplan = read_def(args.floorplan)
+    placed = read_def(args.placed)
+    die = placed["die"]
+    core = (die[0] + settings["die_margin_x"], die[1] + settings["die_margin_y"],
+            die[2] - settings["die_margin_x"], die[3] - settings["die_margin_y"])
+    grid = settings["manufacturing_grid"]
+
+    report = Report()
+    check_utilization(report, settings, floorplan, placed, lef, core)
+    check_aspect(report, settings, core)
+    check_macros(report, settings, placed, lef, core, grid)
+    check_pins(report, settings, placed)
+    check_regions(report, settings, placed, lef)
+    check_chains(report, settings, placed, lef, args.chains)
+    check_layers(report, settings)
+    check_straps(report, settings, placed, core)
+    if report.failed:
+        print(f"{len(report.failed)} failed: {', '.join(report.failed)}")
+        return 1
+    print("floorplan checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
