@@ -1,0 +1,276 @@
+// Register write FIFO from the ring to the core, register image and status.
+module config_crossing #(
+  parameter int KW_LANES = 3
+) (
+  input  logic        ring_clk,
+  // Each reset is also synchronized into the other domain as data
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        ring_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        write_valid,
+  input  logic [9:0]  write_addr,
+  input  logic [15:0] write_data,
+  output logic [9:0]  image_addr,
+  input  logic [15:0] image_data,
+  output logic        lost_write_set,
+  output logic [6:0]  status_ring,
+  input  logic        clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  output logic        cfg_valid,
+  output logic [9:0]  cfg_addr,
+  output logic [15:0] cfg_data,
+  input  logic        cfg_pop,
+  output logic        image_pending,
+  input  logic [5:0]  core_status
+);
+
+  localparam int DEPTH = 32;
+  localparam int POINTER_BITS = $clog2(DEPTH) + 1;
+  localparam int IMAGE_LENGTH = 8 * KW_LANES + 8;
+  localparam int STEP_BITS = $clog2(IMAGE_LENGTH);
+  localparam int THRESHOLD_END = 6 + 8 * KW_LANES;
+  localparam logic [9:0] MARKER_ADDRESS = 10'h3FF;
+
+  // FIFO STORAGE
+  // Written in the ring domain and never reset. The core reads the head only
+  // once the synchronized write pointer has passed it.
+  logic [DEPTH-1:0][25:0] entries;
+
+  // RING SIDE
+  logic                    core_running;       // core reset released, as the ring sees it
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] write_next;
+  logic [POINTER_BITS-1:0] read_gray_synced;
+  logic [POINTER_BITS-1:0] read_gray_seen;
+  logic [POINTER_BITS-1:0] read_pointer_seen;
+  logic [POINTER_BITS-1:0] fill;
+  logic                    full;
+  logic                    ring_request;
+  logic                    graph_class;
+  logic                    ring_push;
+  logic                    image_push;
+  logic [25:0]             push_entry;
+  logic                    graph_queued;       // last graph write not yet seen read
+  logic [POINTER_BITS-1:0] graph_end;          // write pointer just past it
+  logic                    image_active;
+  logic [STEP_BITS-1:0]    image_step;
+  logic [15:0]             image_value;
+
+  // CORE SIDE
+  logic                    ring_running;       // ring reset released, as the core sees it
+  logic [POINTER_BITS-1:0] write_gray_synced;
+  logic [POINTER_BITS-1:0] write_gray_seen;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_gray;
+  logic [POINTER_BITS-1:0] read_next;
+  logic [25:0]             head;
+  logic                    head_valid;
+  logic                    head_marker;
+  logic                    pop;
+
+  // RING SIDE SYNCHRONIZERS
+  // The core counts as in reset until the ring has seen otherwise, so nothing
+  // is pushed after a ring reset before the core's pointer is known to be zero.
+  sync_cell #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b0)
+  ) u_core_reset_sync (
+    .clk  (ring_clk),
+    .rst_n(ring_rst_n),
+    .d    (core_rst_n),
+    .q    (core_running)
+  );
+
+  sync_cell #(
+    .WIDTH(POINTER_BITS)
+  ) u_read_pointer_sync (
+    .clk  (ring_clk),
+    .rst_n(ring_rst_n),
+    .d    (read_gray),
+    .q    (read_gray_synced)
+  );
+
+  sync_cell #(
+    .WIDTH(6)
+  ) u_status_sync (
+    .clk  (ring_clk),
+    .rst_n(ring_rst_n),
+    .d    (core_status),
+    .q    (status_ring[5:0])
+  );
+
+  assign status_ring[6] = !core_running;
+
+  // The pointer takes one stage more than the reset indication. A reset
+  // zeroes the pointer in one step, not in Gray code, and the extra stage
+  // makes sure the reset is seen no later than that jump.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      read_gray_seen <= '0;
+    end else begin
+      read_gray_seen <= read_gray_synced;
+    end
+  end
+
+  always_comb begin
+    read_pointer_seen[POINTER_BITS-1] = read_gray_seen[POINTER_BITS-1];
+    for (int bit_index = POINTER_BITS - 2; bit_index >= 0; bit_index--) begin
+      read_pointer_seen[bit_index] = read_pointer_seen[bit_index+1] ^ read_gray_seen[bit_index];
+    end
+  end
+
+  assign fill = write_pointer - read_pointer_seen;
+  assign full = fill[POINTER_BITS-1];
+
+  // PUSH
+  // Address 0x3FF is the image's end marker, so a ring write there is not
+  // passed on. Ring writes go ahead of image entries.
+  assign ring_request = write_valid && write_addr != MARKER_ADDRESS;
+  assign graph_class = write_addr >= 10'h004 && write_addr <= 10'h00B;
+  assign ring_push = ring_request && core_running && !full;
+  assign image_push = image_active && core_running && !full && !ring_push;
+  assign push_entry = ring_push ? {write_addr, write_data} : {image_addr, image_value};
+  assign write_next = write_pointer + 1'b1;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (!core_running) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (ring_push || image_push) begin
+      write_pointer <= write_next;
+      write_gray <= write_next ^ (write_next >> 1);
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_push || image_push) begin
+      entries[write_pointer[POINTER_BITS-2:0]] <= push_entry;
+    end
+  end
+
+  // LOST WRITES
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      graph_queued <= 1'b0;
+    end else if (!core_running) begin
+      graph_queued <= 1'b0;
+    end else if (ring_push && graph_class) begin
+      graph_queued <= 1'b1;
+    end else if (fill <= write_pointer - graph_end) begin
+      graph_queued <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_push && graph_class) begin
+      graph_end <= write_next;
+    end
+  end
+
+  assign lost_write_set = (ring_request && core_running && full)
+                       || (write_valid && !core_running && graph_class)
+                       || (!core_running && graph_queued);
+
+  // REGISTER IMAGE
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      image_active <= 1'b1;
+      image_step <= '0;
+    end else if (!core_running) begin
+      image_active <= 1'b1;
+      image_step <= '0;
+    end else if (image_push) begin
+      image_active <= image_step != STEP_BITS'(IMAGE_LENGTH - 1);
+      image_step <= image_step + 1'b1;
+    end
+  end
+
+  // CTRL with run cleared, BEAM, ARC_COUNT, THRESH, CTRL, end marker
+  always_comb begin
+    if (image_step == '0) begin
+      image_addr = 10'h000;
+    end else if (image_step == STEP_BITS'(1)) begin
+      image_addr = 10'h001;
+    end else if (image_step < STEP_BITS'(6)) begin
+      image_addr = 10'(image_step) + 10'h002;
+    end else if (image_step < STEP_BITS'(THRESHOLD_END)) begin
+      image_addr = 10'(image_step) + 10'h00A;
+    end else if (image_step == STEP_BITS'(THRESHOLD_END)) begin
+      image_addr = 10'h000;
+    end else begin
+      image_addr = MARKER_ADDRESS;
+    end
+  end
+
+  assign image_value = {image_data[15:1], image_data[0] && image_step != '0};
+
+  // CORE SIDE SYNCHRONIZERS
+  sync_cell #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b0)
+  ) u_ring_reset_sync (
+    .clk  (clk),
+    .rst_n(core_rst_n),
+    .d    (ring_rst_n),
+    .q    (ring_running)
+  );
+
+  sync_cell #(
+    .WIDTH(POINTER_BITS)
+  ) u_write_pointer_sync (
+    .clk  (clk),
+    .rst_n(core_rst_n),
+    .d    (write_gray),
+    .q    (write_gray_synced)
+  );
+
+  // Extra stage, as on the ring side
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_gray_seen <= '0;
+    end else begin
+      write_gray_seen <= write_gray_synced;
+    end
+  end
+
+  // HEAD
+  assign head = entries[read_pointer[POINTER_BITS-2:0]];
+  assign head_valid = ring_running && read_gray != write_gray_seen;
+  assign head_marker = head[25:16] == MARKER_ADDRESS;
+  assign cfg_valid = head_valid && !head_marker;
+  assign cfg_addr = head[25:16];
+  assign cfg_data = head[15:0];
+
+  // POP
+  // The end marker is taken here and never reaches the core
+  assign pop = (cfg_valid && cfg_pop) || (head_valid && head_marker);
+  assign read_next = read_pointer + 1'b1;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else if (!ring_running) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else if (pop) begin
+      read_pointer <= read_next;
+      read_gray <= read_next ^ (read_next >> 1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      image_pending <= 1'b1;
+    end else if (head_valid && head_marker) begin
+      image_pending <= 1'b0;
+    end
+  end
+
+endmodule
