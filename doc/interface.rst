@@ -109,7 +109,7 @@ Detection (bit 31 set)
 Bits      Field            Meaning
 ========= ================ ===================================================
 31        kind             1
-30:29     lane             keyword lane, 1 to 3
+30:29     lane             keyword lane less one (0 to 3 for lanes 1 to 4)
 28:26     keyword          keyword number within the lane, 0 to 7
 25:17     duration         frames from the start frame to the end frame, 1 to 500
 16:0      keyword_score    the keyword path's own score, saturated to 17 bits
@@ -141,8 +141,10 @@ one change below. The node's number is the parameter ``RING_NODE`` (1 by
 default).
 
 A transaction is a header word followed, in the next ring cycle, by a data
-word. Both must be valid. A header followed by an idle cycle is abandoned and
-forwarded unchanged.
+word. Both must be valid. A write whose header is followed by an idle cycle is
+abandoned. A read header for this node always leaves with its response bit
+set, since the node sends it on before the next word arrives, and a host that
+sees it without a data word behind it discards it.
 
 ======= ============ ==============================================================
 Bits    Field        Meaning
@@ -169,19 +171,19 @@ Registers
 The ring node's register file is the master copy. Writes reach the core
 through an asynchronous FIFO of 32 entries, in the order they were made.
 
-======= ================ ==== ======= ===============================================
-Address Name             Kind Reset   Fields
-======= ================ ==== ======= ===============================================
-0x000   CTRL             RW   0x0000  [0] run, [1] frame_report
-0x001   BEAM             RW   0x0800  [15:0] beam width, unsigned score units
-0x002   STATUS           R/W1C        see below
-0x004+l ARC_COUNT[l]     RW   0x0000  [8:0] arcs of lane l (0 filler, 1 to 3 keyword), 0 to 256
-0x008   ARC_ADDR         W            [9:8] lane, [7:0] arc index
-0x009   ARC_DATA0        W            arc word bits 15:0
-0x00A   ARC_DATA1        W            arc word bits 31:16
-0x00B   ARC_DATA2        W            arc word bits 47:32; writes the arc and steps the index
-0x010+8(l-1)+k THRESH[l][k] RW 0x0000 [15:0] signed threshold per frame, keyword lane l, keyword k
-======= ================ ==== ======= ===============================================
+================ ============== ===== ======= ==================================================
+Address          Name           Kind  Reset   Fields
+================ ============== ===== ======= ==================================================
+0x000            CTRL           RW    0x0000  [0] run, [1] frame_report
+0x001            BEAM           RW    0x0800  [15:0] beam width, unsigned score units
+0x002            STATUS         R/W1C         see below
+0x004 + l        ARC_COUNT[l]   RW    0x0000  [8:0] arcs of lane l (0 filler, 1 to 4 keyword), 0 to 256
+0x00C            ARC_ADDR       W             [10:8] lane, [7:0] arc index
+0x00D            ARC_DATA0      W             arc word bits 15:0
+0x00E            ARC_DATA1      W             arc word bits 31:16
+0x00F            ARC_DATA2      W             arc word bits 47:32, writes the arc and steps the index
+0x010 + 8(l-1)+k THRESH[l][k]   RW    0x0000  [15:0] signed threshold per frame of keyword k in lane l
+================ ============== ===== ======= ==================================================
 
 Reads of write-only and unused addresses return 0. Thresholds exist for the
 keyword lanes that are built (``KW_LANES``), and writes beyond them are
@@ -206,19 +208,21 @@ pass through two-stage synchronizers, so a read shows them up to three ring
 cycles late.
 
 Write classes and when they take effect
-  The core applies a register write (CTRL, BEAM, THRESH, ARC_ADDR, ARC_DATA0,
-  ARC_DATA1) in the first cycle in which no pass is busy and the confidence
-  unit has no token waiting. A pass therefore runs, and its frame is scored,
-  with the values in force at its start. A graph write (ARC_DATA2 and
-  ARC_COUNT) waits for the same condition and is then applied only if the run
-  bit is clear. Otherwise it is dropped and sets ``lost_write``. A graph write
+  The core applies a register write (CTRL, BEAM, ARC_ADDR, ARC_DATA0,
+  ARC_DATA1) in the first cycle in which no pass is busy. A THRESH write also
+  waits until the confidence unit has tested every token of the last pass. A
+  pass therefore runs, and its frame is scored, with the values in force at
+  its start. A graph write (ARC_DATA2 and ARC_COUNT) waits like a register
+  write and is then applied only if the run bit is clear. Otherwise it is dropped and sets ``lost_write``. A graph write
   also starts a token clear. A STATUS write takes effect when it reaches the
   core, in any cycle. When the core is idle, a write takes effect at most three
   ring cycles and six clk cycles after its data word leaves the ring node.
 
 Causes of lost_write
-  - a write that finds the FIFO full (it holds 32 entries, which covers the 24
-    writes that the ring can deliver during one pass)
+  - a write that finds the FIFO full. It holds 32 entries, and the ring can
+    deliver at most 27 writes while a pass and its tests hold the FIFO (about
+    307 clk cycles), so this happens only when writes arrive at the full rate
+    across several passes that follow each other within 300 cycles
   - a graph write while the run bit is set in the core
   - a graph write that arrives while the core is in reset
   - a core reset while a graph write is still in the FIFO
@@ -226,8 +230,10 @@ Causes of lost_write
 Register image
   After either reset, once both are released, the ring half sends the whole
   register image through the FIFO: CTRL with run cleared, BEAM, ARC_COUNT of
-  each lane, every THRESH, CTRL as it is, and an end marker. Writes from the
-  ring go first when both are ready in the same ring cycle, so none is lost.
+  each lane, every THRESH, CTRL as it is, and an end marker (41 entries). The
+  image sender pushes an entry only while at least 27 entries are free, and
+  writes from the ring go first, so the image never takes room that a host
+  writing at the full rate needs.
   After a core reset no frame is decoded until the end marker has arrived.
   After a ring reset alone the image holds the reset values, so the decoder
   stops after its current pass.
@@ -276,6 +282,32 @@ seed of live zero and an empty confidence and detection queue. The arcs are
 kept, since the macros are not written during reset. Frames resume with the
 first one whose first beat is taken once the register image is in.
 
+Further rules
+-------------
+
+- ``det_data`` is meaningful only while ``det_valid`` is high, and
+  ``dma_out_data`` only while ``dma_out_valid`` is high. The DMA data registers
+  have no reset.
+- A badly framed frame sets ``frame_error`` whether it was to be decoded or
+  not. Beats discarded while the intake resynchronizes never set it.
+- A sticky bit that is set in the same cycle as a STATUS write clears it stays
+  set.
+- A write to an address outside the register, graph and STATUS classes is
+  taken from the FIFO in any cycle and ignored.
+- A graph write that is dropped changes nothing: no arc is written, the index
+  does not step and no clear starts. For lanes that are not built, graph
+  writes are classed by address as usual and have no other effect.
+- STATUS.busy covers a pass (from its frame's last beat to its end) and a
+  token clear. The confidence unit testing the last frame's tokens does not
+  count.
+- Arcs must be sorted by destination. If a graph writes one state from two
+  groups, every write counts, in arc order.
+- Only history word 0 is written by the clear. A live token never reaches a
+  history word older than its own start frame, so the others need no clear.
+- A core reset clears the core's copies of the registers, the FIFO, the
+  sticky bits held in the core and both queues. The arcs, the history, the
+  ring node's registers and the DMA stages are kept.
+
 Requests that meet
 ------------------
 
@@ -292,9 +324,10 @@ Register write against pass start                A write applied before cycle P 
                                                  of P is free, and the bench does not depend on it
 Graph write during a token clear                 The clear starts again from the beginning
 Push to a full detection queue                   Dropped, det_overflow set, even if a word leaves that cycle
-Push to a full confidence queue                  Dropped, conf_overflow set
+Push to a full confidence queue                  Dropped, conf_overflow set. Only a graph with more than
+                                                 eight final states in a lane can fill the queue
 Ring write and image entry in one ring cycle     The ring write goes first
 rst_n and ring_rst_n together                    Both domains restart. The image is sent once both are released
 rst_n during a graph load                        Writes in the FIFO are lost and lost_write is set
-Two keyword final tokens in one cycle            Queued in lane order
+Final tokens of several lanes in one cycle       Queued in lane order
 ================================================ ==============================================================

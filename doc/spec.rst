@@ -4,7 +4,7 @@ Keyword decoder specification
 ``kws_decoder`` is the keyword-spotting decoder of the always-on voice sensor
 chip, in IHP SG13G2. The acoustic-model accelerator to the north sends it 128
 log-likelihood scores per 10 ms frame. It runs Viterbi token passing over up
-to three keyword graphs and a filler phone loop, scores each keyword that
+to four keyword graphs and a filler phone loop, scores each keyword that
 reaches a final state against the filler, and sends detections south to the
 always-on controller. The chip's 128-bit sensor DMA bus passes through from
 west to east in two register stages that belong to this block.
@@ -26,7 +26,7 @@ Score intake                 clk          takes four scores a beat and writes th
 Frame sequencer              clk          frame number, banks and halves, run bit, token clear,
 (``frame_sequencer``)                     pass start and end, seed and normalization, the
                                           core's copy of the registers
-Decode lane x4               clk          arc fetch, token and score reads, candidate sums,
+Decode lane x5               clk          arc fetch, token and score reads, candidate sums,
 (``decode_lane``)                         token write-back
 Beam loop (``beam_loop``)    clk          running best and threshold, pruning, each lane's
                                           compare-select accumulator
@@ -47,8 +47,28 @@ SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrappers
 ``clock_gate``, ``sync_cell``, ``reset_sync``).
 
 Lane 0 runs the filler phone loop and lanes 1 to ``KW_LANES`` run keyword
-graphs of up to eight keywords each. ``KW_LANES`` is 3. All lanes run in lock
-step, so frame time does not depend on it.
+graphs of up to eight keywords each. All lanes run in lock step, so frame time
+does not depend on the lane count.
+
+Lane count
+~~~~~~~~~~
+
+``KW_LANES`` may be 2 to 4 and is chosen to come nearest the customer's
+estimate of 31,000 cells. We counted the cells of the first complete synthesis
+of the RTL with the project's synthesis script (slow corner, registers kept
+under their RTL names) for each value:
+
+========== ======= ========== ==============
+KW_LANES   Cells   Registers  Area (mm2)
+========== ======= ========== ==============
+2          21,488  5,066      1.317
+3          25,351  5,881      1.665
+4          29,690  6,701      2.017
+========== ======= ========== ==============
+
+The area includes the macros. Four keyword lanes come nearest, so
+``KW_LANES`` is 4. The decoder then has five lanes and 16 macros, the beam loop
+takes the maximum of six values, and the floorplan has five lane sites.
 
 Formats
 -------
@@ -111,7 +131,7 @@ Beam and prune
   The running best ``B`` and threshold ``T`` start every pass at the floor.
   Arc i's candidates are judged against the ``T`` left by arcs 0 to i-1 of all
   lanes. A candidate with ``c < T`` is pruned. Then the greatest candidate of
-  arc i, over the four lanes and pruned or not, replaces ``B`` if it is
+  arc i, over the five lanes and pruned or not, replaces ``B`` if it is
   greater, and its ``cb`` replaces ``T``. Between equal candidates the lowest
   lane wins. Since ``T`` always holds the clamped ``x - beam`` of the
   candidate that set ``B``, a candidate is pruned exactly when it falls more
@@ -140,8 +160,12 @@ Seed, normalization and history
 
 Confidence
   When a keyword lane writes a live token to a final state, the confidence
-  queue (16 entries) takes its lane, keyword, score ``K`` and start frame
-  ``s``. After the pass ends each entry is tested in order.
+  queue takes its lane, keyword, score ``K`` and start frame ``s``, up to four
+  in one cycle in lane order. A keyword lane's graph may have at most eight
+  final states, so a pass queues at most 32 tokens. The queue holds 48,
+  because the next pass can queue its first tokens while the last ones of the
+  previous pass still wait (at most 43 held at once). After the pass ends each
+  entry is tested in order, one a cycle.
 
   - duration ``d = (k - s) mod 512``; a token of zero duration is dropped
     (its path entered and ended in the same frame)
@@ -187,8 +211,7 @@ Pass timing, which the reference model follows exactly:
   the history written; the finish time seen at the ports is therefore
   ``E+1-L = 272`` cycles against the limit of 280
 - a pass is busy from L+1 to E, and ``score_ready`` on the next frame's last
-  beat is first high in E+1, so the frame interval is at least 277 cycles when
-  frames follow each other closely
+  beat is first high in E+1, so passes can follow each other every 272 cycles
 - the confidence unit reads the history for entry j in E+1+j, and pushes its
   detection in E+4+j
 
@@ -202,14 +225,14 @@ restructuring and placement.
 
 - ``T`` is a register, updated by the same select as ``B`` from the ``cb``
   that the sum stage already made, so no subtractor sits in the loop.
-- The five-way maximum of ``B`` and the four candidates uses all ten
+- The six-way maximum of ``B`` and the five candidates uses all fifteen
   comparisons side by side and a one-hot select, not a chain of two-way
   maxima.
 - Each accumulator's comparison with its candidate runs beside the prune
   comparison, and the loop only selects.
 - The same-destination flag is computed a stage early.
-- The four carry registers, the four accumulators, ``B`` and ``T`` sit in one
-  region of about 400 by 400 um at the die centre.
+- The five carry registers, the five accumulators, ``B`` and ``T`` sit in one
+  region at the die centre.
 
 Memories
 --------
@@ -217,9 +240,9 @@ Memories
 ======== ================================ ===== ==========================================================
 Memory   Macro                            Count Use
 ======== ================================ ===== ==========================================================
-Arcs     RM_IHPSG13_1P_256x48_c2_bm_bist  4     one arc a cycle during a pass, written from the ring between passes
-Tokens   RM_IHPSG13_2P_512x32_c2_bm_bist  4     two banks of 256; port B reads sources, port A writes destinations and clears
-Scores   RM_IHPSG13_2P_256x16_c2_bm_bist  4     two halves of 128; port A writes the next frame, port B reads the current one
+Arcs     RM_IHPSG13_1P_256x48_c2_bm_bist  5     one arc a cycle during a pass, written from the ring between passes
+Tokens   RM_IHPSG13_2P_512x32_c2_bm_bist  5     two banks of 256; port B reads sources, port A writes destinations and clears
+Scores   RM_IHPSG13_2P_256x16_c2_bm_bist  5     two halves of 128; port A writes the next frame, port B reads the current one
 History  RM_IHPSG13_1P_512x32_c2_bm_bist  1     one word per frame, at the frame number modulo 512
 ======== ================================ ===== ==========================================================
 
@@ -229,8 +252,85 @@ derate about 1.2 ns remain for wire and setup. Every read data bus therefore
 goes into a register at the macro's pins with no logic between. The macros
 need about 1 ns of hold on data and address at the tree's real slew, so we
 clock them about 0.4 ns ahead of the registers around them and budget one
-delay cell on each of about 600 macro inputs. ``A_DLY`` and ``B_DLY`` are tied
-high, as the datasheet asks, and the BIST inputs are tied off.
+delay cell on each of about 790 macro inputs (149 a lane and 44 for the
+history). ``A_DLY`` and ``B_DLY`` and the bit masks are tied high, as the
+datasheet asks, and the BIST inputs are tied off.
+
+Floorplan
+---------
+
+The core is a rectangle of about 2:1, long side east-west, sized so that the
+scan netlist's cell area plus the macro area fill 50% of it. With four keyword
+lanes the first synthesis gives about 0.65 mm2 of scan cells and the 16 macros
+take 1.475 mm2, so the core is about 4.25 mm2, or 2,915 by 1,458 um. The die
+adds a margin for pins and the grid.
+
+Every macro has all its signal pins on one long edge and its signals on Metal1
+to Metal4. The macros stand in two tiers on each long side of the core, and the
+logic fills the centre band between them.
+
+- North edge tier, pins facing south: lane 2's arc memory at the west corner,
+  lane 2's score memory, lane 4's score memory at the centre, lane 3's score
+  memory, and lane 3's arc memory at the east corner. The score pins enter in
+  the gaps on both sides of lane 4's score memory, above the score intake.
+- North inner tier, pins facing south: lane 2's token memory below its arc
+  memory, lane 4's arc and token memories towards the centre, lane 3's token
+  memory below its arc memory.
+- South edge tier, pins facing north: lane 0's (filler) arc memory at the west
+  corner, its score memory, the gap for the south pins, lane 1's score memory
+  and its arc memory at the east corner.
+- South inner tier, pins facing north: lane 0's token memory above its arc
+  memory, the history memory beside the centre, lane 1's token memory.
+
+The token memories, lane 4's arc memory and the history face the centre band
+directly, because the token read has the least slack and the most pins. An
+edge-tier macro faces the back of the inner tier across a channel of at least
+60 um, which opens into the centre band through the inner tier's gaps of at
+least 60 um. That suits the arc and score reads, which have about 2.6 ns to
+spare.
+
+- Each lane's logic sits between its macros and the centre: lane 0 south-west,
+  lane 1 south-east, lane 2 north-west, lane 3 north-east, lane 4 north centre.
+- The beam region sits at the centre of the centre band. It holds the five
+  carry registers, five accumulators, ``B`` and ``T`` with their comparators,
+  about 640 flip-flops and 30 comparators (about 75,000 um2), and is sized for
+  about 55% fill, about 370 by 370 um. That leaves about 125 um of the centre
+  band above and below it for lane 4, the score intake and the DMA bus.
+- The score intake sits at the north centre. The ring node, config crossing,
+  confidence unit and detection queue sit at the south centre beside the
+  history memory. They hold about 3,000 flip-flops (about 0.22 mm2 of cells),
+  more than the room beside the history, so they spread into the south
+  channel and the lane 0 and lane 1 areas as placement needs.
+- DMA stage 1 sits within about 150 um of the west pins and stage 2 within
+  about 150 um of the east pins, both in the centre band. The bus between them
+  runs east-west beside the beam region and crosses the lanes' north-south
+  buses.
+
+Pins and power
+~~~~~~~~~~~~~~
+
+The score stream enters on the north edge, DMA in on the west edge and DMA
+out on the east edge (both in the centre band, between the token memories),
+and the ring, detections, clocks, resets and scan on the south edge near the
+centre, ``clk`` at the centre.
+
+The power grid uses Metal1 rails, Metal5 straps running east-west (over the
+macros as well, to reach their Metal4 supply pins) and TopMetal1 straps
+running north-south, which are the block's supply pins. TopMetal2 belongs to
+the chip grid. We assume its rails cross the block east-west, VDD and VSS
+alternating, one pair every 150 um, and feed the drop analysis only where they
+cross our TopMetal1 straps. The static drop limit is 3% on each rail. Signals
+route on Metal1 to Metal5 only.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The ``clk`` pin sits at the south centre. A trunk runs to the die centre and
+splits to the four quadrants, the north centre and the beam region. The macros
+are clocked about 0.4 ns ahead of the registers around them. ``ring_clk`` stays
+in the south centre with its few hundred registers. Leaves near the beam
+region and the ring node keep no more than seven sinks, so that the ECO's new
+flip-flops can join them under the kit's fanout limit of eight.
 
 Clocks and resets
 -----------------

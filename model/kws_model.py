@@ -19,7 +19,7 @@ TEST_DELAY = 3          # entry popped in t, its word pushed in t + 3
 CLEAR_LENGTH = 512
 
 # QUEUES
-CONF_DEPTH = 16
+CONF_DEPTH = 48
 DET_DEPTH = 8
 
 # REGISTER ADDRESSES
@@ -27,12 +27,12 @@ CTRL = 0x000
 BEAM = 0x001
 STATUS = 0x002
 ARC_COUNT = 0x004
-ARC_ADDR = 0x008
-ARC_DATA0 = 0x009
-ARC_DATA1 = 0x00A
-ARC_DATA2 = 0x00B
+ARC_ADDR = 0x00C
+ARC_DATA0 = 0x00D
+ARC_DATA1 = 0x00E
+ARC_DATA2 = 0x00F
 THRESH = 0x010
-THRESH_LAST = 0x027
+THRESH_LAST = 0x02F
 
 STICKY_BITS = ("lost_write", "det_overflow", "conf_overflow", "frame_error")
 
@@ -74,7 +74,7 @@ def token_word(score, start):
 
 @dataclass
 class Config:
-    kw_lanes: int = 3
+    kw_lanes: int = 4
     beam: int = 0x0800
     frame_report: bool = False
     run: bool = False
@@ -114,9 +114,9 @@ class PassResult:
 class Decoder:
     def __init__(self, lanes):
         self.lanes = lanes
-        self.arc_words = [[0] * 256 for _ in range(4)]
-        self.arcs = [[Arc.decode(0)] * 256 for _ in range(4)]
-        self.tokens = [[[DEAD_WORD] * 256 for _ in range(2)] for _ in range(4)]
+        self.arc_words = [[0] * 256 for _ in range(lanes)]
+        self.arcs = [[Arc.decode(0)] * 256 for _ in range(lanes)]
+        self.tokens = [[[DEAD_WORD] * 256 for _ in range(2)] for _ in range(lanes)]
 
     def write_arc(self, lane, index, word):
         word &= (1 << 48) - 1
@@ -313,7 +313,7 @@ class ConfidenceUnit:
         limit = batch.thresholds.get((lane, keyword), 0) * duration
         if ratio < limit:
             return duration, path, ratio, None
-        word = (1 << 31 | (lane & 3) << 29 | (keyword & 7) << 26 | duration << 17
+        word = (1 << 31 | (lane - 1 & 3) << 29 | (keyword & 7) << 26 | duration << 17
                 | (saturate17(path) & 0x1FFFF))
         return duration, path, ratio, word
 
@@ -368,8 +368,8 @@ class PendingPass:
 # CORE
 class KwsModel:
     def __init__(self, cfg):
-        if not 1 <= cfg.kw_lanes <= 3:
-            raise ValueError("kw_lanes must be 1 to 3")
+        if not 1 <= cfg.kw_lanes <= 4:
+            raise ValueError("kw_lanes must be 1 to 4")
         self.kw_lanes = cfg.kw_lanes
         self.eco = cfg.eco
         self.decoder = Decoder(cfg.kw_lanes + 1)
@@ -390,9 +390,9 @@ class KwsModel:
         self.frame_report = int(bool(cfg.frame_report))
         self.end_exempt = int(bool(cfg.end_exempt)) if cfg.eco else 0
         self.beam = cfg.beam & 0xFFFF
-        for lane, count in enumerate(list(cfg.arc_counts)[:4]):
+        for lane, count in enumerate(list(cfg.arc_counts)[:5]):
             self.arc_count[lane] = count & 0x1FF
-        for lane, words in enumerate(list(cfg.arcs)[:4]):
+        for lane, words in enumerate(list(cfg.arcs)[:5]):
             for index, word in enumerate(words[:256]):
                 self.decoder.write_arc(lane, index, word)
         for (lane, keyword), value in cfg.thresholds.items():
@@ -404,7 +404,7 @@ class KwsModel:
         self.frame_report = 0
         self.end_exempt = 0
         self.beam = 0x0800
-        self.arc_count = [0, 0, 0, 0]
+        self.arc_count = [0, 0, 0, 0, 0]
         self.thresholds = {}
         self.arc_addr = 0
         self.arc_data0 = 0
@@ -622,13 +622,13 @@ class KwsModel:
             self._log("write", addr=addr, data=data, action="status")
             return
 
-        graph = ARC_COUNT <= addr <= ARC_COUNT + 3 or addr == ARC_DATA2
+        graph = ARC_COUNT <= addr <= ARC_COUNT + 4 or addr == ARC_DATA2
         register = addr in (CTRL, BEAM, ARC_ADDR, ARC_DATA0, ARC_DATA1) or THRESH <= addr <= THRESH_LAST
         if not graph and not register:
             self.fifo.popleft()
             self._log("write", addr=addr, data=data, action="ignored")
             return
-        if busy or not conf_idle:
+        if busy or (THRESH <= addr <= THRESH_LAST and not conf_idle):
             return
 
         self.fifo.popleft()
@@ -642,7 +642,7 @@ class KwsModel:
             return
 
         if addr == ARC_DATA2:
-            lane, index = self.arc_addr >> 8 & 3, self.arc_addr & 0xFF
+            lane, index = self.arc_addr >> 8 & 7, self.arc_addr & 0xFF
             if lane < self.decoder.lanes:
                 self.decoder.write_arc(lane, index, data << 32 | self.arc_data1 << 16 | self.arc_data0)
             self.arc_addr = lane << 8 | (index + 1) & 0xFF
@@ -660,7 +660,7 @@ class KwsModel:
         elif addr == BEAM:
             self.beam = data
         elif addr == ARC_ADDR:
-            self.arc_addr = data & 0x3FF
+            self.arc_addr = data & 0x7FF
         elif addr == ARC_DATA0:
             self.arc_data0 = data
         elif addr == ARC_DATA1:

@@ -1,6 +1,6 @@
 from model.kws_model import (
     ARC_ADDR, ARC_COUNT, ARC_DATA0, ARC_DATA1, ARC_DATA2, BEAM, CEILING, CTRL, DEAD_WORD,
-    STATUS, Config, KwsModel, arc_word, frame_beats, run_trace, saturate17, token_word,
+    STATUS, THRESH, Config, KwsModel, arc_word, frame_beats, run_trace, saturate17, token_word,
 )
 
 FRAME_END_0 = 124 + 271          # frames at full pace: L = 124, E = L + 271
@@ -38,7 +38,7 @@ def filler_only(frame_report=True, run=True, **extra):
 
 
 def word_detection(lane, keyword, duration, path):
-    return 1 << 31 | lane << 29 | keyword << 26 | duration << 17 | (path & 0x1FFFF)
+    return 1 << 31 | (lane - 1) << 29 | keyword << 26 | duration << 17 | (path & 0x1FFFF)
 
 
 def frame_end(frame, filler):
@@ -110,7 +110,7 @@ def test_single_path_detection_word():
         (672, word_detection(1, 6, 1, 60)),
     ]
     assert frame_end(1, -90) == 0x7FFFD3
-    assert word_detection(1, 6, 1, 60) == 0xB802003C
+    assert word_detection(1, 6, 1, 60) == 0x9802003C
 
 
 def test_threshold_boundary_and_duration_scaling():
@@ -137,7 +137,7 @@ def test_zero_duration_dropped_and_slot_kept():
     model = KwsModel(cfg)
     trace, _ = run_trace(None, stream([scores()] * 2), 1, [], 700, model=model)
     # pass 1 queue: (kw 2, d 0) as j = 0, (kw 3, d 1) as j = 1 pushed in E + 5
-    assert received(trace) == [(667 + 5 + 1, 0xAC020000)]
+    assert received(trace) == [(667 + 5 + 1, 0x8C020000)]
     tests = [details["duration"] for _, details in events(model, "conf_test")]
     assert tests == [0, 0, 1]
 
@@ -316,20 +316,20 @@ def test_detection_queue_overflow_even_with_pop():
 
 def test_confidence_queue_overflow_lane_order():
     lanes = [[]]
-    for lane in (1, 2, 3):
-        words = [arc_word(0, j, 0, 0, entry=1) for j in range(6)]
-        words += [arc_word(j, 8 + j, 0, 0, final=1, keyword=j) for j in range(6)]
+    for lane in (1, 2, 3, 4):
+        words = [arc_word(0, j, 0, 0, entry=1) for j in range(13)]
+        words += [arc_word(j, 16 + j, 0, 0, final=1, keyword=j % 8) for j in range(13)]
         lanes.append(words)
-    thresholds = {(lane, kw): -32768 for lane in (1, 2, 3) for kw in range(6)}
-    cfg = Config(run=True, arc_counts=[0, 12, 12, 12], arcs=lanes, thresholds=thresholds)
-    model, trace = run_frames(cfg, [scores()] * 2)
-    expected = [(lane, kw) for kw in range(5) for lane in (1, 2, 3)] + [(1, 5)]
+    thresholds = {(lane, kw): -32768 for lane in (1, 2, 3, 4) for kw in range(8)}
+    cfg = Config(run=True, arc_counts=[0, 26, 26, 26, 26], arcs=lanes, thresholds=thresholds)
+    model, trace = run_frames(cfg, [scores()] * 2, ncycles=760)
+    expected = [(lane, j % 8) for j in range(12) for lane in (1, 2, 3, 4)]
     got = received(trace)
-    assert [((w >> 29) & 3, (w >> 26) & 7) for _, w in got] == expected
-    assert [cycle for cycle, _ in got] == [667 + 5 + j for j in range(16)]
+    assert [(((w >> 29) & 3) + 1, (w >> 26) & 7) for _, w in got] == expected
+    assert [cycle for cycle, _ in got] == [667 + 5 + j for j in range(48)]
     assert all(w == word_detection(lane, kw, 1, 0) for (_, w), (lane, kw) in zip(got, expected))
     assert model.status["conf_overflow"] == 1
-    assert [(d["lane"], d["keyword"]) for _, d in events(model, "conf_overflow")] == [(2, 5), (3, 5)]
+    assert [(d["lane"], d["keyword"]) for _, d in events(model, "conf_overflow")] == [(1, 4), (2, 4), (3, 4), (4, 4)]
 
 
 # CONFIG WRITES
@@ -342,13 +342,20 @@ def test_register_write_during_pass_waits():
     assert applied == [396]
 
 
-def test_register_write_waits_for_confidence():
+def test_threshold_write_waits_for_confidence():
     model = KwsModel(detection_config(0))
-    writes = [(500, CTRL, 0x0001)]                     # during pass 1, one entry (J = 0)
+    writes = [(500, THRESH + 8, 0x0000), (500, BEAM, 0x0800)]   # during pass 1, one entry (J = 0)
     trace, _ = run_trace(None, stream([DETECTION_SCORES] * 2), 1, writes, 700, model=model)
-    assert received(trace)[1] == (668, frame_end(1, -90))
+    applied = [(cycle, d["addr"]) for cycle, d in events(model, "write") if d["action"] == "applied"]
+    assert applied == [(667 + 5, THRESH + 8), (667 + 6, BEAM)]
+
+
+def test_register_write_does_not_wait_for_confidence():
+    model = KwsModel(detection_config(0))
+    writes = [(500, BEAM, 0x0800)]                     # during pass 1, one entry (J = 0)
+    trace, _ = run_trace(None, stream([DETECTION_SCORES] * 2), 1, writes, 700, model=model)
     applied = [cycle for cycle, d in events(model, "write") if d["action"] == "applied"]
-    assert applied == [667 + 5]
+    assert applied == [667 + 1]
 
 
 def test_write_at_last_beat_counts_for_pass():

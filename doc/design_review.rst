@@ -1,0 +1,240 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each worked concrete cases
+through it and reported faults with a failing case. A second set of cases was
+later found by reading the plan and the requirements. Every finding below has
+been fixed in the specification, and each fix is covered by the named
+testbench run (``+test=NAME``) or flow run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A keyword token that idles in a self-loop from frame 1000 reads a
+       duration of 0 at frame 1512 and a rewritten history word, so the test
+       passes on noise. A start equal to the current frame also gives 0.
+     - serious
+     - Keyword tokens older than 500 frames are dead at the sum stage, and the
+       confidence unit drops a token of zero duration.
+     - BENCH_R1
+   * - R2
+     - Pass 0 after reset reads a token bank that nothing wrote. With random
+       or all-ones memories every keyword state survives or a random best
+       prunes everything. The same for destinations whose arcs are all pruned
+       and arcs past a short graph's end.
+     - serious
+     - Both banks are cleared after reset and after a graph load, every
+       reached destination is written (dead if nothing survived), a dead
+       source makes no candidate, each lane has an arc count, the seed starts
+       as a live zero.
+     - BENCH_R2, gate-level runs from random and all-ones starts
+   * - R3
+     - A core reset after beat 17 makes the intake count beat 18 as beat 0
+       for ever after, and a 4-cycle core reset loses about 8 DMA beats.
+     - serious
+     - ``score_last`` marks beat 31 and the intake resynchronizes on it after
+       reset. The DMA stages have their own reset on the valid registers only.
+     - BENCH_R3
+   * - R4
+     - A beam write lands at arc cycle 120 while the threshold still holds the
+       old best less beam, and its cycle of arrival varies by one clock.
+       ``rst_n`` alone clears the core's copies while the ring keeps its own.
+     - serious
+     - Writes are applied only between passes, and after a core reset the
+       ring half resends the whole register image before a frame is decoded.
+     - BENCH_R4
+   * - R5
+     - The ring has no back-pressure and arc writes arrive faster than a
+       handshake, so most writes of a load made during a pass or a reset are
+       dropped silently.
+     - serious
+     - A 32-entry asynchronous FIFO, graph writes only while run is clear, a
+       stated sustained rate, and a sticky lost-write bit.
+     - BENCH_R5
+   * - R6
+     - A late frame (last beat at 250) followed by an early one (last beat at
+       424) ends 363 cycles after its last beat.
+     - serious
+     - The intake holds ``score_ready`` low on a frame's last beat until the
+       previous pass has ended.
+     - workload (``finish_cycles``)
+   * - R7
+     - The beam registers, 18 comparators and muxes fill 63% of 300 by 300 um
+       before the tree and repair, and over 95% after.
+     - serious
+     - A region of about 400 by 400 um, about 55% full.
+     - placement runs, region fill in the floorplan check
+   * - R8
+     - The sum stage from lane 2's token pins with the beam subtracted after
+       the sum comes to 9.6 ns derated against 8.3 ns.
+     - serious
+     - The candidate and the candidate less beam are computed side by side and
+       registered where the bus reaches the beam region.
+     - worst sum-stage path in each placed timing report
+   * - R9
+     - A 24-bit candidate of -4,500,000 written as 23 bits reads back as
+       +3,888,608 and prunes every lane.
+     - minor
+     - Saturate to 23 bits in the sum stage, 23-bit loop.
+     - BENCH_SAT
+   * - R10
+     - An unsaturated candidate less beam at the floor wraps to the top and
+       prunes the next cycle.
+     - minor
+     - Best and threshold start at the floor, the subtraction saturates.
+     - BENCH_SAT
+   * - R11
+     - ``det_ready`` held low for many frames overflows the detection queue.
+     - minor
+     - Eight words, new words dropped when full, sticky overflow bit.
+     - BENCH_R11
+   * - R12
+     - Ring words in the two cycles after ``ring_rst_n`` rises are lost to
+       every node downstream.
+     - minor
+     - The interface note requires four idle ring cycles after release.
+     - BENCH_RESETS
+   * - R13
+     - The ECO's new flops join clock leaves that the frozen clock-tree check
+       counts.
+     - minor
+     - They are listed under the ECO configuration's exceptions with a reason.
+     - ECO sign-off run
+   * - R14
+     - The token memory faced the back of the arc memory across a closed 60 um
+       channel with one exit of 142 Metal3 tracks for about 93 nets.
+     - minor
+     - Token memories stand inward with their pins facing the logic, arc
+       memories at the edge.
+     - floorplan check (macro orientation and channels)
+   * - R15
+     - At the tree's real slew the macros need 0.94 to 1.13 ns of hold, so
+       about 600 inputs need a delay cell even with the macros clocked early.
+     - minor
+     - Budgeted in the cell count, with room left in the channels.
+     - hold repair in the routed runs
+   * - R16
+     - Four keyword lanes need 16 macros and a fifth lane site.
+     - minor
+     - The first synthesis pointed to four keyword lanes, so the floorplan and
+       the beam loop were redrawn for five lanes and reviewed again (L1 to L5
+       below).
+     - lane-count table in the specification, floorplan check
+   * - R17
+     - The ECO's ring bit joins a ring_clk leaf already at the fanout limit.
+     - minor
+     - Free sites near the ring node and no more than 7 sinks on its leaves.
+     - clock-tree report of the base run
+   * - R18
+     - 3,900 scan flops at 63.5 um2 already make 0.25 mm2, above the 0.4 mm2
+       example's logic share.
+     - minor
+     - None needed beyond sizing the core from the first synthesis.
+     - floorplan sizing from the synthesis report
+
+Review of the five-lane plan
+----------------------------
+
+The redrawn floorplan, the six-way loop and the register map for four
+keyword lanes were reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Four keyword lanes of eight keywords can hold 32 live final tokens in a
+       pass against a queue of 16, so keywords late in arc order are never
+       tested. With 32 tests after a pass, register writes that wait for the
+       confidence unit find no free cycle at the full frame rate.
+     - serious
+     - At most eight final states per keyword lane, a queue of 48 (at most 43
+       are held while one pass is tested and the next queues), and only
+       THRESH writes wait for the tests.
+     - BENCH_CONF, model tests of the queue and of the write rules
+   * - L2
+     - The register image grew to 41 entries against a 32-entry FIFO, so after
+       a ring reset the image could fill the FIFO and host writes at the full
+       rate were lost.
+     - serious
+     - The image sender pushes only while at least 27 entries are free, ring
+       writes go first, and the interface note states the remaining cause of
+       lost writes.
+     - BENCH_RESETS
+   * - L3
+     - The stated frame interval of 277 cycles did not follow from the pass
+       timing, which allows a pass every 272 cycles.
+     - minor
+     - Corrected to 272.
+     - workload (``frame_cycles``)
+   * - L4
+     - The hold budget of 600 delay cells counted three keyword lanes. Five
+       lanes and the history have about 790 timed macro inputs.
+     - minor
+     - About 790 delay cells, and the bit masks are stated as tied high.
+     - hold repair in the routed runs
+   * - L5
+     - A beam region of 450 by 450 um would be 37% full and leave only 87 um of
+       the centre band for lane 4, the intake and the DMA bus, while the south
+       centre group needs about 0.45 mm2 against 0.29 mm2 of room.
+     - minor
+     - A region of about 370 by 370 um, and the south group spreads into the
+       south channel and the lane 0 and lane 1 areas.
+     - floorplan check (region fill), placement picture
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 20
+
+   * - Case
+     - Failing case
+     - Outcome
+     - Covered by
+   * - A
+     - With every filler token pruned the seed becomes dead and nothing is
+       detected again until reset.
+     - CASE_A
+     - BENCH_A
+   * - B
+     - An asynchronous ``rst_n`` changes a macro's address inside its hold
+       window during a read, which can disturb arcs that are never reloaded.
+     - CASE_B
+     - BENCH_B
+   * - C
+     - Graph writes sent just after run is cleared meet a pass still in
+       progress.
+     - CASE_C
+     - BENCH_C
+   * - D
+     - With run clear while frames keep coming, the score stream's behaviour
+       was undefined.
+     - CASE_D
+     - BENCH_D
+   * - E
+     - A core reset during a graph load loses writes without setting
+       lost-write.
+     - CASE_E
+     - BENCH_E
+   * - F
+     - Changing only an arc count revives old tokens.
+     - CASE_F
+     - BENCH_F
