@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .PHONY: all synth floorplan place equiv equiv-synth early check bench model ci clean FORCE
 
 export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 
 # DESIGN
 field = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')

@@ -27,7 +27,7 @@ First review
      - serious
      - Keyword tokens older than 500 frames are dead at the sum stage, and the
        confidence unit drops a token of zero duration.
-     - BENCH_R1
+     - ``+test=history``
    * - R2
      - Pass 0 after reset reads a token bank that nothing wrote. With random
        or all-ones memories every keyword state survives or a random best
@@ -38,14 +38,15 @@ First review
        reached destination is written (dead if nothing survived), a dead
        source makes no candidate, each lane has an arc count, the seed starts
        as a live zero.
-     - BENCH_R2, gate-level runs from random and all-ones starts
+     - ``+test=graph``, and every run at gate level from random and all-ones
+       starts
    * - R3
      - A core reset after beat 17 makes the intake count beat 18 as beat 0
        for ever after, and a 4-cycle core reset loses about 8 DMA beats.
      - serious
      - ``score_last`` marks beat 31 and the intake resynchronizes on it after
        reset. The DMA stages have their own reset on the valid registers only.
-     - BENCH_R3
+     - ``+test=core_reset``
    * - R4
      - A beam write lands at arc cycle 120 while the threshold still holds the
        old best less beam, and its cycle of arrival varies by one clock.
@@ -53,7 +54,7 @@ First review
      - serious
      - Writes are applied only between passes, and after a core reset the
        ring half resends the whole register image before a frame is decoded.
-     - BENCH_R4
+     - ``+test=writes``, ``+test=core_reset``
    * - R5
      - The ring has no back-pressure and arc writes arrive faster than a
        handshake, so most writes of a load made during a pass or a reset are
@@ -61,7 +62,7 @@ First review
      - serious
      - A 32-entry asynchronous FIFO, graph writes only while run is clear, a
        stated sustained rate, and a sticky lost-write bit.
-     - BENCH_R5
+     - ``+test=workload`` (full load at the full ring rate), ``+test=writes``
    * - R6
      - A late frame (last beat at 250) followed by an early one (last beat at
        424) ends 363 cycles after its last beat.
@@ -87,24 +88,24 @@ First review
        +3,888,608 and prunes every lane.
      - minor
      - Saturate to 23 bits in the sum stage, 23-bit loop.
-     - BENCH_SAT
+     - model tests of the clamp (no bench run drives a sum past the range yet)
    * - R10
      - An unsaturated candidate less beam at the floor wraps to the top and
        prunes the next cycle.
      - minor
      - Best and threshold start at the floor, the subtraction saturates.
-     - BENCH_SAT
+     - model tests of the clamp (no bench run drives a sum past the range yet)
    * - R11
      - ``det_ready`` held low for many frames overflows the detection queue.
      - minor
      - Eight words, new words dropped when full, sticky overflow bit.
-     - BENCH_R11
+     - ``+test=stream``
    * - R12
      - Ring words in the two cycles after ``ring_rst_n`` rises are lost to
        every node downstream.
      - minor
      - The interface note requires four idle ring cycles after release.
-     - BENCH_RESETS
+     - ``+test=resets``, ``+test=sweep``
    * - R13
      - The ECO's new flops join clock leaves that the frozen clock-tree check
        counts.
@@ -167,7 +168,8 @@ keyword lanes were reviewed in the same way.
      - At most eight final states per keyword lane, a queue of 48 (at most 43
        are held while one pass is tested and the next queues), and only
        THRESH writes wait for the tests.
-     - BENCH_CONF, model tests of the queue and of the write rules
+     - ``+test=stream`` (queue overflow), model tests of the queue and of the
+       write rules
    * - L2
      - The register image grew to 41 entries against a 32-entry FIFO, so after
        a ring reset the image could fill the FIFO and host writes at the full
@@ -176,7 +178,7 @@ keyword lanes were reviewed in the same way.
      - The image sender pushes only while at least 27 entries are free, ring
        writes go first, and the interface note states the remaining cause of
        lost writes.
-     - BENCH_RESETS
+     - ``+test=resets``, ``+test=sweep``
    * - L3
      - The stated frame interval of 277 cycles did not follow from the pass
        timing, which allows a pass every 272 cycles.
@@ -194,8 +196,9 @@ keyword lanes were reviewed in the same way.
        the centre band for lane 4, the intake and the DMA bus, while the south
        centre group needs about 0.45 mm2 against 0.29 mm2 of room.
      - minor
-     - A region of about 370 by 370 um, and the south group spreads into the
-       south channel and the lane 0 and lane 1 areas.
+     - The region is sized from the beam loop's measured cell area for 55%
+       fill (306 by 306 um), and the south group spreads into the south
+       channel and the lane 0 and lane 1 areas.
      - floorplan check (region fill), placement picture
 
 Second set of cases
@@ -212,29 +215,29 @@ Second set of cases
    * - A
      - With every filler token pruned the seed becomes dead and nothing is
        detected again until reset.
-     - CASE_A
-     - BENCH_A
+     - Fixed. When lane 0 writes no live token, the seed is its best candidate, pruned or not, and 0 when it made none.
+     - ``+test=graph``
    * - B
      - An asynchronous ``rst_n`` changes a macro's address inside its hold
        window during a read, which can disturb arcs that are never reloaded.
-     - CASE_B
-     - BENCH_B
+     - Fixed. rst_n is sampled by clk, macro enables turn off through clocked registers, and the rest of the core is cleared a cycle later.
+     - ``+test=core_reset``
    * - C
      - Graph writes sent just after run is cleared meet a pass still in
        progress.
-     - CASE_C
-     - BENCH_C
+     - Fixed. Graph writes wait in the FIFO until the pass ends and are then taken, since the run bit was cleared first.
+     - ``+test=writes``
    * - D
      - With run clear while frames keep coming, the score stream's behaviour
        was undefined.
-     - CASE_D
-     - BENCH_D
+     - Fixed. While run is clear, beats are taken and discarded, and decoding resumes with the first frame whose first beat comes after run is set.
+     - ``+test=writes``
    * - E
      - A core reset during a graph load loses writes without setting
        lost-write.
-     - CASE_E
-     - BENCH_E
+     - Fixed. The ring half sets lost_write when a core reset finds a graph write in the FIFO or one arrives during the reset.
+     - ``+test=core_reset``
    * - F
      - Changing only an arc count revives old tokens.
-     - CASE_F
-     - BENCH_F
+     - Fixed. An ARC_COUNT write is a graph write: taken only while stopped, and followed by a token clear.
+     - ``+test=graph``

@@ -293,9 +293,10 @@ spare.
   lane 1 south-east, lane 2 north-west, lane 3 north-east, lane 4 north centre.
 - The beam region sits at the centre of the centre band. It holds the five
   carry registers, five accumulators, ``B`` and ``T`` with their comparators,
-  about 640 flip-flops and 30 comparators (about 75,000 um2), and is sized for
-  about 55% fill, about 370 by 370 um. That leaves about 125 um of the centre
-  band above and below it for lane 4, the score intake and the DMA bus.
+  about 640 flip-flops and 30 comparators. The flow sizes it from the
+  measured cell area of the beam loop for 55% fill, which comes to about 306
+  by 306 um (51,500 um2 of cells). That leaves about 150 um of the centre band
+  above and below it for lane 4, the score intake and the DMA bus.
 - The score intake sits at the north centre. The ring node, config crossing,
   confidence unit and detection queue sit at the south centre beside the
   history memory. They hold about 3,000 flip-flops (about 0.22 mm2 of cells),

@@ -102,18 +102,69 @@ proc centroid {insts} {
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 
-proc quadrant_share {insts quadrant} {
+# Areas are the quadrants (SW, SE, NW, NE) and the north centre (N), the
+# middle half of the north half.
+proc area_share {insts area} {
   lassign [block_box getCoreArea] x0 y0 x1 y1
   set centre_x [expr {($x0 + $x1) / 2.0}]
   set centre_y [expr {($y0 + $y1) / 2.0}]
+  set quarter [expr {($x1 - $x0) / 4.0}]
   set count 0
   foreach inst $insts {
     set bbox [$inst getBBox]
-    set north [expr {[ord::dbu_to_microns [$bbox yCenter]] > $centre_y}]
-    set east [expr {[ord::dbu_to_microns [$bbox xCenter]] > $centre_x}]
-    if {[string cat [expr {$north ? "N" : "S"}] [expr {$east ? "E" : "W"}]] eq $quadrant} {
-      incr count
+    set x [ord::dbu_to_microns [$bbox xCenter]]
+    set y [ord::dbu_to_microns [$bbox yCenter]]
+    set north [expr {$y > $centre_y}]
+    if {$area eq "N"} {
+      set inside [expr {$north && abs($x - $centre_x) < $quarter}]
+    } else {
+      set inside [expr {[string cat [expr {$north ? "N" : "S"}] [expr {$x > $centre_x ? "E" : "W"}]] eq $area}]
     }
+    incr count $inside
   }
   return [expr {double($count) / [llength $insts]}]
+}
+
+# PATH GROUPS
+# Worst setup path at the slow corner of each part of the pipeline: the beam
+# loop within its region, the lanes' operand and sum stages, the way from the
+# lanes to the carry registers, macro reads and inputs, and the ports.
+proc path_group_slacks {file} {
+  set beam [get_cells -quiet {u_beam.*}]
+  set carry [get_cells -quiet {u_beam.carry_*}]
+  set loop [get_cells -quiet {u_beam.best_score* u_beam.threshold* u_beam.group_*}]
+  set operands [get_cells -quiet {g_lane*.u_lane.operand_offset*}]
+  set sums [get_cells -quiet {g_lane*.u_lane.candidate*}]
+  set macros [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+  foreach {name cells} [list beam $beam carry $carry loop $loop operands $operands sums $sums macros $macros] {
+    if {![llength $cells]} {
+      error "no cells for the $name path group"
+    }
+  }
+  set groups [list \
+    beam_loop [list -from $beam -to $loop] \
+    operand_stage [list -to $operands] \
+    sum_stage [list -to $sums] \
+    carry_stage [list -to $carry] \
+    macro_reads [list -from $macros] \
+    macro_inputs [list -to $macros] \
+    inputs [list -from [all_inputs]] \
+    outputs [list -to [all_outputs]]]
+  set channel [open $file w]
+  set slacks {}
+  foreach {name options} $groups {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 {*}$options]
+    if {![llength $paths]} {
+      lappend slacks "$name none"
+      continue
+    }
+    set path [lindex $paths 0]
+    lappend slacks [format "%s %.3f" $name [sta::time_sta_ui [$path slack]]]
+    puts $channel "$name"
+    close $channel
+    report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 {*}$options >> $file
+    set channel [open $file a]
+  }
+  close $channel
+  return [join $slacks ", "]
 }

@@ -13,13 +13,13 @@ link_design $design
 set memories [find_macros]
 
 # CORE SIZE
-# Flops count at the size of their scan twins. Where the macro rows need more
+# Flops count at the size of their scan twins. Where the macro tiers need more
 # than the utilization target gives, the core grows to fit them.
 lassign [scan_equivalent_area] cell_area macro_area
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 set core_height [expr {$core_width / $aspect_ratio}]
-lassign [macro_rows_extent $memories] least_width least_height
+lassign [macro_tiers_extent $memories] least_width least_height
 set core_width [expr {max($core_width, $least_width)}]
 set core_height [expr {max($core_height, $least_height)}]
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
@@ -44,7 +44,7 @@ cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y \
   -row_min_width [expr {$topmetal1_strap_pitch + $topmetal1_strap_width}]
 
 # PINS
-place_block_pins
+place_block_pins $memories
 
 # SCAN FLOPS
 set swapped [swap_scan_flops]
@@ -63,9 +63,11 @@ foreach net {VDD VSS} {
 set report [open $out_dir/floorplan.txt w]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 figure $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
-figure $report [format "least core for the macro rows %.2f x %.2f um" $least_width $least_height]
+figure $report [format "least core for the macro tiers %.2f x %.2f um" $least_width $least_height]
 figure $report [format "scan cell area %.0f um2 (%d flops swapped), macro area %.0f um2, utilization %.3f" \
                 $cell_area $swapped $macro_area $utilization]
+lassign [centre_band $memories] band_low band_high
+figure $report [format "centre band from %.2f to %.2f um, %.2f um high" $band_low $band_high [expr {$band_high - $band_low}]]
 dict for {key place} $places {
   lassign $place x y orient
   figure $report [format "%-8s %-45s %9.3f %9.3f %s" $key [[dict get $memories $key] getName] $x $y $orient]

@@ -148,3 +148,64 @@ proc pin_span {pattern} {
   }
   return [list $low $high]
 }
+
+# REPAIR BUFFERS
+# New cells join a region's group where every cell that they connect to,
+# through other new cells, belongs to it already.
+proc join_region_buffers {name existing} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $name]
+  set members [dict create]
+  foreach inst [$group getInsts] {
+    dict set members [$inst getId] 1
+  }
+  set fresh [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getId]]} {
+      dict set fresh [$inst getId] $inst
+    }
+  }
+  set joined 0
+  set visited [dict create]
+  dict for {id inst} $fresh {
+    if {[dict exists $visited $id]} {
+      continue
+    }
+    set component {}
+    set inside 1
+    set pending [list $inst]
+    dict set visited $id 1
+    while {[llength $pending]} {
+      set pending [lassign $pending cell]
+      lappend component $cell
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[llength [$net getBTerms]]} {
+          set inside 0
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          set other_id [$neighbour getId]
+          if {[dict exists $fresh $other_id]} {
+            if {![dict exists $visited $other_id]} {
+              dict set visited $other_id 1
+              lappend pending $neighbour
+            }
+          } elseif {![dict exists $members $other_id]} {
+            set inside 0
+          }
+        }
+      }
+    }
+    if {$inside} {
+      foreach cell $component {
+        $group addInst $cell
+        incr joined
+      }
+    }
+  }
+  return $joined
+}

@@ -310,6 +310,9 @@ proc order_chains {units chain_count loose} {
         break
       }
     }
+    if {$last < 0} {
+      error "a stripe of [llength $chain_units] registers holds nothing but unpaired first stages"
+    }
     set chain_units [concat [lrange $chain_units 0 [expr {$last - 1}]] \
                             [lrange $chain_units [expr {$last + 1}] end] [list [lindex $chain_units $last]]]
     set flops {}
@@ -356,7 +359,7 @@ proc drive_scan_out {port net} {
 
 # STITCHING
 proc stitch_scan_chains {chain_file} {
-  global scan_chain_count ring_scan_chains
+  global scan_chain_count core_scan_chains ring_scan_chains
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -395,17 +398,19 @@ proc stitch_scan_chains {chain_file} {
   }
   set followers [dict values $paired]
 
-  # chains per domain; the ring clock takes the chains that the constraints give it
+  # chains per domain, on the scan bits that the constraints give each clock
   set ports [lsort [dict keys $members]]
   if {[lsort $ports] ne {clk ring_clk}} {
     error "registers on clocks $ports, expected clk and ring_clk"
   }
-  set indices [dict create ring_clk $ring_scan_chains clk {}]
+  set every {}
   for {set index 0} {$index < $scan_chain_count} {incr index} {
-    if {$index ni $ring_scan_chains} {
-      dict lappend indices clk $index
-    }
+    lappend every $index
   }
+  if {[lsort -integer [concat $core_scan_chains $ring_scan_chains]] ne $every} {
+    error "scan bits $core_scan_chains on clk and $ring_scan_chains on ring_clk do not share out 0 to [expr {$scan_chain_count - 1}]"
+  }
+  set indices [dict create clk $core_scan_chains ring_clk $ring_scan_chains]
 
   # order, then connect
   set out [open $chain_file w]
@@ -424,6 +429,12 @@ proc stitch_scan_chains {chain_file} {
       }
     }
     set chains [order_chains $units [llength [dict get $indices $port]] $loose]
+    foreach chain $chains {
+      set last [lindex $chain end]
+      if {$last eq "" || [$last getName] in $loose || [dict exists $paired [$last getName]]} {
+        error "a $port chain is empty or ends on a synchronizer's first stage"
+      }
+    }
     foreach index [dict get $indices $port] chain $chains {
       set previous [port_net "scan_in\[$index\]"]
       foreach inst $chain {

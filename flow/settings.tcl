@@ -5,9 +5,13 @@ set threads [expr {[info exists env(THREADS)] ? min($env(THREADS), 4) : 4}]
 set_thread_count $threads
 
 # KIT
+# Sign-off reads the DEF with the flow platform's technology and cell LEF,
+# whose generated via rules (viagen56, viagen67) are not the kit's, so the
+# layout is made with the same files.
 set kit_dir $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_lef_dir $env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef_dir/sg13g2_tech.lef
+set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
 set macro_masters {
   RM_IHPSG13_1P_256x48_c2_bm_bist
   RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -65,11 +69,28 @@ set aspect_ratio 2.0
 set die_margin_x 10.08
 set die_margin_y 11.34
 set pin_channel 60.0
+set tier_gap_min 60.0
 set macro_side_gap 19.2
-set centre_gap_min 240.0
+set score_pin_gap_min 100.0
+set south_pin_gap_min 240.0
+set centre_band_min 490.0
 set macro_halo_x 4.8
 set macro_halo_y 3.78
 set history_offset 57.6
+
+# MACRO TIERS
+# Each list runs west to east. The edge tiers stand against the north and
+# south edges of the core, the inner tiers face the centre band.
+set memory_kinds {
+  RM_IHPSG13_1P_256x48_c2_bm_bist arc
+  RM_IHPSG13_2P_512x32_c2_bm_bist token
+  RM_IHPSG13_2P_256x16_c2_bm_bist score
+  RM_IHPSG13_1P_512x32_c2_bm_bist history
+}
+set north_edge_tier {arc2 score2 score4 score3 arc3}
+set north_inner_tier {token2 arc4 token4 token3}
+set south_edge_tier {arc0 score0 score1 arc1}
+set south_inner_tier {token0 history token1}
 
 # PINS
 set pin_pitch_tracks 4
@@ -94,9 +115,12 @@ set topmetal1_strap_offset 18.9
 # PLACEMENT
 set place_density 0.60
 
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
 # SCAN
 set scan_chain_count 8
-set ring_chain_max 2
+set core_scan_chains {0 1 2 3 4 5}
 set ring_scan_chains {6 7}
 set async_ports {rst_n ring_rst_n dma_rst_n}
 set scan_enable_fanout_max 16

@@ -6,8 +6,9 @@ import re
 import sys
 from collections import defaultdict
 
-MACRO_NAME = re.compile(r"g_lane\\?\[(\d+)\\?\][./]u_lane[./]u_(arc|token|score)_ram[./]u_macro$")
-HISTORY_NAME = re.compile(r"u_history[./]u_history_ram[./]u_macro$")
+LANE_NAME = re.compile(r"^g_lane\\?\[(\d+)\\?\]")
+BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+$")
+TIERS = ["north_edge_tier", "north_inner_tier", "south_edge_tier", "south_inner_tier"]
 ORIENT_PIN_EDGE = {"N": "south", "FS": "north", "S": "north", "FN": "south"}
 DIE_PORT_SIDES = [
     ("score_*", "north"),
@@ -95,8 +96,10 @@ def read_def(path):
             continue
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
         design["pins"][match.group(1)] = {
             "net": match.group(2),
+            "direction": direction.group(1) if direction else "INOUT",
             "special": "+ SPECIAL" in entry,
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(1)) / units if place else None,
@@ -232,20 +235,70 @@ def check_aspect(report, settings, core):
                 "aspect", f"core {width:.2f} x {height:.2f} um, {ratio:.2f}:1 east-west")
 
 
-def check_macros(report, settings, design, lef, core, grid):
+def memory_lanes(design, lef, pins_of, name):
+    """Lanes whose registers capture the read data of a macro, through buffers."""
+    master = lef[design["components"][name]["master"]]
+    pending = [pins_of[(name, pin)] for pin, info in master["pins"].items()
+               if info["direction"] == "OUTPUT" and (name, pin) in pins_of]
+    seen = set()
+    lanes = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN" or inst == name:
+                continue
+            cell = design["components"][inst]["master"]
+            if lef[cell]["pins"].get(pin, {}).get("direction") != "INPUT":
+                continue
+            if BUFFER.match(cell):
+                out = next((pins_of.get((inst, p)) for p, info in lef[cell]["pins"].items()
+                            if info["direction"] == "OUTPUT"), None)
+                if out:
+                    pending.append(out)
+            elif re.match(r"sg13g2_s?df", cell):
+                match = LANE_NAME.match(inst)
+                if match:
+                    lanes.add(int(match.group(1)))
+    return lanes
+
+
+def find_memories(report, settings, design, lef):
+    kinds = dict(zip(settings["memory_kinds"][0::2], settings["memory_kinds"][1::2]))
+    planned = [key for tier in TIERS for key in settings[tier]]
+    pins_of = connectivity(design)
     memories = {}
+    faults = []
     for name, component in design["components"].items():
         if lef[component["master"]]["class"] != "BLOCK":
             continue
-        match = MACRO_NAME.search(name)
-        if match:
-            memories[f"{match.group(2)}{match.group(1)}"] = name
-        elif HISTORY_NAME.search(name):
-            memories["history"] = name
+        kind = kinds.get(component["master"])
+        lanes = memory_lanes(design, lef, pins_of, name)
+        if kind is None:
+            faults.append(f"{name} is a {component['master']}, no memory of the plan")
+            continue
+        if kind == "history":
+            key = "history" if not lanes else None
         else:
-            report.line(False, "macros", f"{name} belongs to no memory of the plan")
-    report.line(len(memories) == 13, "macros", f"{len(memories)} of 13 memories found")
+            key = f"{kind}{min(lanes)}" if len(lanes) == 1 else None
+        if key is None:
+            faults.append(f"{kind} macro {name} is read by lanes {sorted(lanes)}")
+        elif key in memories:
+            faults.append(f"{name} and {memories[key]} both read as {key}")
+        elif key not in planned:
+            faults.append(f"{name} ({key}) has no place in the tiers")
+        else:
+            memories[key] = name
+    missing = [key for key in planned if key not in memories]
+    report.line(not faults and not missing and len(memories) == len(planned), "macros",
+                f"{len(memories)} of {len(planned)} memories found by master and read data"
+                + (f"; missing {missing}" if missing else "") + (f"; {faults[:3]}" if faults else ""))
+    return memories
 
+
+def check_macros(report, settings, design, lef, core, grid, memories):
     centre_y = (core[1] + core[3]) / 2.0
     boxes = {key: macro_box(design["components"][name], lef) for key, name in memories.items()}
     channel = settings["pin_channel"]
@@ -262,28 +315,78 @@ def check_macros(report, settings, design, lef, core, grid):
         front = front_box(box, edge, channel) if edge else None
         blocked = [other for other, other_box in boxes.items() if other != key and front and overlaps(front, other_box)]
         in_core = front is not None and front[1] >= core[1] - 1e-6 and front[3] <= core[3] + 1e-6
-        depth = channel
-        if edge:
-            gaps = [channel * 10]
-            for other, other_box in boxes.items():
-                if other == key or not (other_box[0] < box[2] and box[0] < other_box[2]):
-                    continue
-                if edge == "south" and other_box[3] <= box[1]:
-                    gaps.append(box[1] - other_box[3])
-                if edge == "north" and other_box[1] >= box[3]:
-                    gaps.append(other_box[1] - box[3])
-            depth = min(gaps)
+        ahead = [other_box[1] - box[3] if edge == "north" else box[1] - other_box[3]
+                 for other, other_box in boxes.items()
+                 if other != key and edge and other_box[0] < box[2] and box[0] < other_box[2]
+                 and (other_box[1] >= box[3] if edge == "north" else other_box[3] <= box[1])]
+        depth = min(ahead) if ahead else None
         ok = inside and on_grid and fixed and not clashes and edges == {"south"} and edge == wanted and not blocked and in_core
         report.line(ok, f"macro {key}",
                     f"{component['orient']} at ({component['x']:.3f}, {component['y']:.3f}), pins face {edge} (want {wanted}), "
-                    f"channel {'open' if depth >= channel * 10 else f'{depth:.1f} um'}"
+                    f"channel {'open to the centre band' if depth is None else f'{depth:.1f} um'}"
                     + ("" if inside else ", outside the core") + ("" if on_grid else ", off grid")
                     + ("" if fixed else ", not fixed") + (f", overlaps {clashes}" if clashes else "")
                     + (f", channel blocked by {blocked}" if blocked else "") + ("" if in_core else ", channel leaves the core"))
     return boxes
 
 
-def check_pins(report, settings, design):
+def check_tiers(report, settings, boxes, core, row_height):
+    """Order and tier of every macro, the channels behind the inner tiers and their openings."""
+    site = settings["site_width"]
+    gap_min = settings["tier_gap_min"]
+    channel_min = settings["pin_channel"]
+    centre_x = (core[0] + core[2]) / 2.0
+    for side in ("north", "south"):
+        edge_keys = [k for k in settings[f"{side}_edge_tier"] if k in boxes]
+        inner_keys = [k for k in settings[f"{side}_inner_tier"] if k in boxes]
+        faults = []
+
+        # tiers and order
+        for key in edge_keys:
+            box = boxes[key]
+            if (box[3] < core[3] - row_height) if side == "north" else (box[1] > core[1] + row_height):
+                faults.append(f"{key} is off the {side} edge")
+        for key in inner_keys:
+            box = boxes[key]
+            if (box[3] >= core[3] - row_height) if side == "north" else (box[1] <= core[1] + row_height):
+                faults.append(f"{key} stands on the {side} edge, not in the inner tier")
+        for keys in (edge_keys, inner_keys):
+            order = sorted(keys, key=lambda k: boxes[k][0])
+            if order != keys:
+                faults.append(f"order west to east {order}, planned {keys}")
+            if keys and (boxes[keys[0]][0] > core[0] + site or boxes[keys[-1]][2] < core[2] - site):
+                faults.append(f"{keys[0]} and {keys[-1]} are not in the corners")
+        if len(edge_keys) % 2:
+            middle = boxes[edge_keys[len(edge_keys) // 2]]
+            offset = (middle[0] + middle[2]) / 2.0 - centre_x
+            if abs(offset) > 2 * site:
+                faults.append(f"{edge_keys[len(edge_keys) // 2]} is {offset:.1f} um off the centre")
+        if "history" in inner_keys:
+            box = boxes["history"]
+            if box[0] < centre_x < box[2]:
+                faults.append("the history covers the centre line")
+            if min(abs(box[0] - centre_x), abs(box[2] - centre_x)) > 0.1 * (core[2] - core[0]):
+                faults.append("the history is not beside the centre")
+
+        # channel between the tiers, and the inner tier's openings into the centre band
+        if side == "north":
+            channel = min(boxes[k][1] for k in edge_keys) - max(boxes[k][3] for k in inner_keys)
+        else:
+            channel = min(boxes[k][1] for k in inner_keys) - max(boxes[k][3] for k in edge_keys)
+        order = sorted(inner_keys, key=lambda k: boxes[k][0])
+        gaps = [(a, b, boxes[b][0] - boxes[a][2]) for a, b in zip(order, order[1:])]
+        narrow = [f"{a}-{b} {width:.1f} um" for a, b, width in gaps if width < gap_min]
+        if channel < channel_min:
+            faults.append(f"channel behind the inner tier {channel:.1f} um")
+        if narrow:
+            faults.append(f"inner tier gaps under {gap_min:.0f} um: {narrow}")
+        report.line(not faults, f"{side} tiers",
+                    f"edge {edge_keys}, inner {inner_keys}, channel {channel:.1f} um, inner gaps "
+                    + ", ".join(f"{width:.1f}" for _, _, width in gaps) + " um"
+                    + (f"; {faults}" if faults else ""))
+
+
+def check_pins(report, settings, design, boxes, core):
     die = design["die"]
     centre_x = (die[0] + die[2]) / 2.0
     top = ROUTING_ORDER.index(settings["top_signal_layer"])
@@ -305,9 +408,52 @@ def check_pins(report, settings, design):
             wrong.append(f"{name} on {pin['layer']}")
     clk = design["pins"].get("clk")
     clk_offset = abs(clk["x"] - centre_x) if clk and clk["x"] is not None else math.inf
-    report.line(not wrong, "pins", f"{len(design['pins'])} pins by interface and edge, clk {clk_offset:.1f} um from the south centre"
+    report.line(not wrong, "pins", f"{len(design['pins'])} pins by interface and edge"
                 + (f"; {len(wrong)} wrong, such as {wrong[:3]}" if wrong else ""))
     report.line(clk_offset <= 20.0, "clock pin", f"clk {clk_offset:.1f} um from the centre of the south edge")
+
+    def placed(pattern):
+        return [p for n, p in design["pins"].items() if not p["special"] and p["x"] is not None and port_matches(n, pattern)]
+
+    # score pins in the north edge gaps on both sides of the middle score memory
+    north = settings["north_edge_tier"]
+    middle = len(north) // 2
+    if all(k in boxes for k in north[middle - 1:middle + 2]):
+        west_gap = (boxes[north[middle - 1]][2], boxes[north[middle]][0])
+        east_gap = (boxes[north[middle]][2], boxes[north[middle + 1]][0])
+        score = placed("score_*")
+        west = [p for p in score if west_gap[0] <= p["x"] <= west_gap[1]]
+        east = [p for p in score if east_gap[0] <= p["x"] <= east_gap[1]]
+        report.line(score and west and east and len(west) + len(east) == len(score), "score pins",
+                    f"{len(west)} in the gap {west_gap[0]:.1f} to {west_gap[1]:.1f} um, {len(east)} in the gap "
+                    f"{east_gap[0]:.1f} to {east_gap[1]:.1f} um, of {len(score)}")
+    else:
+        report.line(False, "score pins", f"no macros for the gaps beside {north[middle]}")
+
+    # south pins in the gap of the south edge tier
+    south = settings["south_edge_tier"]
+    middle = len(south) // 2
+    if all(k in boxes for k in south[middle - 1:middle + 1]):
+        gap = (boxes[south[middle - 1]][2], boxes[south[middle]][0])
+        names = [n for n, p in design["pins"].items() if not p["special"] and p["y"] is not None and abs(p["y"] - die[1]) < 1.0]
+        outside = [n for n in names if not gap[0] <= design["pins"][n]["x"] <= gap[1]]
+        report.line(names and not outside, "south pins", f"{len(names)} in the south tier gap {gap[0]:.1f} to {gap[1]:.1f} um"
+                    + (f"; {len(outside)} outside, such as {outside[:3]}" if outside else ""))
+    else:
+        report.line(False, "south pins", "no macros for the south gap")
+
+    # DMA pins in the centre band
+    band = centre_band(settings, boxes)
+    dma = placed("dma_in_*") + placed("dma_out_*")
+    outside = [p for p in dma if not band[0] <= p["y"] <= band[1]]
+    report.line(dma and not outside, "dma pins", f"{len(dma)} in the centre band {band[0]:.1f} to {band[1]:.1f} um"
+                + (f"; {len(outside)} outside" if outside else ""))
+
+
+def centre_band(settings, boxes):
+    low = max((boxes[k][3] for k in settings["south_inner_tier"] if k in boxes), default=0.0)
+    high = min((boxes[k][1] for k in settings["north_inner_tier"] if k in boxes), default=0.0)
+    return low, high
 
 
 def cell_fill(design, lef, box):
@@ -324,30 +470,40 @@ def cell_fill(design, lef, box):
     return area / ((box[2] - box[0]) * (box[3] - box[1]))
 
 
-def check_regions(report, settings, design, lef):
-    die = design["die"]
+def check_regions(report, settings, design, lef, boxes):
     region = design["regions"].get("beam_loop")
     if region is None:
         report.line(False, "beam region", "no region beam_loop")
         return
+    core_x = (design["die"][0] + design["die"][2]) / 2.0
+    band = centre_band(settings, boxes)
     width = region[2] - region[0]
     height = region[3] - region[1]
-    offset = math.hypot((region[0] + region[2] - die[0] - die[2]) / 2.0, (region[1] + region[3] - die[1] - die[3]) / 2.0)
+    offset_x = (region[0] + region[2]) / 2.0 - core_x
+    offset_y = (region[1] + region[3]) / 2.0 - (band[0] + band[1]) / 2.0
+    members = design["groups"].get("beam_loop", [])
+    member_area = sum(lef[design["components"][m]["master"]]["size"][0] * lef[design["components"][m]["master"]]["size"][1]
+                      for m in members if m in design["components"])
+    planned = member_area / (width * height)
     fill = cell_fill(design, lef, region)
-    members = len(design["groups"].get("beam_loop", []))
-    report.line(offset <= 0.25 * max(width, height) and settings["beam_side_min"] - 1 <= width <= settings["beam_side_max"] + 1,
-                "beam region", f"{width:.0f} x {height:.0f} um, centre {offset:.0f} um from the die centre, {members} cells")
-    report.line(fill <= settings["beam_fill_max"], "beam fill",
-                f"placed fill {fill:.3f} (plan {settings['beam_fill']:.2f}, ceiling {settings['beam_fill_max']:.2f})")
+    report.line(abs(offset_x) <= 2 * settings["site_width"] and abs(offset_y) <= settings["row_height"]
+                and abs(width - height) <= settings["row_height"]
+                and settings["beam_side_min"] - 1 <= width <= settings["beam_side_max"] + 1,
+                "beam region", f"{width:.1f} x {height:.1f} um, {offset_x:.1f} um east and {offset_y:.1f} um north of the "
+                f"centre of the centre band, {len(members)} cells of {member_area:.0f} um2")
+    report.line(abs(planned - settings["beam_fill"]) <= 0.05 and fill <= settings["beam_fill_max"], "beam fill",
+                f"group fill {planned:.3f}, placed fill {fill:.3f} (plan {settings['beam_fill']:.2f}, ceiling {settings['beam_fill_max']:.2f})")
     for name in ("dma_stage1", "dma_stage2"):
         box = design["regions"].get(name)
         if box is None:
             report.line(False, name, "region missing")
             continue
-        edge_gap = box[0] - die[0] if name == "dma_stage1" else die[2] - box[2]
+        edge_gap = box[0] - design["die"][0] if name == "dma_stage1" else design["die"][2] - box[2]
         reach = box[2] - box[0]
-        report.line(reach <= settings["dma_reach"] + 1 and edge_gap <= settings["die_margin_x"] + 1, name,
-                    f"{reach:.0f} um wide at the {'west' if name == 'dma_stage1' else 'east'} edge, fill {cell_fill(design, lef, box):.3f}")
+        inside = band[0] <= box[1] and box[3] <= band[1]
+        report.line(reach <= settings["dma_reach"] + 1 and edge_gap <= settings["die_margin_x"] + 1 and inside, name,
+                    f"{reach:.0f} um wide at the {'west' if name == 'dma_stage1' else 'east'} edge, "
+                    f"{'inside' if inside else 'outside'} the centre band, fill {cell_fill(design, lef, box):.3f}")
 
 
 def connectivity(design):
@@ -361,7 +517,7 @@ def connectivity(design):
 def net_driver(design, lef, net):
     for inst, pin in design["nets"].get(net, []):
         if inst == "PIN":
-            if pin in design["pins"] and not pin.startswith("scan_out"):
+            if design["pins"].get(pin, {}).get("direction") == "INPUT":
                 return ("PIN", pin)
             continue
         master = lef[design["components"][inst]["master"]]
@@ -433,18 +589,20 @@ def check_chains(report, settings, design, lef, chain_file):
             faults.append(f"chain {chain['index']} mixes clocks {sorted(map(str, clocks))}")
         lengths[chain["clock"]].append(len(members))
         last = members[-1] if members else None
-        if last and first_stage(design, lef, pins_of, flops, last, chain["clock"], settings["async_ports"], cache):
+        if last is None:
+            faults.append(f"chain {chain['index']} is empty")
+        elif first_stage(design, lef, pins_of, flops, last, chain["clock"], settings["async_ports"], cache):
             faults.append(f"chain {chain['index']} ends on the synchronizer stage {last}")
     missing = flops - seen
-    ring = [c for c in chains if c["clock"] == "ring_clk"]
     report.line(len(chains) == settings["scan_chain_count"] and not faults and not missing, "scan chains",
                 f"{len(chains)} chains, lengths {dict(lengths)}"
+                + ("" if any("synchronizer" in f for f in faults) else ", none ends on a synchronizer's first stage")
                 + (f"; {len(missing)} registers on no chain" if missing else "")
                 + (f"; {faults[:3]}" if faults else ""))
-    ring_indices = sorted(c["index"] for c in ring)
-    wanted = sorted(int(v) for v in settings["ring_scan_chains"])
-    report.line(1 <= len(ring) <= settings["ring_chain_max"] and ring_indices == wanted, "ring chains",
-                f"chains {ring_indices} hold the ring_clk registers (constraints give {wanted})")
+    for clock, name in (("clk", "core_scan_chains"), ("ring_clk", "ring_scan_chains")):
+        indices = sorted(c["index"] for c in chains if c["clock"] == clock)
+        wanted = sorted(int(v) for v in settings[name])
+        report.line(indices == wanted, f"{clock} chains", f"scan bits {indices} hold the {clock} registers (constraints give {wanted})")
     balanced = all(max(v) - min(v) <= 2 for v in lengths.values())
     report.line(balanced, "chain balance", "within 2 registers in each clock domain")
 
@@ -454,23 +612,54 @@ def source_through_buffers(design, lef, pins_of, net):
         driver = net_driver(design, lef, net)
         if driver is None or driver[0] == "PIN":
             return driver
-        if not re.match(r"sg13g2_(buf|inv)_\d+$", design["components"][driver[0]]["master"]):
+        if not BUFFER.match(design["components"][driver[0]]["master"]):
             return driver
         net = pins_of.get((driver[0], "A"))
     return None
 
 
+def cone_sources(design, lef, pins_of, flops, net):
+    """Ports, registers, macros and ties within three gates (buffers aside) of a net."""
+    sources = []
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        net, depth = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        driver = net_driver(design, lef, net)
+        if driver is None:
+            continue
+        if driver[0] == "PIN":
+            sources.append(driver)
+            continue
+        master = design["components"][driver[0]]["master"]
+        if driver[0] in flops or lef[master]["class"] == "BLOCK" or master.startswith("sg13g2_tie"):
+            sources.append(driver)
+            continue
+        step = depth if BUFFER.match(master) else depth + 1
+        if step > 3:
+            continue
+        for pin, info in lef[master]["pins"].items():
+            if info["direction"] == "INPUT" and info["use"] == "SIGNAL":
+                pending.append((pins_of.get((driver[0], pin)), step))
+    return sources
+
+
 def first_stage(design, lef, pins_of, flops, flop, clock, async_ports, cache):
-    source = source_through_buffers(design, lef, pins_of, pins_of.get((flop, "D")))
-    if source is None:
-        return False
-    if source[0] == "PIN":
-        return source[1] in async_ports
-    if source[0] in flops:
-        return clock_port(design, lef, pins_of, source[0], cache) != clock
-    if design["components"][source[0]]["master"].startswith("sg13g2_tie"):
-        reset = source_through_buffers(design, lef, pins_of, pins_of.get((flop, "RESET_B")))
-        return reset is not None and reset[0] == "PIN" and reset[1] in async_ports
+    """A register that samples another clock or an asynchronous port, or holds a tie under such a reset."""
+    for source in cone_sources(design, lef, pins_of, flops, pins_of.get((flop, "D"))):
+        if source[0] == "PIN":
+            if source[1] in async_ports:
+                return True
+        elif source[0] in flops:
+            if clock_port(design, lef, pins_of, source[0], cache) != clock:
+                return True
+        elif design["components"][source[0]]["master"].startswith("sg13g2_tie"):
+            reset = source_through_buffers(design, lef, pins_of, pins_of.get((flop, "RESET_B")))
+            if reset is not None and reset[0] == "PIN" and reset[1] in async_ports:
+                return True
     return False
 
 
@@ -483,7 +672,7 @@ def behind_buffers(design, lef, pins_of, net, source):
         if driver is None or driver[0] == "PIN":
             return False
         master = design["components"][driver[0]]["master"]
-        if not re.match(r"sg13g2_(buf|inv)_\d+$", master):
+        if not BUFFER.match(master):
             return False
         inverted ^= "_inv_" in master
         net = pins_of.get((driver[0], "A"))
@@ -545,7 +734,7 @@ def main():
     parser.add_argument("--floorplan", help="default the floorplan stage's DEF beside the placed one")
     parser.add_argument("placed", nargs="?", default="build/kws_decoder/place/kws_decoder.def")
     parser.add_argument("--chains", help="default scan_chains.txt beside the placed DEF")
-    parser.add_argument("--lef", action="append", help="LEF files; default the kit's from PDK_ROOT")
+    parser.add_argument("--lef", action="append", help="LEF files; default the layout's, from FLOW_HOME and PDK_ROOT")
     args = parser.parse_args()
     place_dir = os.path.dirname(os.path.abspath(args.placed))
     if args.floorplan is None:
@@ -561,7 +750,8 @@ def main():
     lefs = args.lef
     if not lefs:
         kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-        lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+        platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+        lefs = [os.path.join(platform, "sg13g2_stdcell.lef")]
         lefs += [os.path.join(kit, "sg13g2_sram", "lef", f"{m}.lef") for m in settings["macro_masters"]]
     lef = {}
     for path in lefs:
@@ -577,9 +767,11 @@ def main():
     report = Report()
     check_utilization(report, settings, floorplan, placed, lef, core)
     check_aspect(report, settings, core)
-    check_macros(report, settings, placed, lef, core, grid)
-    check_pins(report, settings, placed)
-    check_regions(report, settings, placed, lef)
+    memories = find_memories(report, settings, placed, lef)
+    boxes = check_macros(report, settings, placed, lef, core, grid, memories)
+    check_tiers(report, settings, boxes, core, settings["row_height"])
+    check_pins(report, settings, placed, boxes, core)
+    check_regions(report, settings, placed, lef, boxes)
     check_chains(report, settings, placed, lef, args.chains)
     check_layers(report, settings)
     check_straps(report, settings, placed, core)
