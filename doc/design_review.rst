@@ -165,7 +165,7 @@ keyword lanes were reviewed in the same way.
        tested. With 32 tests after a pass, register writes that wait for the
        confidence unit find no free cycle at the full frame rate.
      - serious
-     - At most eight final states per keyword lane, a queue of 48 (at most 43
+     - At most eight final states per keyword lane, a queue of 48 (at most 44
        are held while one pass is tested and the next queues), and only
        THRESH writes wait for the tests.
      - ``+test=stream`` (queue overflow), model tests of the queue and of the

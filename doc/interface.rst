@@ -224,7 +224,8 @@ Causes of lost_write
     307 clk cycles), so this happens only when writes arrive at the full rate
     across several passes that follow each other within 300 cycles
   - a graph write while the run bit is set in the core
-  - a graph write that arrives while the core is in reset
+  - a write to ARC_COUNT, ARC_ADDR or ARC_DATA that arrives while the core is
+    in reset
   - a core reset while a graph write is still in the FIFO
 
 Register image
@@ -304,6 +305,19 @@ Further rules
   groups, every write counts, in arc order.
 - Only history word 0 is written by the clear. A live token never reaches a
   history word older than its own start frame, so the others need no clear.
+- Bits outside a register's fields are not stored and read as 0. Address
+  0x3FF carries the image's end marker inside the block, so a ring write to it
+  is not passed to the core.
+- The ring half sees the core's reads of the FIFO up to three ring cycles
+  late. A write can therefore find the FIFO full just after the core has taken
+  an entry, and a graph write that the core took in the last three ring cycles
+  before a core reset can still count as lost.
+- While passes follow each other back to back and every pass queues final
+  tokens, a THRESH write waits for a pass that ends with nothing to test, and
+  the writes behind it wait too. At the customer's frame interval of 10 ms
+  this never arises.
+- During a core reset, STATUS writes and writes to unused addresses update
+  only the ring node.
 - A core reset clears the core's copies of the registers, the FIFO, the
   sticky bits held in the core and both queues. The arcs, the history, the
   ring node's registers and the DMA stages are kept.

@@ -164,7 +164,7 @@ Confidence
   in one cycle in lane order. A keyword lane's graph may have at most eight
   final states, so a pass queues at most 32 tokens. The queue holds 48,
   because the next pass can queue its first tokens while the last ones of the
-  previous pass still wait (at most 43 held at once). After the pass ends each
+  previous pass still wait (at most 44 held at once). After the pass ends each
   entry is tested in order, one a cycle.
 
   - duration ``d = (k - s) mod 512``; a token of zero duration is dropped
@@ -206,7 +206,9 @@ Pass timing, which the reference model follows exactly:
   in L+1 to L+4
 - the pass starts in cycle ``P = L+5`` if the run bit is set then, else the
   frame is dropped
-- arc i is fetched in cycle P+i
+- arc i's address reaches the arc memory in cycle P+i-1, and every macro
+  read takes one cycle between its address and data registers, so a final
+  token of a group whose last arc is i enters the confidence queue in P+i+7
 - the pass ends in cycle ``E = P+266``, when the frame-end word is pushed and
   the history written; the finish time seen at the ports is therefore
   ``E+1-L = 272`` cycles against the limit of 280

@@ -2,7 +2,7 @@
 module beam_loop
   import kws_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

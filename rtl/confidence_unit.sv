@@ -1,6 +1,6 @@
 // Queue of keyword final tokens, each tested against the filler after its pass.
 module confidence_unit #(
-  parameter int KW_LANES = 3
+  parameter int KW_LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,21 +30,34 @@ module confidence_unit #(
   output logic        idle
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 48;
+  localparam int BANKS = 4;          // consecutive slots fall in different banks
+  localparam int ENTRY_BITS = 37;
+
+  // Queue position modulo the depth
+  function automatic logic [5:0] wrap(input logic [5:0] position);
+    return position >= 6'(DEPTH) ? position - 6'(DEPTH) : position;
+  endfunction
 
   // QUEUE
-  logic [1:0]  entry_lane [DEPTH];
-  logic [2:0]  entry_keyword [DEPTH];
-  logic [22:0] entry_score [DEPTH];
-  logic [8:0]  entry_start [DEPTH];
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic [4:0]  count;
-  logic [4:0]  pending;        // entries of the ended pass not yet tested
+  logic [ENTRY_BITS-1:0] entry [DEPTH];   // keyword lane less one, keyword, start frame, score
+  logic [ENTRY_BITS-1:0] head;
+  logic [1:0]  head_lane;
+  logic [2:0]  head_keyword;
+  logic [8:0]  head_start;
+  logic [22:0] head_score;
+  logic [5:0]  write_pointer;
+  logic [5:0]  read_pointer;
+  logic [5:0]  count;
+  logic [5:0]  pending;        // entries of the ended pass not yet tested
   logic [KW_LANES-1:0]      accept;
-  logic [KW_LANES-1:0][3:0] slot;
-  logic [4:0]  accepted;
+  logic [KW_LANES-1:0][5:0] slot;
+  logic [5:0]  accepted;
+  logic [5:0]  write_step;
   logic        pop;
+  logic [BANKS-1:0]                 bank_write;
+  logic [BANKS-1:0][3:0]            bank_row;
+  logic [BANKS-1:0][ENTRY_BITS-1:0] bank_entry;
 
   // PASS SNAPSHOT
   logic [8:0]  tested_frame;
@@ -81,25 +94,34 @@ module confidence_unit #(
 
   // PUSH
   // Lanes are taken in order while the count held at the start of the cycle
-  // and those taken before them leave room.
+  // and those taken before them leave room. The pointers wrap at the depth.
+  // The lanes of one cycle go to consecutive slots, so each bank takes at
+  // most one of them and an entry only chooses between its bank and itself.
   always_comb begin
     accepted = '0;
+    bank_write = '0;
+    bank_row = '0;
+    bank_entry = '0;
     for (int lane = 0; lane < KW_LANES; lane++) begin
-      accept[lane] = final_valid[lane] && count + accepted < 5'(DEPTH);
-      slot[lane] = write_pointer + accepted[3:0];
-      accepted = accepted + {4'd0, accept[lane]};
+      accept[lane] = final_valid[lane] && count + accepted < 6'(DEPTH);
+      slot[lane] = wrap(write_pointer + accepted);
+      if (accept[lane]) begin
+        bank_write[slot[lane][1:0]] = 1'b1;
+        bank_row[slot[lane][1:0]] = slot[lane][5:2];
+        bank_entry[slot[lane][1:0]] = {2'(lane), final_keyword[lane], final_token[lane]};
+      end
+      accepted = accepted + {5'd0, accept[lane]};
     end
   end
+
+  assign write_step = wrap(write_pointer + accepted);
 
   assign overflow = (final_valid & ~accept) != '0;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < KW_LANES; lane++) begin
-      if (accept[lane]) begin
-        entry_lane[slot[lane]] <= 2'(lane + 1);
-        entry_keyword[slot[lane]] <= final_keyword[lane];
-        entry_score[slot[lane]] <= final_token[lane][22:0];
-        entry_start[slot[lane]] <= final_token[lane][31:23];
+    for (int index = 0; index < DEPTH; index++) begin
+      if (bank_write[index % BANKS] && bank_row[index % BANKS] == 4'(index / BANKS)) begin
+        entry[index] <= bank_entry[index % BANKS];
       end
     end
   end
@@ -116,10 +138,12 @@ module confidence_unit #(
       count <= '0;
       pending <= '0;
     end else begin
-      write_pointer <= write_pointer + accepted[3:0];
-      read_pointer <= read_pointer + {3'd0, pop};
-      count <= count + accepted - {4'd0, pop};
-      pending <= pass_end ? count : pending - {4'd0, pop};
+      write_pointer <= write_step;
+      if (pop) begin
+        read_pointer <= read_pointer == 6'(DEPTH - 1) ? '0 : read_pointer + 6'd1;
+      end
+      count <= count + accepted - {5'd0, pop};
+      pending <= pass_end ? count : pending - {5'd0, pop};
     end
   end
 
@@ -131,8 +155,14 @@ module confidence_unit #(
     end
   end
 
+  assign head = entry[read_pointer];
+  assign head_lane = head[36:35];
+  assign head_keyword = head[34:32];
+  assign head_start = head[31:23];
+  assign head_score = head[22:0];
+
   assign history_read = pop;
-  assign history_address = entry_start[read_pointer];
+  assign history_address = head_start;
 
   // TEST
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,7 +181,7 @@ module confidence_unit #(
     head_threshold = '0;
     for (int lane = 0; lane < KW_LANES; lane++) begin
       for (int keyword = 0; keyword < 8; keyword++) begin
-        if (entry_lane[read_pointer] == 2'(lane + 1) && entry_keyword[read_pointer] == 3'(keyword)) begin
+        if (head_lane == 2'(lane) && head_keyword == 3'(keyword)) begin
           head_threshold = threshold[lane * 8 + keyword];
         end
       end
@@ -164,10 +194,10 @@ module confidence_unit #(
   assign second_bound = (26'(second_bound_high) <<< 5) + 26'(second_bound_low);
 
   always_ff @(posedge clk) begin
-    first_lane <= entry_lane[read_pointer];
-    first_keyword <= entry_keyword[read_pointer];
-    first_score <= entry_score[read_pointer];
-    first_duration <= tested_frame - entry_start[read_pointer];
+    first_lane <= head_lane;
+    first_keyword <= head_keyword;
+    first_score <= head_score;
+    first_duration <= tested_frame - head_start;
     first_threshold <= head_threshold;
     second_lane <= first_lane;
     second_keyword <= first_keyword;

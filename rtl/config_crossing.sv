@@ -1,6 +1,8 @@
 // Register write FIFO from the ring to the core, register image and status.
-module config_crossing #(
-  parameter int KW_LANES = 3
+module config_crossing
+  import kws_pkg::*;
+#(
+  parameter int KW_LANES = 4
 ) (
   input  logic        ring_clk,
   // Each reset is also synchronized into the other domain as data
@@ -28,9 +30,11 @@ module config_crossing #(
 
   localparam int DEPTH = 32;
   localparam int POINTER_BITS = $clog2(DEPTH) + 1;
-  localparam int IMAGE_LENGTH = 8 * KW_LANES + 8;
+  localparam int IMAGE_ROOM = 27;                  // free entries kept for ring writes
+  localparam int COUNT_END = 3 + KW_LANES;         // image steps 2 to COUNT_END-1 send ARC_COUNT
+  localparam int IMAGE_LENGTH = COUNT_END + 8 * KW_LANES + 2;
   localparam int STEP_BITS = $clog2(IMAGE_LENGTH);
-  localparam int THRESHOLD_END = 6 + 8 * KW_LANES;
+  localparam int THRESHOLD_END = COUNT_END + 8 * KW_LANES;
   localparam logic [9:0] MARKER_ADDRESS = 10'h3FF;
 
   // FIFO STORAGE
@@ -48,6 +52,7 @@ module config_crossing #(
   logic [POINTER_BITS-1:0] read_pointer_seen;
   logic [POINTER_BITS-1:0] fill;
   logic                    full;
+  logic                    image_room;
   logic                    ring_request;
   logic                    graph_class;
   logic                    ring_push;
@@ -124,14 +129,16 @@ module config_crossing #(
 
   assign fill = write_pointer - read_pointer_seen;
   assign full = fill[POINTER_BITS-1];
+  assign image_room = fill <= POINTER_BITS'(DEPTH - IMAGE_ROOM);
 
   // PUSH
   // Address 0x3FF is the image's end marker, so a ring write there is not
-  // passed on. Ring writes go ahead of image entries.
+  // passed on. Ring writes go ahead of image entries, and the image leaves
+  // room for the writes that the ring can deliver while a pass holds the FIFO.
   assign ring_request = write_valid && write_addr != MARKER_ADDRESS;
-  assign graph_class = write_addr >= 10'h004 && write_addr <= 10'h00B;
+  assign graph_class = write_addr >= ADDR_ARC_COUNT && write_addr <= ADDR_ARC_DATA2;
   assign ring_push = ring_request && core_running && !full;
-  assign image_push = image_active && core_running && !full && !ring_push;
+  assign image_push = image_active && core_running && image_room && !ring_push;
   assign push_entry = ring_push ? {write_addr, write_data} : {image_addr, image_value};
   assign write_next = write_pointer + 1'b1;
 
@@ -155,6 +162,8 @@ module config_crossing #(
   end
 
   // LOST WRITES
+  // The last graph write counts as queued until the read pointer seen here
+  // has passed it
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       graph_queued <= 1'b0;
@@ -194,15 +203,15 @@ module config_crossing #(
   // CTRL with run cleared, BEAM, ARC_COUNT, THRESH, CTRL, end marker
   always_comb begin
     if (image_step == '0) begin
-      image_addr = 10'h000;
+      image_addr = ADDR_CTRL;
     end else if (image_step == STEP_BITS'(1)) begin
-      image_addr = 10'h001;
-    end else if (image_step < STEP_BITS'(6)) begin
-      image_addr = 10'(image_step) + 10'h002;
+      image_addr = ADDR_BEAM;
+    end else if (image_step < STEP_BITS'(COUNT_END)) begin
+      image_addr = 10'(image_step) - 10'd2 + ADDR_ARC_COUNT;
     end else if (image_step < STEP_BITS'(THRESHOLD_END)) begin
-      image_addr = 10'(image_step) + 10'h00A;
+      image_addr = 10'(image_step) - 10'(COUNT_END) + ADDR_THRESH;
     end else if (image_step == STEP_BITS'(THRESHOLD_END)) begin
-      image_addr = 10'h000;
+      image_addr = ADDR_CTRL;
     end else begin
       image_addr = MARKER_ADDRESS;
     end

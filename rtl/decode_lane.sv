@@ -26,7 +26,7 @@ module decode_lane
 
   // arc load
   input  logic        arc_write,
-  input  logic [1:0]  arc_write_lane,
+  input  logic [2:0]  arc_write_lane,
   input  logic [7:0]  arc_write_address,
   input  logic [47:0] arc_write_data,
 

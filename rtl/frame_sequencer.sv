@@ -2,7 +2,7 @@
 module frame_sequencer
   import kws_pkg::*;
 #(
-  parameter int KW_LANES = 3
+  parameter int KW_LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,7 +34,7 @@ module frame_sequencer
   output logic [24:0] plain_base_beam,
   output logic [8:0]  clear_address,
   output logic        arc_write,
-  output logic [1:0]  arc_write_lane,
+  output logic [2:0]  arc_write_lane,
   output logic [7:0]  arc_write_address,
   output logic [47:0] arc_write_data,
 
@@ -47,6 +47,7 @@ module frame_sequencer
   output logic        history_write,
   output logic [8:0]  history_write_address,
   output logic [31:0] history_write_data,
+  output logic        history_clear,
 
   // confidence and detections
   input  logic        confidence_idle,
@@ -58,8 +59,6 @@ module frame_sequencer
   output logic [31:0] total,
   output logic [KW_LANES*8-1:0][15:0] threshold
 );
-
-  localparam int THRESH_SPAN = 8 * (KW_LANES > 3 ? KW_LANES : 3);
 
   // REGISTER COPIES
   logic [15:0] arc_data0;
@@ -103,30 +102,33 @@ module frame_sequencer
   logic        may_apply;
   logic        apply;
   logic        graph_apply;
+  logic [9:0]  count_index;
   logic [9:0]  thresh_index;
   logic        thresh_built;
 
   assign write_ctrl = cfg_addr == ADDR_CTRL;
   assign write_beam = cfg_addr == ADDR_BEAM;
   assign write_status = cfg_addr == ADDR_STATUS;
-  assign write_count = cfg_addr[9:2] == ADDR_ARC_COUNT[9:2];
+  assign write_count = cfg_addr >= ADDR_ARC_COUNT && cfg_addr <= ADDR_ARC_COUNT_LAST;
   assign write_arc_addr = cfg_addr == ADDR_ARC_ADDR;
   assign write_data0 = cfg_addr == ADDR_ARC_DATA0;
   assign write_data1 = cfg_addr == ADDR_ARC_DATA1;
   assign write_data2 = cfg_addr == ADDR_ARC_DATA2;
 
-  // The threshold block spans three keyword lanes however many are built,
+  // The threshold block spans four keyword lanes however many are built,
   // and writes to lanes that are not built are taken and dropped.
   assign thresh_index = cfg_addr - ADDR_THRESH;
-  assign write_thresh = cfg_addr >= ADDR_THRESH && thresh_index < 10'(THRESH_SPAN);
+  assign write_thresh = cfg_addr >= ADDR_THRESH && cfg_addr <= ADDR_THRESH_LAST;
   assign thresh_built = thresh_index < 10'(KW_LANES * 8);
+  assign count_index = cfg_addr - ADDR_ARC_COUNT;
 
   assign register_class = write_ctrl || write_beam || write_arc_addr || write_data0 || write_data1 || write_thresh;
   assign graph_class = write_count || write_data2;
 
-  // Register and graph writes wait for the pass and the confidence tests to
-  // finish, every other address leaves the FIFO at once.
-  assign may_apply = !pass_busy && confidence_idle;
+  // Register and graph writes wait for the pass to finish, and a threshold
+  // also for the tests of its tokens. Every other address leaves the FIFO at
+  // once.
+  assign may_apply = !pass_busy && (confidence_idle || !write_thresh);
   assign cfg_pop = cfg_valid && (may_apply || !(register_class || graph_class));
   assign apply = cfg_valid && may_apply;
   assign graph_apply = apply && graph_class && !run;
@@ -154,8 +156,8 @@ module frame_sequencer
     if (!rst_n) begin
       arc_count <= '0;
     end else if (graph_apply && write_count) begin
-      for (int lane = 0; lane <= KW_LANES && lane < 4; lane++) begin
-        if (cfg_addr[1:0] == 2'(lane)) begin
+      for (int lane = 0; lane <= KW_LANES; lane++) begin
+        if (count_index == 10'(lane)) begin
           arc_count[lane] <= cfg_data[8:0];
         end
       end
@@ -182,7 +184,7 @@ module frame_sequencer
     end else begin
       arc_write <= graph_apply && write_data2;
       if (apply && write_arc_addr) begin
-        arc_write_lane <= cfg_data[9:8];
+        arc_write_lane <= cfg_data[10:8];
         arc_write_address <= cfg_data[7:0];
       end else if (arc_write) begin
         arc_write_address <= arc_write_address + 8'd1;
@@ -272,6 +274,8 @@ module frame_sequencer
     end
   end
 
+  // The pass is decided three cycles before P. Neither run nor a clear can
+  // change from L+1 to P, since writes wait while the pass is busy.
   assign pass_go = pass_busy && step == STEP_DECIDE && run && pass_clean;
   assign pass_seed = pass_active && step == STEP_SEED;
   assign pass_close = pass_active && step == STEP_CLOSE;
@@ -311,9 +315,10 @@ module frame_sequencer
   end
 
   // HISTORY
-  assign history_write = clear_first || pass_close;
-  assign history_write_address = clear_first ? 9'd0 : frame + 9'd1;
-  assign history_write_data = clear_first ? 32'd0 : {{9{seed[22]}}, seed} + total;
+  assign history_write = pass_close;
+  assign history_write_address = frame + 9'd1;
+  assign history_write_data = {{9{seed[22]}}, seed} + total;
+  assign history_clear = clear_first;
 
   // STATUS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,10 +1,12 @@
 // Filler reference of every frame, written at the end of a pass and read by the confidence tests.
 module history_store (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        early_rst_n,
   input  logic        write,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
+  input  logic        clear,           // word 0 becomes zero
   input  logic        read,
   input  logic [8:0]  read_address,
   output logic [31:0] read_data        // three cycles after the read
@@ -17,18 +19,41 @@ module history_store (
   logic [31:0] macro_din;
   logic [31:0] macro_dout;
 
+  // CLEAR OF WORD 0
+  logic        zero_owed;
+  logic        zero_due;        // the zero is not yet in the macro
+  logic        zero_write;
+  logic        zero_through;
+  logic        zero_done;
+
+  // A clear can start while the confidence unit still reads the last pass's
+  // words, so its write waits for a cycle without a read. A read of word 0
+  // meanwhile writes the zero and reads it back in one write-through access.
+  // The end-of-pass write never meets a read, because the tests of a pass end
+  // long before the next pass does.
+  assign zero_owed = clear || zero_due;
+  assign zero_write = zero_owed && !read && !write;
+  assign zero_through = zero_owed && read && read_address == '0;
+  assign zero_done = zero_write || zero_through;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_due <= 1'b0;
+    end else begin
+      zero_due <= zero_owed && !zero_done;
+    end
+  end
+
   // MACRO PINS
-  // Writes and reads never fall in one cycle: the end-of-pass write comes
-  // before the tests and a clear needs the confidence unit idle.
   always_ff @(posedge clk) begin
-    macro_enable <= early_rst_n && (write || read);
-    macro_write <= early_rst_n && write;
+    macro_enable <= early_rst_n && (write || zero_write || read);
+    macro_write <= early_rst_n && (write || zero_done);
     macro_read <= early_rst_n && read;
   end
 
   always_ff @(posedge clk) begin
-    macro_address <= write ? write_address : read_address;
-    macro_din <= write_data;
+    macro_address <= write ? write_address : read ? read_address : 9'd0;
+    macro_din <= write ? write_data : 32'd0;
   end
 
   sram_history u_history_ram (

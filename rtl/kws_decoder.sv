@@ -1,6 +1,6 @@
 // Keyword-spotting decoder, Viterbi token passing over a filler loop and keyword graphs.
 module kws_decoder #(
-  parameter int         KW_LANES  = 3,
+  parameter int         KW_LANES  = 4,
   parameter logic [3:0] RING_NODE = 4'd1
 ) (
   input  logic         clk,
@@ -77,7 +77,7 @@ module kws_decoder #(
   logic [24:0] plain_base_beam;
   logic [8:0]  clear_address;
   logic        arc_write;
-  logic [1:0]  arc_write_lane;
+  logic [2:0]  arc_write_lane;
   logic [7:0]  arc_write_address;
   logic [47:0] arc_write_data;
 
@@ -104,6 +104,7 @@ module kws_decoder #(
   logic        history_write;
   logic [8:0]  history_write_address;
   logic [31:0] history_write_data;
+  logic        history_clear;
   logic        history_read;
   logic [8:0]  history_read_address;
   logic [31:0] history_read_data;
@@ -259,6 +260,7 @@ module kws_decoder #(
     .history_write        (history_write),
     .history_write_address(history_write_address),
     .history_write_data   (history_write_data),
+    .history_clear        (history_clear),
     .confidence_idle      (confidence_idle),
     .conf_overflow        (conf_overflow),
     .det_overflow         (det_overflow),
@@ -341,10 +343,12 @@ module kws_decoder #(
   // HISTORY
   history_store u_history (
     .clk          (clk),
+    .rst_n        (core_rst_n),
     .early_rst_n  (core_early_rst_n),
     .write        (history_write),
     .write_address(history_write_address),
     .write_data   (history_write_data),
+    .clear        (history_clear),
     .read         (history_read),
     .read_address (history_read_address),
     .read_data    (history_read_data)

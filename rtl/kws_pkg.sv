@@ -13,14 +13,16 @@ package kws_pkg;
   localparam logic [9:0] ADDR_BEAM = 10'h001;
   localparam logic [9:0] ADDR_STATUS = 10'h002;
   localparam logic [9:0] ADDR_ARC_COUNT = 10'h004;
-  localparam logic [9:0] ADDR_ARC_ADDR = 10'h008;
-  localparam logic [9:0] ADDR_ARC_DATA0 = 10'h009;
-  localparam logic [9:0] ADDR_ARC_DATA1 = 10'h00a;
-  localparam logic [9:0] ADDR_ARC_DATA2 = 10'h00b;
+  localparam logic [9:0] ADDR_ARC_COUNT_LAST = 10'h008;
+  localparam logic [9:0] ADDR_ARC_ADDR = 10'h00c;
+  localparam logic [9:0] ADDR_ARC_DATA0 = 10'h00d;
+  localparam logic [9:0] ADDR_ARC_DATA1 = 10'h00e;
+  localparam logic [9:0] ADDR_ARC_DATA2 = 10'h00f;
   localparam logic [9:0] ADDR_THRESH = 10'h010;
+  localparam logic [9:0] ADDR_THRESH_LAST = 10'h02f;
 
   // PASS STEPS, counted from the cycle after the last beat
-  localparam logic [8:0] STEP_DECIDE = 9'd2;    // fetch of arc 0 is set up for P
+  localparam logic [8:0] STEP_DECIDE = 9'd1;    // arc 0 read in P-1, final token of arc i queued in P+i+7
   localparam logic [8:0] STEP_START = 9'd4;     // P
   localparam logic [8:0] STEP_SEED = 9'd268;    // filler reference taken as the next seed
   localparam logic [8:0] STEP_CLOSE = 9'd269;   // E-1, history word

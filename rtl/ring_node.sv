@@ -1,7 +1,9 @@
 // Register ring node and master register file.
-module ring_node #(
+module ring_node
+  import kws_pkg::*;
+#(
   parameter logic [3:0] RING_NODE = 4'd1,
-  parameter int         KW_LANES  = 3
+  parameter int         KW_LANES  = 4
 ) (
   input  logic        ring_clk,
   input  logic        rst_n,
@@ -18,6 +20,7 @@ module ring_node #(
   input  logic [6:0]  core_status
 );
 
+  localparam int COUNTS = KW_LANES + 1;
   localparam int THRESHOLDS = 8 * KW_LANES;
   localparam int VIEW_BITS = $clog2(16 + THRESHOLDS);
   localparam int VIEW_SIZE = 2 ** VIEW_BITS;
@@ -25,48 +28,53 @@ module ring_node #(
   // RING WORD
   logic        word_valid;
   logic [15:0] word;
-  logic        data_due;   // word holds a header and the data word is due now
+  logic        data_due;   // word holds a header and its data word is due now
+  logic        read_due;   // that header is a read for this node
 
-  logic        header_ours;
+  logic        read_header;
   logic        read_now;
   logic        write_now;
   logic [9:0]  header_address;
   logic [15:0] read_value;
 
   // REGISTER FILE
-  logic [1:0]  control;
-  logic [15:0] beam;
-  logic [3:0][8:0]             arc_count;
+  logic [1:0]                  control;
+  logic [15:0]                 beam;
+  logic [KW_LANES:0][8:0]      arc_count;
   logic [THRESHOLDS-1:0][15:0] threshold;
   logic                        lost_write;
-  logic [VIEW_SIZE-1:0][15:0]  register_view;
+  logic [VIEW_SIZE-1:0][15:0]  register_view;   // readable registers by address, zero elsewhere
 
   // TRANSACTION DECODE
+  assign read_header = in_valid && !data_due && in_data[15:12] == RING_NODE && in_data[11:10] == 2'b00;
   assign header_address = word[9:0];
-  assign header_ours = data_due && word[15:12] == RING_NODE && !word[10];
-  assign read_now = header_ours && !word[11] && in_valid;
-  assign write_now = header_ours && word[11] && in_valid;
+  assign read_now = read_due && in_valid;
+  assign write_now = data_due && word[15:12] == RING_NODE && word[11:10] == 2'b10 && in_valid;
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       data_due <= 1'b0;
+      read_due <= 1'b0;
     end else begin
       word_valid <= in_valid;
       data_due <= in_valid && !data_due;
+      read_due <= read_header;
     end
   end
 
-  // A read's data word leaves with the register value in place of its own
+  // A read header leaves with the response bit before its data word is
+  // seen, and the data word that follows leaves with the register value
   always_ff @(posedge ring_clk) begin
-    word <= read_now ? read_value : in_data;
+    if (read_now) begin
+      word <= read_value;
+    end else begin
+      word <= {in_data[15:11], in_data[10] || read_header, in_data[9:0]};
+    end
   end
 
-  // The response bit goes on the header as it leaves, once the data word has
-  // turned up behind it, so an abandoned read header passes unchanged. This
-  // is the one path from ring_in_valid to ring_out_data.
   assign out_valid = word_valid;
-  assign out_data = {word[15:11], word[10] | read_now, word[9:0]};
+  assign out_data = word;
 
   // WRITES
   always_ff @(posedge ring_clk or negedge rst_n) begin
@@ -76,13 +84,13 @@ module ring_node #(
       arc_count <= '0;
       threshold <= '0;
     end else if (write_now) begin
-      if (header_address == 10'h000) control <= in_data[1:0];
-      if (header_address == 10'h001) beam <= in_data;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (header_address == 10'h004 + 10'(lane)) arc_count[lane] <= in_data[8:0];
+      if (header_address == ADDR_CTRL) control <= in_data[1:0];
+      if (header_address == ADDR_BEAM) beam <= in_data;
+      for (int lane = 0; lane < COUNTS; lane++) begin
+        if (header_address == ADDR_ARC_COUNT + 10'(lane)) arc_count[lane] <= in_data[8:0];
       end
       for (int index = 0; index < THRESHOLDS; index++) begin
-        if (header_address == 10'h010 + 10'(index)) threshold[index] <= in_data;
+        if (header_address == ADDR_THRESH + 10'(index)) threshold[index] <= in_data;
       end
     end
   end
@@ -93,7 +101,7 @@ module ring_node #(
       lost_write <= 1'b0;
     end else if (lost_write_set) begin
       lost_write <= 1'b1;
-    end else if (write_now && header_address == 10'h002 && in_data[0]) begin
+    end else if (write_now && header_address == ADDR_STATUS && in_data[0]) begin
       lost_write <= 1'b0;
     end
   end
@@ -104,11 +112,11 @@ module ring_node #(
     register_view[0] = {14'd0, control};
     register_view[1] = beam;
     register_view[2] = {9'd0, core_status[6:1], core_status[0] | lost_write};
-    for (int lane = 0; lane < 4; lane++) begin
-      register_view[4 + lane] = {7'd0, arc_count[lane]};
+    for (int lane = 0; lane < COUNTS; lane++) begin
+      register_view[int'(ADDR_ARC_COUNT) + lane] = {7'd0, arc_count[lane]};
     end
     for (int index = 0; index < THRESHOLDS; index++) begin
-      register_view[16 + index] = threshold[index];
+      register_view[int'(ADDR_THRESH) + index] = threshold[index];
     end
   end
 
