@@ -54,9 +54,9 @@ Lane count
 ~~~~~~~~~~
 
 ``KW_LANES`` may be 2 to 4 and is chosen to come nearest the customer's
-estimate of 31,000 cells. We counted the cells of the first complete synthesis
-of the RTL with the project's synthesis script (slow corner, registers kept
-under their RTL names) for each value:
+estimate of 31,000 cells, counted at the first synthesis. We synthesized the
+first complete RTL with the project's synthesis script (slow corner,
+registers kept under their RTL names) for each value:
 
 ========== ======= ========== ==============
 KW_LANES   Cells   Registers  Area (mm2)
@@ -69,6 +69,12 @@ KW_LANES   Cells   Registers  Area (mm2)
 The area includes the macros. Four keyword lanes come nearest, so
 ``KW_LANES`` is 4. The decoder then has five lanes and 16 macros, the beam loop
 takes the maximum of six values, and the floorplan has five lane sites.
+
+The review of the five-lane plan then grew the confidence queue from 16 to 48
+entries. The RTL as it now stands synthesizes to 33,536 cells with four
+keyword lanes (31,561 without buffers and ties, 7,972 registers, 2.099 mm2).
+Built with three keyword lanes it would come to 29,878, but that figure keeps
+the queue sized for four. We kept the choice made at the first synthesis.
 
 Formats
 -------

@@ -1,0 +1,25 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are in ns at the slow
+corner with 5% derates and 0.26 ns setup uncertainty (hold at the fast corner
+with 0.05 ns), overflow is the trial global route's count of gcells over
+capacity, and area is the standard-cell area after the stage.
+
+=== ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
+Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   Area (mm2)   Decided
+=== ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
+1   d1acdae                synthesis -1.14 (1)  -70.5   n/a      n/a      n/a   0.469        lane count, see run 1
+2   d1acdae                placement +0.15 (2)  0       -0.76    0        n/a   0.59         three-lane floorplan works
+3   0926d76                placement +0.31 (2)  0       -0.76    5        n/a   0.79         five-lane floorplan, see run 3
+=== ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
+
+(1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
+placement parasitics, after repair; the hold figure is before the clock
+tree, so every macro input still misses.
+
+Records
+-------
+
+- run01-lane-count.rst: first synthesis and the lane count
+- run03-five-lanes.rst: placement of the five-lane floorplan
