@@ -57,10 +57,12 @@ foreach {ports clock} [list $core_ports $outside $ring_ports $ring_outside] {
 
 # CLOCK CROSSINGS
 # clk and ring_clk stay asynchronous in shift. The functional paths between
-# them end at data pins that the scan enable has deselected, so their delay is
-# bounded as in functional mode and hold is not checked.
+# their registers end at data pins that the scan enable has deselected, so
+# their delay is bounded as in functional mode and hold is not checked. A
+# reset pin that the bypass takes into the other domain keeps its port budget
+# instead, as the bound would count that budget too.
 set crossing_bound 8.0
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
