@@ -2,7 +2,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equiv equiv-synth early check bench model ci clean FORCE
+.PHONY: all synth floorplan place cts route final views equiv equiv-synth early check bench model ci clean FORCE
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -19,6 +19,7 @@ LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
        $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SIGNOFF := signoff/$(DESIGN).toml
 SIGNOFF_INPUTS := $(SIGNOFF) signoff/$(DESIGN).limits.toml design.json constraints/func.sdc constraints/shift.sdc
 
@@ -32,7 +33,17 @@ PLACED := $(BUILD)/place/$(DESIGN).odb
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 CHAINS := $(BUILD)/place/scan_chains.txt
 LATER_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/views.tcl
-FLOW_COMMON := $(filter-out $(LATER_STAGES),$(wildcard flow/*.tcl flow/*.mk))
+BACKEND_COMMON := flow/backend.tcl
+FLOW_COMMON := $(filter-out $(LATER_STAGES) $(BACKEND_COMMON),$(wildcard flow/*.tcl flow/*.mk))
+CTS_DB := $(BUILD)/cts/$(DESIGN).odb
+ROUTED := $(BUILD)/route/$(DESIGN).odb
+ROUTED_DEF := $(BUILD)/route/$(DESIGN).def
+FINAL_DIR := $(BUILD)/final
+FINAL := $(FINAL_DIR)/$(DESIGN).odb
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+VIEWS_DIR := $(BUILD)/views
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .sdc $(foreach corner,slow typ fast,_$(corner).lib _$(corner).spef))
 
 all: place
 
@@ -53,6 +64,19 @@ $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 
 $(STAMPS)/place.sha: $(FLOORPLAN) FORCE
 	$(call stamp,,$(FLOORPLAN) $(SDC) $(FLOW_COMMON) flow/place.tcl)
+
+$(STAMPS)/cts.sha: $(PLACED) FORCE
+	$(call stamp,,$(PLACED) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/cts.tcl scripts/clock_report.tcl)
+
+$(STAMPS)/route.sha: $(CTS_DB) FORCE
+	$(call stamp,,$(CTS_DB) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/route.tcl scripts/clock_report.tcl)
+
+$(STAMPS)/final.sha: $(ROUTED) FORCE
+	$(call stamp,,$(ROUTED) $(SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/finish.tcl scripts/merge_gds.py \
+	    scripts/power_sources.py scripts/layout_picture.tcl $(SIGNOFF))
+
+$(STAMPS)/views.sha: $(FINAL) FORCE
+	$(call stamp,,$(FINAL) $(FINAL_GDS) $(SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/views.tcl)
 
 $(STAMPS)/equiv-synth.sha: $(NETLIST) FORCE
 	$(call stamp,,$(NETLIST) $(RTL) tools/equiv.sh)
@@ -89,7 +113,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 
 # LAYOUT
 # A stage fails on its exit code, and also on any error line in its log.
-LAYOUT_ENV := DESIGN_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) THREADS=$(THREADS)
+LAYOUT_ENV := DESIGN_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS)
 define layout
 	@echo "$(1): $@"
 	@mkdir -p $(@D)
@@ -108,6 +132,64 @@ place: $(PLACED)
 $(PLACED) $(PLACED_DEF) $(CHAINS) &: $(STAMPS)/place.sha
 	$(call layout,place)
 	@test -s $(PLACED) && test -s $(PLACED_DEF) && test -s $(CHAINS)
+
+# CLOCK TREE, ROUTING AND FINISHING
+# Skew and insertion are reported at each corner by the project's own
+# script, after the tree and again on the extracted routes.
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_LEF := $(KLAYOUT_TECH)/lef/sg13g2_tech.lef $(KLAYOUT_TECH)/lef/sg13g2_stdcell.lef
+MACRO_LEF := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+define clock_report
+	@for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(1) CLOCK_PARASITICS=$(2) CLOCK_REPORT=$(@D)/clock_$$corner.txt SDC=$(SDC) \
+	        $(PNR) scripts/clock_report.tcl > $(@D)/clock_$$corner.log 2>&1 || { tail -30 $(@D)/clock_$$corner.log; exit 1; }; \
+	    sed -n '/ port registers lie/p; / lead /p; /^leaves/p' $(@D)/clock_$$corner.txt; \
+	done
+endef
+
+cts: $(CTS_DB)
+
+$(CTS_DB) &: $(STAMPS)/cts.sha
+	$(call layout,cts)
+	@test -s $(CTS_DB)
+	$(call clock_report,$(CTS_DB),placement)
+
+route: $(ROUTED)
+
+$(ROUTED) $(ROUTED_DEF) &: $(STAMPS)/route.sha
+	$(call layout,route)
+	@test -s $(ROUTED) && test -s $(ROUTED_DEF)
+	$(call clock_report,$(ROUTED),$(@D)/$(DESIGN)_$$corner.spef)
+
+final: $(FINAL_GDS)
+
+$(FINAL) $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.sha
+	$(call layout,finish)
+	@python3 scripts/merge_gds.py $(FINAL_DEF) --technology $(KLAYOUT_TECH)/sg13g2.lyt --layer-map $(KLAYOUT_TECH)/sg13g2.map \
+	    $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEF)) $(addprefix --gds ,$(LAYOUT_GDS)) --out $(FINAL_GDS)
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$(FINAL_DIR)/$(DESIGN).png \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	@python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF)
+	@test -s $(FINAL) && test -s $(FINAL_GDS) && test -s $(FINAL_DIR)/$(DESIGN).png
+
+# VIEWS
+# The corner-free views come from one session, each corner's Liberty and
+# parasitics from a session of its own.
+views: $(VIEWS)
+
+$(VIEWS) &: $(STAMPS)/views.sha
+	@echo "views: $(VIEWS_DIR)"
+	@mkdir -p $(VIEWS_DIR)
+	@for corner in all slow typ fast; do \
+	    VIEW_CORNER=$${corner#all} $(LAYOUT_ENV) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	    if grep -E '^(\[ERROR|ERROR)' $(VIEWS_DIR)/views_$$corner.log; then exit 1; fi; \
+	done
+	@cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	@for view in $(VIEWS); do test -s $$view || { echo "views: $$view is missing"; exit 1; }; done
 
 # EQUIVALENCE
 # The synthesized netlist is compared with the RTL, and so is the placed one,

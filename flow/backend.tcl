@@ -19,6 +19,7 @@ set clock_buffer sg13g2_buf_16
 set clock_macro_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_4
 set trunk_step 500.0
+set north_centre_width 0.25
 set leaf_sinks 8
 set spare_leaf_sinks 7
 set spare_leaf_reach 150.0
@@ -29,11 +30,13 @@ set macro_lead_window {0.30 0.55}
 set macro_buffer_offset 8.0
 
 # TIMING REPAIR
+# Extraction took up to 0.1 ns of hold from the memory inputs at the fast
+# corner after the global route, so the repair there keeps more in hand.
 set setup_margin 0.05
 set hold_margin 0.10
+set route_hold_margin 0.15
 
 # ROUTING
-set route_layers Metal2-Metal5
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -53,12 +56,36 @@ proc read_corner {corner} {
 }
 
 # A constraint that matches nothing only warns in the timer, so every warning
-# or error while reading the SDC stops the run.
-proc read_constraints {sdc} {
-  tee -variable sdc_log [list read_sdc $sdc]
-  if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $sdc_log line]} {
-    error "the SDC does not read clean: $line"
+# or error while reading the SDC stops the run. The note that a mode has
+# several scenes (STA-1556) is the one warning let through.
+proc read_constraints {sdc {mode ""}} {
+  set command [list read_sdc]
+  if {$mode ne ""} {
+    lappend command -mode $mode
   }
+  lappend command $sdc
+  tee -variable sdc_log $command
+  foreach line [split $sdc_log "\n"] {
+    if {[regexp {WARNING|ERROR|Warning|Error} $line] && ![regexp {STA-1556} $line]} {
+      error "the SDC does not read clean: $line"
+    }
+  }
+}
+
+# MODES
+# Once the tree stands, both modes are timed together, so that repair sees
+# the scan shift paths and the reset bypasses that only shift mode times.
+# The first set_mode renames the default mode and drops what it held.
+proc read_modes {} {
+  global env corners corner_libs
+  set_mode func
+  read_constraints $env(SDC)
+  set_mode shift
+  foreach corner $corners {
+    define_scene ${corner}_shift -mode shift -liberty $corner_libs($corner)
+  }
+  read_constraints $env(SHIFT_SDC) shift
+  set_mode func
 }
 
 proc wire_estimates {} {
@@ -85,14 +112,23 @@ proc stage_figures {} {
     dict set figures setup_$corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
     dict set figures hold_$corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
   }
+  set shift_hold {}
+  foreach scene [sta::scenes] {
+    if {[string match *_shift [$scene name]]} {
+      lappend shift_hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    }
+  }
+  dict set figures hold_shift [expr {[llength $shift_hold] ? [tcl::mathfunc::min {*}$shift_hold] : "none"}]
   dict set figures tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   return $figures
 }
 
 proc format_figures {step figures seconds} {
-  return [format "%-14s WNS %7.3f ns  TNS %9.3f ns  hold slow %7.3f ns  hold fast %7.3f ns  cells %6d  area %9.0f um2  %5d s" \
-    $step [expr {min(0.0, [dict get $figures setup_slow], [dict get $figures setup_fast])}] [dict get $figures tns] \
-    [dict get $figures hold_slow] [dict get $figures hold_fast] [dict get $figures cells] [dict get $figures area] $seconds]
+  set shift [dict get $figures hold_shift]
+  return [format "%-16s setup %7.3f ns  TNS %9.3f ns  hold slow %7.3f ns  fast %7.3f ns  shift %7s ns  cells %6d  area %8.0f um2  %5d s" \
+    $step [expr {min([dict get $figures setup_slow], [dict get $figures setup_fast])}] [dict get $figures tns] \
+    [dict get $figures hold_slow] [dict get $figures hold_fast] [expr {$shift eq "none" ? "-" : [format %.3f $shift]}] \
+    [dict get $figures cells] [dict get $figures area] $seconds]
 }
 
 proc fail_on {failures} {
@@ -101,6 +137,33 @@ proc fail_on {failures} {
       puts "ERROR: $failure"
     }
     exit 1
+  }
+}
+
+# PARASITICS
+# One extraction with the kit's nominal rules, written once for each corner
+# with its capacitance scaled, and read back for that corner.
+proc read_corner_parasitics {prefix} {
+  global extraction_rules capacitance_scale
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef ${prefix}_nominal.spef
+  set channel [open ${prefix}_nominal.spef]
+  set text [read $channel]
+  close $channel
+  file delete ${prefix}_nominal.spef
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set corner [regsub {_shift$} $scene {}]
+    if {$corner eq $scene} {
+      set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale($corner) PF"]
+      if {$scaled eq $text && $capacitance_scale($corner) != 1.0} {
+        error "the extracted SPEF has no capacitance unit of 1 PF to scale"
+      }
+      set channel [open ${prefix}_$corner.spef w]
+      puts -nonewline $channel $scaled
+      close $channel
+    }
+    read_spef -corner $scene ${prefix}_$corner.spef
   }
 }
 
@@ -128,9 +191,11 @@ proc region_box {name} {
 }
 
 # CLOCK AREAS
-# The tree feeds six areas: the beam region, the north centre (the middle
-# half of the north half) and the four quadrants around them.
+# The tree feeds six areas: the beam region, the north centre (lane 4 and
+# the score intake, the middle quarter of the north half) and the four
+# quadrants around them.
 proc clock_area {x y} {
+  global north_centre_width
   lassign [box_microns [[ord::get_db_block] getCoreArea]] x0 y0 x1 y1
   lassign [region_box beam_loop] beam_x0 beam_y0 beam_x1 beam_y1
   if {$x >= $beam_x0 && $x <= $beam_x1 && $y >= $beam_y0 && $y <= $beam_y1} {
@@ -138,7 +203,7 @@ proc clock_area {x y} {
   }
   set centre_x [expr {($x0 + $x1) / 2.0}]
   set centre_y [expr {($y0 + $y1) / 2.0}]
-  if {$y > $centre_y && abs($x - $centre_x) < ($x1 - $x0) / 4.0} {
+  if {$y > $centre_y && abs($x - $centre_x) < $north_centre_width * ($x1 - $x0) / 2.0} {
     return north
   }
   return [string cat [expr {$y > $centre_y ? "n" : "s"}] [expr {$x > $centre_x ? "e" : "w"}]]

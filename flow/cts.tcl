@@ -17,7 +17,7 @@ set cells_before [llength [$block getInsts]]
 proc place_clock_cell {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
@@ -75,7 +75,7 @@ proc delay_ahead_of {inst name} {
   lassign [inst_centre $inst] x y
   set pin [get_pins [$inst getName]/A]
   return [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin -location [list $x $y] \
-    -buffer_name $name -net_name $name]
+    -buffer_name $name -net_name ${name}_out]
 }
 
 # REGIONS
@@ -201,7 +201,8 @@ dict for {area tap} $taps {
 # Each memory gets a buffer outside its pin edge, and the area's memories a
 # splitter that hangs on the branch ahead of the tap buffer, so that they
 # are clocked before the registers around them, which sit below the tap
-# tree.
+# tree. The splitter takes the output of the stage before the tap buffer,
+# as the centre buffer already drives six branches.
 set macro_splitters [dict create]
 dict for {area pins} $area_macro_pins {
   if {![dict exists $branches $area]} {
@@ -212,10 +213,10 @@ dict for {area pins} $area_macro_pins {
     dict lappend by_macro [$iterm getInst] $iterm
   }
   set chain [dict get $branches $area]
-  set hang [expr {[llength $chain] > 1 ? [lindex $chain end-1] : $splitter}]
+  set hang [clock_output [expr {[llength $chain] > 1 ? [lindex $chain end-1] : $splitter}]]
   set splitter_x [median [lmap iterm $pins {lindex [iterm_centre $iterm] 0}]]
   set splitter_y [median [lmap iterm $pins {lindex [iterm_centre $iterm] 1}]]
-  set macro_splitter [place_clock_cell clock_${area}_macros $clock_buffer $splitter_x $splitter_y [clock_input $hang]]
+  set macro_splitter [place_clock_cell clock_${area}_macros $clock_buffer $splitter_x $splitter_y $hang]
   dict set macro_splitters $area $macro_splitter
   dict for {macro macro_pins} $by_macro {
     lassign [box_microns [$macro getBBox]] x0 y0 x1 y1
@@ -265,7 +266,9 @@ set tree_seconds [expr {[clock seconds] - $start}]
 
 # AREA BALANCE
 # Areas reach their registers through trees of different depth. Buffers
-# ahead of the earlier areas' tap buffers bring every area to the latest.
+# ahead of the earlier areas' tap buffers bring every area to the one that
+# was latest at first; the target stays put, so that a buffer too many in
+# one area does not set off the others.
 proc area_means {tap_nets} {
   set means [dict create]
   dict for {net area} $tap_nets {
@@ -280,21 +283,44 @@ proc area_means {tap_nets} {
   return $means
 }
 
+# The first round adds as many delay buffers as fit into the gap at a guessed
+# step; later rounds add the number nearest to the gap, at the step that the
+# last buffers of that place gave.
 proc insert_delays {inst count name} {
   for {set index 0} {$index < $count} {incr index} {
     delay_ahead_of $inst $name
   }
 }
 
+proc delay_count {gap step measured} {
+  if {!$measured} {
+    return [expr {int(floor($gap / $step))}]
+  }
+  return [expr {$gap > $step / 2.0 ? max(1, int(round($gap / $step))) : 0}]
+}
+
+set first_step 0.13
+set last [dict create]
+set delay_steps [dict create]
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set means [area_means $tap_nets]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  puts "area balance, round $round: [dict map {area mean} $means {format %.3f $mean}]"
   set inserted 0
   dict for {area mean} $means {
-    set count [expr {max(1, int(($latest - $mean) / 0.1))}]
-    if {$latest - $mean > $area_balance} {
+    if {[dict exists $last $area]} {
+      lassign [dict get $last $area] before count
+      dict set delay_steps $area [expr {max(0.02, ($mean - $before) / $count)}]
+      dict unset last $area
+    }
+    set step [expr {[dict exists $delay_steps $area] ? [dict get $delay_steps $area] : $first_step}]
+    set count [delay_count [expr {$latest - $mean}] $step [dict exists $delay_steps $area]]
+    if {$count} {
       insert_delays [lindex [dict get $branches $area] end] $count clock_${area}_delay
+      dict set last $area [list $mean $count]
       incr inserted $count
     }
   }
@@ -317,22 +343,25 @@ proc macro_offsets {tap_nets macro_splitters} {
   return $offsets
 }
 
-set last_offsets [dict create]
+set last [dict create]
 set delay_steps [dict create]
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set offsets [macro_offsets $tap_nets $macro_splitters]
+  puts "macro lead, round $round: [dict map {area offset} $offsets {format %.3f $offset}]"
   set inserted 0
   dict for {area offset} $offsets {
-    if {[dict exists $last_offsets $area]} {
-      dict set delay_steps $area [expr {max(0.02, [dict get $last_offsets $area] - $offset)}]
-      dict unset last_offsets $area
+    if {[dict exists $last $area]} {
+      lassign [dict get $last $area] before count
+      dict set delay_steps $area [expr {max(0.02, ($before - $offset) / $count)}]
+      dict unset last $area
     }
-    set step [expr {[dict exists $delay_steps $area] ? [dict get $delay_steps $area] : 0.15}]
-    if {$offset - $macro_lead > $step / 2.0} {
-      delay_ahead_of [dict get $macro_splitters $area] clock_${area}_macro_delay
-      dict set last_offsets $area $offset
-      incr inserted
+    set step [expr {[dict exists $delay_steps $area] ? [dict get $delay_steps $area] : $first_step}]
+    set count [delay_count [expr {$offset - $macro_lead}] $step [dict exists $delay_steps $area]]
+    if {$count} {
+      insert_delays [dict get $macro_splitters $area] $count clock_${area}_macro_delay
+      dict set last $area [list $offset $count]
+      incr inserted $count
     }
   }
   if {!$inserted} {
@@ -347,7 +376,7 @@ set tree_cells [llength [new_cells $existing]]
 # Port budgets count from the mean arrival at the registers, so the SDC is
 # read again now that the tree stands.
 set ::clock_tree_built 1
-read_constraints $env(SDC)
+read_modes
 estimate_parasitics -placement
 set tree_means [area_means $tap_nets]
 set tree_offsets [macro_offsets $tap_nets $macro_splitters]

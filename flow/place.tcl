@@ -48,6 +48,17 @@ set beam_box [list $beam_x0 $beam_y0 \
   [snap [expr {$beam_y0 + $side}] $row_height $core_y0 up]]
 make_region beam_loop $beam_box $beam_cells
 
+# The compare and select logic packs into the middle of the region, where it
+# overflowed the global route's horizontal tracks, so each of its cells keeps
+# two sites free on either side.
+set beam_logic {}
+foreach inst $beam_cells {
+  if {![regexp {dfr|lgcp} [[$inst getMaster] getName]]} {
+    lappend beam_logic [sta::find_instance [$inst getName]]
+  }
+}
+set_placement_padding -instances $beam_logic -left 2 -right 2
+
 # DMA stages beside their pins
 lassign [pin_span dma_in_*] low high
 set dma_west [list $core_x0 [snap [expr {$low - $dma_margin}] $row_height $core_y0 down] \
@@ -60,7 +71,7 @@ make_region dma_stage2 $dma_east [instances_matching {^u_dma[./]stage2_}]
 
 # FIRST PLACEMENT
 set start [clock seconds]
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 set first_seconds [expr {[clock seconds] - $start}]
 set cells_placed [llength [$block getInsts]]
 
@@ -70,7 +81,8 @@ lassign [stitch_scan_chains $out_dir/scan_chains.txt] chain_lengths first_stages
 set stitch_seconds [expr {[clock seconds] - $start}]
 
 # REPAIR AND FINAL PLACEMENT
-# The repair also builds scan_en into a tree, held to the fanout limit.
+# Every port gets a buffer of its own beside its pin. The repair also builds
+# scan_en into a tree, held to the fanout limit.
 # Buffers that it puts between cells of the beam loop join its region, as
 # they would otherwise be legalized outside it.
 set start [clock seconds]
@@ -79,6 +91,7 @@ set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getId] 1
 }
+buffer_ports -inputs -outputs
 repair_design
 set joined [join_region_buffers beam_loop $existing]
 global_connect

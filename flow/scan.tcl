@@ -327,8 +327,17 @@ proc order_chains {units chain_count loose} {
 # SCAN OUTPUTS
 # The port keeps the buffer that drives it; its input moves from the tie
 # cell to the chain's last register, and a tie cell left without loads goes.
+# An AND with scan_en holds the port low outside shift, since the last
+# register is often one without a reset, which would leave the port unknown
+# after reset and toggle its load in functional mode.
 proc drive_scan_out {port net} {
   set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] ${port}_gate]
+  set gated [odb::dbNet_create $block ${port}_gated]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [port_net scan_en]
+  [$gate findITerm X] connect $gated
+  set net $gated
   set bterm [$block findBTerm $port]
   set old [$bterm getNet]
   set driver [expr {$old eq "NULL" ? "" : [net_driver $old]}]

@@ -116,7 +116,10 @@ set topmetal1_strap_offset 18.9
 set place_density 0.60
 
 # ROUTING
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global route keeps half of Metal2 and two thirds of Metal3 for pin access.
+# A larger share left single-track overflows round the clock split at the
+# centre and the beam region's edges, which the detailed router then cleared.
+set route_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 
 # SCAN
 set scan_chain_count 8
