@@ -252,3 +252,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD) build/signoff/early build/signoff/bench
+include checks.mk

@@ -1,0 +1,51 @@
+# SCAN SHIFT AND RESET CHECKS
+# NETLIST given on the command line is the gate netlist under test (the
+# routed one, say). Without it scan-sim takes a netlist written from the
+# placed DEF, and xcheck runs the RTL.
+.PHONY: scan-sim xcheck
+
+CHECK_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST))
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+
+# The verdict is the testbench's closing line as well as the exit code, so
+# a run that stops early does not pass.
+define check_run
+	@start=$$(date +%s); \
+	$(call sim_check,$(1),$(2),$(3)) $(4) > $(5) 2>&1; status=$$?; \
+	grep -E '^(scan|xcheck): ' $(5); \
+	if [ $$status -ne 0 ] || ! grep -qx '$(6)' $(5); then \
+	    grep -v -E '^(scan|xcheck): ' $(5) | tail -10; echo "$@: failed, see $(5)"; exit 1; \
+	fi; \
+	echo "$@: passed in $$(( $$(date +%s) - start )) s"
+endef
+
+# SCAN SHIFT
+SCAN_DIR := build/scan-sim
+SCAN_NETLIST := $(or $(CHECK_NETLIST),$(SCAN_DIR)/$(DESIGN).v)
+
+scan-sim:
+	@mkdir -p $(SCAN_DIR)
+	@test -s $(CHAINS) || { echo "scan-sim: no chain list $(CHAINS)"; exit 1; }
+ifeq ($(CHECK_NETLIST),)
+	@test -s $(PLACED_DEF) || { echo "scan-sim: no placed layout $(PLACED_DEF)"; exit 1; }
+	@LAYOUT_DEF=$(PLACED_DEF) LAYOUT_NETLIST=$(SCAN_NETLIST) $(PNR) scripts/layout_netlist.tcl \
+	    > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
+endif
+	@test -s $(SCAN_NETLIST) || { echo "scan-sim: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@echo "scan-sim: $(SCAN_NETLIST)"
+	@python3 scripts/scan_chains.py $(CHAINS) > $(SCAN_DIR)/chains.args
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tb/scan_tb.sv > $(SCAN_DIR)/files.f
+	$(call check_run,scan_tb,$(SCAN_DIR)/files.f,gates,$$(cat $(SCAN_DIR)/chains.args),$(SCAN_DIR)/scan.log,scan: every chain passed)
+
+# UNKNOWNS AFTER RESET
+XCHECK_DIR := build/xcheck/$(if $(CHECK_NETLIST),gates,rtl)
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@for file in $(or $(CHECK_NETLIST),$(RTL)); do test -s $$file || { echo "xcheck: no file $$file"; exit 1; }; done
+	@echo "xcheck: $(or $(CHECK_NETLIST),RTL)"
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(or $(CHECK_NETLIST),$(RTL)) tb/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(call check_run,xcheck_tb,$(XCHECK_DIR)/files.f,$(if $(CHECK_NETLIST),gates,rtl),,$(XCHECK_DIR)/xcheck.log,xcheck: no output unknown after reset)
