@@ -8,3 +8,5 @@ EQUIV := bash tools/equiv.sh
 
 # Versions go into the stage stamps, so a new tool redoes its stages.
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
+
+include tools/sim.mk
