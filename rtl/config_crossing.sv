@@ -136,7 +136,8 @@ module config_crossing
   // passed on. Ring writes go ahead of image entries, and the image leaves
   // room for the writes that the ring can deliver while a pass holds the FIFO.
   assign ring_request = write_valid && write_addr != MARKER_ADDRESS;
-  assign graph_class = write_addr >= ADDR_ARC_COUNT && write_addr <= ADDR_ARC_DATA2;
+  assign graph_class = (write_addr >= ADDR_ARC_COUNT && write_addr <= ADDR_ARC_COUNT_LAST)
+                    || (write_addr >= ADDR_ARC_ADDR && write_addr <= ADDR_ARC_DATA2);
   assign ring_push = ring_request && core_running && !full;
   assign image_push = image_active && core_running && image_room && !ring_push;
   assign push_entry = ring_push ? {write_addr, write_data} : {image_addr, image_value};
