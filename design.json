@@ -46,7 +46,10 @@
       "+test=core_reset +seed=5",
       "+test=resets +seed=6",
       "+test=sweep +seed=7",
-      "+test=stream +seed=8"
+      "+test=stream +seed=8",
+      "+test=saturation +seed=9",
+      "+test=status +seed=10",
+      "+test=reset_writes +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -88,13 +88,13 @@ First review
        +3,888,608 and prunes every lane.
      - minor
      - Saturate to 23 bits in the sum stage, 23-bit loop.
-     - model tests of the clamp (no bench run drives a sum past the range yet)
+     - ``+test=saturation``, and model tests of the clamp
    * - R10
      - An unsaturated candidate less beam at the floor wraps to the top and
        prunes the next cycle.
      - minor
      - Best and threshold start at the floor, the subtraction saturates.
-     - model tests of the clamp (no bench run drives a sum past the range yet)
+     - ``+test=saturation``, and model tests of the clamp
    * - R11
      - ``det_ready`` held low for many frames overflows the detection queue.
      - minor

@@ -11,6 +11,7 @@ module kws_tb;
   localparam real SAMPLE_EARLY = 0.02;     // outputs are sampled this long before the rising edge
   localparam int LEAD = 16;                // clk cycles from queueing a ring write to its arrival in the core, 12 to 18 measured
   localparam int CLEAR_CYCLES = 512;
+  localparam int CHECK_AFTER = 400;        // clk cycles from a checked frame's last beat to its STATUS read
   localparam int FORMAT = 32'h4B575301;
 
   real clk_period = 8.695;
@@ -98,6 +99,7 @@ module kws_tb;
   logic [128:0] dma_history [0:1];
   longint dma_release_cycle = -100000;
   bit dma_strict = 1'b0;
+  int dma_settle = 6;              // cycles after dma_rst_n rises in which a beat may be dropped
 
   // ERRORS
   int errors = 0;
@@ -188,6 +190,14 @@ module kws_tb;
 
   function automatic bit frame_no_last(input int f);
     return frame_mem[f][24];
+  endfunction
+
+  function automatic bit frame_checked(input int f);
+    return frame_mem[f][25];
+  endfunction
+
+  function automatic logic [3:0] frame_sticky(input int f);
+    return frame_mem[f][31:28];
   endfunction
 
   function automatic bit frame_decoded(input int f);
@@ -514,7 +524,7 @@ module kws_tb;
       if (dma_out_valid) fail("dma_out_valid high while dma_rst_n is low");
       dma_release_cycle = cycle + 1;
     end else begin
-      lenient = cycle - dma_release_cycle < 6;
+      lenient = cycle - dma_release_cycle < dma_settle;
       if (dma_strict && !lenient) begin
         if (dma_out_valid !== late[128] || (late[128] && dma_out_data !== late[127:0]))
           fail($sformatf("DMA out %0b/%032h, two cycles before in %0b/%032h", dma_out_valid, dma_out_data,
@@ -717,6 +727,7 @@ module kws_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "history", "sweep": watchdog_us = 2600.0;
+      "saturation": watchdog_us = 1500.0;
       "workload", "graph": watchdog_us = 1000.0;
       default: watchdog_us = 700.0;
     endcase

@@ -354,6 +354,92 @@
     status_expect(16'h007F, 16'h0020, "STATUS after the register writes");
   endtask
 
+  // R9 AND R10, DEAD SOURCES, A POSITIVE CANDIDATE LESS BEAM
+  // Sums past the live range at the floor and at the ceiling, passes with no candidate at all, and a
+  // best set far above the last pass's best.
+  task automatic test_saturation();
+    run_case("r9_floor", 1);
+    run_case("r9_ceiling", 1);
+    run_case("s_dead_sources", 1);
+    run_case("s_beam_winner", 1);
+  endtask
+
+  // STATUS DURING AND AFTER PASSES
+  // Busy in every pass, the sticky bits after every pass as the model holds them, busy and not ready
+  // in a token clear; then THRESH, BEAM and CTRL writes held behind back-to-back tests.
+  task automatic test_status();
+    load_case("s_sticky");
+    send_setup(1'b1);
+    poll_ready();
+    start_segment();
+    for (int f = 0; f < n_frames; f++) begin
+      if (!frame_checked(f)) continue;
+      wait_frame_taken(f);
+      if (frame_decoded(f)) begin
+        wait_segment_cycle(frame_last[f] + 120);
+        status_expect(16'h0070, 16'h0030, $sformatf("%s frame %0d in its pass", case_name, f));
+      end
+      wait_segment_cycle(frame_last[f] + CHECK_AFTER);
+      status_expect(16'h007F, {9'b0, 3'b010, frame_sticky(f)}, $sformatf("%s after frame %0d", case_name, f));
+    end
+    finish_segment();
+    end_check();
+
+    ring_write(CTRL, 16'h0002);
+    ring_write(ARC_COUNT + 1, 16'd13);
+    ring_drain();
+    status_expect(16'h0070, 16'h0010, "STATUS in a token clear");
+    poll_ready();
+
+    run_case("r4_thresh_wait", 1);
+    scan_mode_resets();
+  endtask
+
+  // With scan_mode high the reset synchronizers are bypassed. The DMA stages then follow their input
+  // from the first edge after dma_rst_n rises, and rst_n acts from its pin under the usual port rules.
+  // The arcs kept through the reset decode the last case again.
+  task automatic scan_mode_resets();
+    @(negedge clk);
+    scan_mode = 1'b1;
+    dma_settle = 2;
+    pulse_dma_reset(4);
+    clk_wait(8);
+    pulse_core_reset(250.0);
+    wait_flush();
+    clk_wait(CLEAR_CYCLES + 8);
+    @(negedge clk);
+    scan_mode = 1'b0;
+    dma_settle = 6;
+    run_case("r4_thresh_wait", 0);
+  endtask
+
+  // An ARC_ADDR write while rst_n is low sets lost_write, and a write to an unused address then updates
+  // only the ring node, so it must not.
+  task automatic test_reset_writes();
+    load_case("cr_base");
+    send_setup(1'b1);
+    poll_ready();
+    ring_write(STATUS, 16'h000F);
+    ring_drain();
+    for (int kind = 0; kind < 2; kind++) begin
+      fork
+        pulse_core_reset(2000.0);
+        begin
+          #600.0;
+          ring_write(kind == 0 ? ARC_ADDR : 10'h009, 16'h0100);
+          ring_drain();
+        end
+      join
+      wait_flush();
+      poll_ready();
+      status_expect(16'h0001, {15'b0, kind == 0}, kind == 0 ? "lost_write after an ARC_ADDR write in rst_n"
+                                                          : "lost_write after a write to 009 in rst_n");
+      ring_write(STATUS, 16'h000F);
+      send_setup(1'b0);
+      poll_ready();
+    end
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload":   test_workload();
@@ -364,6 +450,9 @@
       "resets":     test_resets();
       "sweep":      test_sweep();
       "stream":     test_stream();
+      "saturation": test_saturation();
+      "status":     test_status();
+      "reset_writes": test_reset_writes();
       default:      fail({"unknown test ", name});
     endcase
   endtask

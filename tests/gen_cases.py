@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 import random
 import sys
+from contextlib import contextmanager
 from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
+import model.kws_model as kws_model  # noqa: E402
 from model.kws_model import (ARC_ADDR, ARC_COUNT, ARC_DATA0, ARC_DATA1, ARC_DATA2, BEAM, CTRL,  # noqa: E402
-                              STATUS, THRESH, Config, KwsModel, arc_word, run_trace)
+                              STATUS, STICKY_BITS, THRESH, Config, KwsModel, arc_word, run_trace)
 
 CASES = ROOT / "tests" / "cases"
 
@@ -21,6 +23,8 @@ PASS_LENGTH = 266
 WRITE_SPACING = 12      # clk cycles between mid-run writes, a ring transaction is 11.5
 FINISH_LIMIT = 280
 FRAME_LIMIT = 300
+CHECK_AFTER = 400       # STATUS read this long after a checked frame's last beat
+CHECK_QUIET = (300, 700)
 FORMAT = 0x4B575301
 
 
@@ -32,6 +36,7 @@ class Frame:
     beats: int = 32
     stride: int = 0         # beat b is offered from earliest + b * stride
     no_last: bool = False   # beat 31 goes without score_last
+    check: bool = False     # the bench reads STATUS after this frame's pass
 
 
 @dataclass
@@ -215,6 +220,37 @@ def pass_windows(case):
     return passes, taken
 
 
+def sticky_at(model, cycle):
+    """Sticky STATUS bits as the model holds them at the start of a cycle.
+
+    Within one cycle a STATUS write clears first and new causes set after it.
+    """
+    by_cycle = {}
+    for when, name, details in model.events:
+        if when < cycle:
+            by_cycle.setdefault(when, []).append((name, details))
+    state = dict.fromkeys(STICKY_BITS, 0)
+    for when in sorted(by_cycle):
+        for name, details in by_cycle[when]:
+            if name == "write" and details["action"] == "status":
+                for bit, sticky in enumerate(STICKY_BITS):
+                    if details["data"] >> bit & 1:
+                        state[sticky] = 0
+        for name, details in by_cycle[when]:
+            if name in ("conf_overflow", "det_overflow", "frame_error"):
+                state[name] = 1
+            elif name == "write" and details["action"] == "lost":
+                state["lost_write"] = 1
+    return sum(state[name] << bit for bit, name in enumerate(STICKY_BITS))
+
+
+def sticky_changes(model):
+    """Cycles in which a sticky bit may change."""
+    return [when for when, name, details in model.events
+            if name in ("conf_overflow", "det_overflow", "frame_error")
+            or (name == "write" and details["action"] in ("lost", "status"))]
+
+
 def first_beats(case, taken):
     firsts, lasts = [], []
     index = 0
@@ -276,6 +312,12 @@ def write_case(case, model, trace, taken):
     for frame, first in zip(case.frames, firsts):
         number = decoded.get(first)
         flags = (int(frame.no_last) << 24) | ((1 << 16) if number is not None else 0) | (number or 0)
+        if frame.check:
+            when = lasts[len(frame_lines)] + CHECK_AFTER
+            near = [c for c in sticky_changes(model) if when - CHECK_QUIET[0] <= c <= when + CHECK_QUIET[1] - CHECK_AFTER]
+            if near:
+                raise SystemExit(f"{case.name}: a sticky bit changes in cycle {near[0]}, near the check in {when}")
+            flags |= 1 << 25 | sticky_at(model, when) << 28
         frame_lines.append(hexline(frame.earliest, 8) + hexline(frame.template << 16 | frame.beats << 8 | frame.stride, 8)
                            + hexline(flags, 8))
     put("frames.hex", frame_lines)
@@ -778,6 +820,179 @@ def build_framing():
     return case
 
 
+# R9 AND R10: SUMS PAST THE LIVE RANGE
+@contextmanager
+def clamp_count():
+    """Counts the model's sums above the ceiling, below the floor, and those whose less-beam sum alone
+    falls below the floor."""
+    plain = kws_model.clamp
+    counts = dict(above=0, below=0, beam_only=0)
+    previous = [0]
+
+    def counted(x):
+        # the sum and the sum less beam of one candidate are clamped one after the other
+        if x > kws_model.CEILING:
+            counts["above"] += 1
+        if x < kws_model.FLOOR:
+            counts["below"] += 1
+            if previous[0] >= kws_model.FLOOR:
+                counts["beam_only"] += 1
+        previous[0] = x
+        return plain(x)
+
+    kws_model.clamp = counted
+    try:
+        yield counts
+    finally:
+        kws_model.clamp = plain
+
+
+def build_floor():
+    """The filler sinks by 131,070 a frame below a keyword loop that holds the best, until its sums stop at
+    the floor, and the keyword is tested against it."""
+    filler = [arc_word(0, 0, 0, -32768, entry=1)]
+    lane1 = [arc_word(0, 1, 10, -32768, entry=1), arc_word(1, 1, 11, 32767),
+             arc_word(1, 2, 12, 0, final=1, keyword=0)]
+    lane2 = [arc_word(0, 1, 20, -32768, entry=1), arc_word(1, 2, 21, -32768, final=1, keyword=5)]
+    case = Case("r9_floor", make_config([filler, lane1, lane2], beam=40000,
+                                        thresholds={(1, 0): 32767, (2, 5): -32768}))
+    script = []
+    for index in range(44):
+        s = [-32768] * 128
+        s[11] = 32767
+        if index % 6 == 5:
+            s[12] = 32767
+        if index % 9 == 3:
+            s[20] = 32767
+        script.append(s)
+    on_grid(case, [template(case, s) for s in script], 290)
+    return case
+
+
+def build_ceiling():
+    """With no filler candidate the seed stays 0, and an entry arc whose sum swings from +65,534 to -1 drives
+    the normalization to alternate with growing size, until the sums stop at the ceiling and the floor."""
+    lane1 = [arc_word(0, 1, 1, 32767, entry=1)]
+    lane2 = [arc_word(2, 1, 4, 0, final=1, keyword=3), arc_word(0, 2, 3, 0, entry=1)]
+    case = Case("r9_ceiling", make_config([[], lane1, lane2], beam=1000, thresholds={(2, 3): -32768}))
+    rng = random.Random(171)
+    script = []
+    for index in range(140):
+        s = [-32768] * 128
+        s[1] = 32767 if index % 2 == 0 else -32768
+        if index in (60, 127, 129, 130, 134, 137):
+            s[3] = 32767
+            s[4] = rng.randrange(-32768, 32768)
+        script.append(s)
+    on_grid(case, [template(case, s) for s in script], 280)
+    return case
+
+
+# SOURCES THAT ARE DEAD, BEST SET BY A LARGE RISE
+def build_dead_sources():
+    """Every lane has one arc, from a state no arc reaches, so no pass makes a candidate."""
+    lanes = [[arc_word(9, 3, 5, 32767)]]
+    for lane in KEYWORD_LANES:
+        lanes.append([arc_word(9, 3, 5, 32767, final=1, keyword=lane)])
+    case = Case("s_dead_sources", make_config(lanes, thresholds={(lane, lane): -32768 for lane in KEYWORD_LANES}))
+    s = [-32768] * 128
+    s[5] = 32767
+    on_grid(case, [template(case, s)] * 6, 290)
+    return case
+
+
+def build_beam_winner():
+    """Each keyword lane in turn sets the best with a sum far above the last pass's best, so that its
+    candidate less beam is positive, and a second entry arc just below it must survive."""
+    rng = random.Random(161)
+    lanes = [filler_loop([0, 1, 2, 3])]
+    for lane in KEYWORD_LANES:
+        lanes.append([arc_word(0, 1, 10 + lane, 20000, entry=1), arc_word(0, 2, 20 + lane, 20000, entry=1),
+                      arc_word(2, 3, 30 + lane, 0, final=1, keyword=lane)])
+    case = Case("s_beam_winner", make_config(lanes, beam=300, thresholds={(lane, lane): 0 for lane in KEYWORD_LANES}))
+    script = []
+    for lane in list(KEYWORD_LANES) * 2:
+        script.append(scores(rng, filler=range(4)))
+        script.append(scores(rng, high=[10 + lane, 20 + lane], filler=range(4)))
+        script.append(scores(rng, high=[30 + lane], filler=range(4)))
+    on_grid(case, [template(case, s) for s in script], 290)
+    return case
+
+
+# STATUS AFTER EVERY FRAME
+def build_sticky():
+    """Forty-eight final tokens fill the confidence queue in every pass, and one more from the lanes chosen
+    per frame overflows it. STATUS is read after each pass and cleared. Later frames add a graph write
+    while running and a badly framed frame."""
+    rng = random.Random(181)
+    lanes = [filler_loop([0, 1, 2, 3])]
+    for lane in KEYWORD_LANES:
+        arcs = [arc_word(0, 1 + i, 40, 0, final=1, entry=1, keyword=i % 8) for i in range(12)]
+        arcs.append(arc_word(0, 20, 50 + lane, 0, final=1, entry=1, keyword=7))
+        lanes.append(arcs)
+    case = Case("s_sticky", make_config(lanes))
+    plan = [(), (1,), (2,), (3,), (4,), (1, 3), (), (), ()]
+    period = 1200
+    for index, over in enumerate(plan):
+        s = scores(rng, high=[40], filler=range(4))
+        for lane in KEYWORD_LANES:
+            s[50 + lane] = 900 if lane in over else -30000
+        case.frames.append(Frame(index * period, template(case, s), check=True))
+    case.frames[7].beats = 20
+    _, taken = pass_windows(case)
+    _, lasts = first_beats(case, taken)
+    for last in lasts:
+        case.writes.append((last + 800, STATUS, 0x000F))
+    case.writes.append((lasts[5] + 1000, ARC_COUNT + 1, 13))
+    return case
+
+
+# THRESH WAITING BEHIND BACK-TO-BACK TESTS
+def build_thresh_wait():
+    """A keyword held in a final self-loop is tested after every pass while frames come back to back, so a
+    THRESH write that arrives during the tests waits until a pass ends with nothing to test, and the BEAM
+    and CTRL writes behind it wait too. CTRL then turns frame_report off and on again. det_ready is held
+    low until the queue is full and rises in a cycle in which a word is pushed, which is still dropped."""
+    rng = random.Random(191)
+    filler = filler_loop(list(range(8)))
+    lane1 = [arc_word(0, 1, 16, -300, entry=1), arc_word(1, 1, 16, -50),
+             arc_word(1, 2, 17, -50, final=1, keyword=0), arc_word(2, 2, 17, -50, final=1, keyword=0)]
+    lane3 = [arc_word(0, 1, 30, -300, entry=1), arc_word(1, 2, 31, -50, final=1, keyword=6),
+             arc_word(2, 2, 31, -50, final=1, keyword=6)]
+    case = Case("r4_thresh_wait", make_config([filler, lane1, [], lane3], thresholds={(1, 0): 30000, (3, 6): -200}))
+    script = []
+    for index in range(30):
+        high = []
+        if 1 <= index <= 2:
+            high.append(16)
+        if 3 <= index <= 12 or 18 <= index <= 24:
+            high.append(17)
+        if index in (5, 19):
+            high.append(30)
+        if 6 <= index <= 9 or 20 <= index <= 27:
+            high.append(31)
+        s = scores(rng, high=high, filler=range(8), filler_mean=-700 if high else -400)
+        for phone in {16, 17, 30, 31} - set(high):
+            s[phone] = -30000
+        script.append(s)
+    on_grid(case, [template(case, s) for s in script], 250)
+    passes, _ = pass_windows(case)
+    end = passes[5][1]
+    case.writes += [(end + 3, THRESH + 0, (-100) & 0xFFFF), (end + 3 + WRITE_SPACING, BEAM, 500),
+                    (end + 3 + 2 * WRITE_SPACING, CTRL, 0b01)]
+    writes_in_pass(case, passes[22][0], [(CTRL, 0b11)])
+
+    # det_ready low from pass 14 until the first push that finds the queue full
+    low = passes[14][0]
+    case.ready = [(0, 1), (low, 0)]
+    model, _, _ = simulate(case, passes[-1][1] + 1000)
+    drops = [cycle for cycle, name, _ in model.events if name == "det_overflow" and cycle > low]
+    if not drops:
+        raise SystemExit(f"{case.name}: the detection queue never fills")
+    case.ready.append((drops[0], 1))
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "r1_history": build_r1,
@@ -794,14 +1009,27 @@ BUILDERS = {
     "s_det_overflow": build_det_overflow,
     "s_conf_overflow": build_conf_overflow,
     "s_framing": build_framing,
+    "r9_floor": build_floor,
+    "r9_ceiling": build_ceiling,
+    "s_dead_sources": build_dead_sources,
+    "s_beam_winner": build_beam_winner,
+    "s_sticky": build_sticky,
+    "r4_thresh_wait": build_thresh_wait,
 }
+
+# what each saturation case must reach in the model
+CLAMPS = {"r9_floor": ("below", "beam_only"), "r9_ceiling": ("above", "below", "beam_only")}
 
 
 def main(names):
     names = names or list(BUILDERS)
     for name in names:
         case = BUILDERS[name]()
-        model, trace, taken = settle(case)
+        with clamp_count() as counts:
+            model, trace, taken = settle(case)
+        missed = [kind for kind in CLAMPS.get(name, ()) if counts[kind] == 0]
+        if missed:
+            raise SystemExit(f"{name}: no sum {' or '.join(missed)} in the model")
         expect, dets, firsts, lasts = write_case(case, model, trace, taken)
         summary(case, model, trace, taken)
         frame_cycles, finish = port_figures(case, trace, taken, model)
