@@ -230,7 +230,7 @@ bench: $(BUILD)/bench.pass
 
 $(BUILD)/bench.pass: $(STAMPS)/bench.sha
 	@rm -f $@
-	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 	@touch $@
 
 model: $(BUILD)/model.pass
@@ -241,7 +241,7 @@ $(BUILD)/model.pass: $(STAMPS)/model.sha
 	@touch $@
 
 # CI
-CI_STEPS := model synth equiv-synth floorplan place equiv early check bench
+CI_STEPS := model synth equiv-synth floorplan place equiv early check scan-sim xcheck xcheck-placed bench
 
 ci:
 	@for step in $(CI_STEPS); do \

@@ -49,3 +49,9 @@ xcheck:
 	@echo "xcheck: $(or $(CHECK_NETLIST),RTL)"
 	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(or $(CHECK_NETLIST),$(RTL)) tb/xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	$(call check_run,xcheck_tb,$(XCHECK_DIR)/files.f,$(if $(CHECK_NETLIST),gates,rtl),,$(XCHECK_DIR)/xcheck.log,xcheck: no output unknown after reset)
+
+# The placed netlist that scan-sim wrote is checked for unknowns as well.
+.PHONY: xcheck-placed
+xcheck-placed:
+	@test -s $(SCAN_DIR)/$(DESIGN).v || { echo "xcheck-placed: run scan-sim first"; exit 1; }
+	@$(MAKE) --no-print-directory xcheck NETLIST=$(SCAN_DIR)/$(DESIGN).v
