@@ -55,7 +55,10 @@ Test
 Every register is on one of eight scan chains, the ``ring_clk`` registers on
 chains of their own. ``scan_mode`` must be high in every test mode, which
 bypasses the reset synchronizers so that the resets are controlled from their
-pins. ``scan_en`` opens every clock gate. Shift runs at 20 MHz on both clocks.
+pins. ``scan_en`` opens every clock gate, and ``scan_out`` is low while
+``scan_en`` is low. Shift runs at 20 MHz on both clocks. The chain order is
+written by the layout (``scan_chains.txt`` in the placement folder) and
+``make scan-sim`` flushes a pattern through every chain of a gate netlist.
 The SRAMs' BIST ports are tied off, so the macros are tested only through the
 functional ports.
 

@@ -43,7 +43,8 @@ scan_out           out   8                20 ns shift  south, chain outputs
 ================== ===== ====== ========= ============ =========================================
 
 In functional mode ``scan_en`` and ``scan_mode`` are low, and ``scan_out`` is
-driven but carries no function.
+held low. Each ``scan_out`` bit is the AND of its chain's last register and
+``scan_en``, so it shows the chain only while shifting.
 
 Cycle convention
 ----------------

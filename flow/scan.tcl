@@ -332,8 +332,9 @@ proc order_chains {units chain_count loose} {
 # after reset and toggle its load in functional mode.
 proc drive_scan_out {port net} {
   set block [ord::get_db_block]
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] ${port}_gate]
-  set gated [odb::dbNet_create $block ${port}_gated]
+  set base [regsub {\[(\d+)\]} $port {_\1}]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] ${base}_gate]
+  set gated [odb::dbNet_create $block ${base}_gated]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect [port_net scan_en]
   [$gate findITerm X] connect $gated
@@ -346,12 +347,12 @@ proc drive_scan_out {port net} {
     set tie_net [$input getNet]
     $input connect $net
   } else {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${port}_buffer]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${base}_buffer]
     if {$old ne "NULL"} {
       $bterm disconnect
     }
     set tie_net $old
-    set out [odb::dbNet_create $block ${port}_driven]
+    set out [odb::dbNet_create $block ${base}_driven]
     $bterm connect $out
     [$buffer findITerm X] connect $out
     [$buffer findITerm A] connect $net
