@@ -286,6 +286,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout after synthesis"
 
+# DECKS
+# The kit's extra DRC rules run on one core each and take over an hour on a
+# die of this size; the release bar leaves them out above 10,000 cells, and
+# so does every run here.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
