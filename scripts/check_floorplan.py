@@ -582,7 +582,7 @@ def check_chains(report, settings, design, lef, chain_file):
                 break
             net = pins_of.get((flop, "Q"))
         out_net = design["pins"].get(chain["out"], {}).get("net")
-        if net is None or not behind_buffers(design, lef, pins_of, out_net, net):
+        if net is None or not behind_scan_gate(design, lef, pins_of, out_net, net):
             faults.append(f"{chain['out']} is not driven by the end of chain {chain['index']}")
         clocks = {clock_port(design, lef, pins_of, flop, cache) for flop in members}
         if clocks != {chain["clock"]}:
@@ -675,6 +675,24 @@ def behind_buffers(design, lef, pins_of, net, source):
         if not BUFFER.match(master):
             return False
         inverted ^= "_inv_" in master
+        net = pins_of.get((driver[0], "A"))
+    return False
+
+
+def behind_scan_gate(design, lef, pins_of, net, source):
+    """The port net is the chain's end ANDed with scan_en, with buffers on either side."""
+    enable = design["pins"].get("scan_en", {}).get("net")
+    for _ in range(32):
+        driver = net_driver(design, lef, net)
+        if driver is None or driver[0] == "PIN":
+            return False
+        master = design["components"][driver[0]]["master"]
+        if re.match(r"sg13g2_and2_\d+$", master):
+            gate = driver[0]
+            return (enable is not None and behind_buffers(design, lef, pins_of, pins_of.get((gate, "B")), enable)
+                    and behind_buffers(design, lef, pins_of, pins_of.get((gate, "A")), source))
+        if not BUFFER.match(master) or "_inv_" in master:
+            return False
         net = pins_of.get((driver[0], "A"))
     return False
 
