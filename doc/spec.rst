@@ -371,6 +371,15 @@ are open in shift. The decoder is busy for about 2.6 us of every 10 ms frame,
 so each lane's pipeline, the beam loop and the confidence unit are clock
 gated when idle.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit df6f9a1. At that commit the bench covers every
+line and branch of the RTL and catches all 30 drawn mutants and all 20 in
+control logic, and the routed design has been through a whole sign-off run.
+From then on an RTL change needs a reason from a report, a review or a
+failing test, given in its commit.
+
 The ECO revision
 ----------------
 

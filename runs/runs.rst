@@ -12,14 +12,26 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 1   d1acdae                synthesis -1.14 (1)  -70.5   n/a      n/a      n/a   0.469        lane count, see run 1
 2   d1acdae                placement +0.15 (2)  0       -0.76    0        n/a   0.59         three-lane floorplan works
 3   0926d76                placement +0.31 (2)  0       -0.76    5        n/a   0.79         five-lane floorplan, see run 3
+4   e35d1a5                route     +0.92 (3)  0       +0.03    0        0     0.87         tree, routing and GDS, see run 4
+5   81fea78                sign-off  +0.78 (4)  0       +0.07    0        0     0.87         first whole sign-off, see run 5
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
 placement parasitics, after repair; the hold figure is before the clock
-tree, so every macro input still misses.
+tree, so every macro input still misses. (3) the route stage's own
+extraction, both modes. (4) the sign-off command's extraction, worst of both
+modes; the overflow column of runs 4 and 5 is the global route after the
+tree.
 
 Records
 -------
 
 - run01-lane-count.rst: first synthesis and the lane count
 - run03-five-lanes.rst: placement of the five-lane floorplan
+- run04-first-route.rst: clock tree, routing and the first GDS
+- run05-signoff.rst: the first whole sign-off run, with an excerpt of its
+  output in run05-signoff.txt
+- signoff.csv: the main figures of run 5, written by the sign-off command's
+  ``--record``, against which later runs are compared
+- layout.png: the routed layout of run 5, reduced from the final stage's
+  picture
