@@ -33,7 +33,7 @@ PLACED := $(BUILD)/place/$(DESIGN).odb
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 CHAINS := $(BUILD)/place/scan_chains.txt
 LATER_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/views.tcl
-BACKEND_COMMON := flow/backend.tcl
+BACKEND_COMMON := flow/backend.tcl $(LAYOUT_HOOKS)
 FLOW_COMMON := $(filter-out $(LATER_STAGES) $(BACKEND_COMMON),$(wildcard flow/*.tcl flow/*.mk))
 CTS_DB := $(BUILD)/cts/$(DESIGN).odb
 ROUTED := $(BUILD)/route/$(DESIGN).odb
@@ -113,7 +113,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 
 # LAYOUT
 # A stage fails on its exit code, and also on any error line in its log.
-LAYOUT_ENV := DESIGN_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS)
+LAYOUT_ENV := DESIGN_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) THREADS=$(THREADS)
 define layout
 	@echo "$(1): $@"
 	@mkdir -p $(@D)
@@ -143,7 +143,7 @@ LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MAC
 
 define clock_report
 	@for corner in slow fast; do \
-	    CLOCK_CORNER=$$corner CLOCK_DB=$(1) CLOCK_PARASITICS=$(2) CLOCK_REPORT=$(@D)/clock_$$corner.txt SDC=$(SDC) \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(1) CLOCK_PARASITICS=$(2) CLOCK_REPORT=$(@D)/clock_$$corner.txt SDC=$(SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	        $(PNR) scripts/clock_report.tcl > $(@D)/clock_$$corner.log 2>&1 || { tail -30 $(@D)/clock_$$corner.log; exit 1; }; \
 	    sed -n '/ port registers lie/p; / lead /p; /^leaves/p' $(@D)/clock_$$corner.txt; \
 	done

@@ -1,3 +1,6 @@
+# TOOL HOOKS
+source $env(LAYOUT_HOOKS)
+
 # TYPICAL CORNER
 # Only the views need it; the layout stages time the slow and fast corners.
 set corner_libs(typ) [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
@@ -56,8 +59,8 @@ proc read_corner {corner} {
 }
 
 # A constraint that matches nothing only warns in the timer, so every warning
-# or error while reading the SDC stops the run. The note that a mode has
-# several scenes (STA-1556) is the one warning let through.
+# or error while reading the SDC stops the run, but for the tool's note that
+# a mode has several scenes.
 proc read_constraints {sdc {mode ""}} {
   set command [list read_sdc]
   if {$mode ne ""} {
@@ -66,7 +69,7 @@ proc read_constraints {sdc {mode ""}} {
   lappend command $sdc
   tee -variable sdc_log $command
   foreach line [split $sdc_log "\n"] {
-    if {[regexp {WARNING|ERROR|Warning|Error} $line] && ![regexp {STA-1556} $line]} {
+    if {[regexp {WARNING|ERROR|Warning|Error} $line] && ![sdc_warning_is_benign $line]} {
       error "the SDC does not read clean: $line"
     }
   }

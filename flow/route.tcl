@@ -50,7 +50,7 @@ save_step global
 # for the detailed router. An edge over it that still has free tracks routed
 # clean in trials, so only an edge short of real tracks stops the run.
 set short_edges 0
-if {$overflow > 0 && ![regexp {exceed the adjusted capacity by \d+ tracks; all have free tracks} $route_log]} {
+if {$overflow > 0 && ![overflow_within_free_tracks $route_log]} {
   set short_edges $overflow
 }
 if {$short_edges > 0} {
