@@ -16,6 +16,7 @@ module kws_tb;
 
   real clk_period = 8.695;
   real clk_high, clk_low;
+  bit clk_stopped = 1'b0;                  // clk is held low in place of its rising edges
   real ring_phase;
   int seed = 1;
   string test = "workload";
@@ -118,7 +119,7 @@ module kws_tb;
     clk_high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
     clk_low = clk_period - clk_high;
     forever begin
-      #(clk_low) clk = 1'b1;
+      #(clk_low) clk = !clk_stopped;
       #(clk_high) clk = 1'b0;
     end
   end

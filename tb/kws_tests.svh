@@ -393,6 +393,7 @@
 
     run_case("r4_thresh_wait", 1);
     scan_mode_resets();
+    scan_mode_clock_stop();
   endtask
 
   // With scan_mode high the reset synchronizers are bypassed. The DMA stages then follow their input
@@ -410,6 +411,43 @@
     @(negedge clk);
     scan_mode = 1'b0;
     dma_settle = 6;
+    run_case("r4_thresh_wait", 0);
+  endtask
+
+  // In a test mode rst_n acts from its pin even while clk is stopped, where the sampled path would never
+  // see it. The reset must show in STATUS at once, clear the core's frame_error and ready, and on the
+  // restart start the token clear and a decode from frame 0.
+  task automatic scan_mode_clock_stop();
+    // frame_error from a short frame
+    flush_template = 0;
+    flush_beat = 0;
+    flush_beats = 8;
+    flush_done = 1'b0;
+    src_mode = SRC_FLUSH;
+    wait_flush();
+    ring_wait(6);
+    status_expect(16'h0078, 16'h0028, "STATUS before the clock stop");
+
+    // clk held low, then rst_n pulsed in test mode
+    @(negedge clk);
+    clk_stopped = 1'b1;
+    #(clk_period);
+    scan_mode = 1'b1;
+    rst_n = 1'b0;
+    det_quiet = 1'b1;
+    ring_wait(6);
+    status_expect(16'h0040, 16'h0040, "STATUS with rst_n low and clk stopped");
+    rst_n = 1'b1;
+    ring_wait(6);
+    status_expect(16'h0078, 16'h0000, "STATUS after rst_n with clk stopped");
+    scan_mode = 1'b0;
+
+    // restart
+    begin_flush(1'b1);
+    rst_release_cycle = cycle;
+    clk_stopped = 1'b0;
+    wait_flush();
+    poll_ready();
     run_case("r4_thresh_wait", 0);
   endtask
 
