@@ -14,6 +14,7 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 3   0926d76                placement +0.31 (2)  0       -0.76    5        n/a   0.79         five-lane floorplan, see run 3
 4   e35d1a5                route     +0.92 (3)  0       +0.03    0        0     0.87         tree, routing and GDS, see run 4
 5   81fea78                sign-off  +0.78 (4)  0       +0.07    0        0     0.87         first whole sign-off, see run 5
+6   d400b85                release   +0.78 (4)  0       +0.07    0        0     0.87         release bars pass, run06-release.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -31,6 +32,8 @@ Records
 - run04-first-route.rst: clock tree, routing and the first GDS
 - run05-signoff.rst: the first whole sign-off run, with an excerpt of its
   output in run05-signoff.txt
+- run06-release.txt: the same layout judged at the release bars, with the
+  recorded figures compared (SIGNOFF PASS, 30 checks)
 - signoff.csv: the main figures of run 5, written by the sign-off command's
   ``--record``, against which later runs are compared
 - layout.png: the routed layout of run 5, reduced from the final stage's
