@@ -28,7 +28,8 @@ Records
 -------
 
 - run01-lane-count.rst: first synthesis and the lane count
-- run03-five-lanes.rst: placement of the five-lane floorplan
+- run03-five-lanes.rst: placement of the five-lane floorplan, pictured in
+  place.png
 - run04-first-route.rst: clock tree, routing and the first GDS
 - run05-signoff.rst: the first whole sign-off run, with an excerpt of its
   output in run05-signoff.txt
