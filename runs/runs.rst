@@ -15,6 +15,7 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 4   e35d1a5                route     +0.92 (3)  0       +0.03    0        0     0.87         tree, routing and GDS, see run 4
 5   81fea78                sign-off  +0.78 (4)  0       +0.07    0        0     0.87         first whole sign-off, see run 5
 6   d400b85                release   +0.78 (4)  0       +0.07    0        0     0.87         release bars pass, run06-release.txt
+7   8ce4eeb                density   n/a        n/a     n/a      n/a      13    0.87         no fill yet, run07-density.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -35,6 +36,8 @@ Records
   output in run05-signoff.txt
 - run06-release.txt: the same layout judged at the release bars, with the
   recorded figures compared (SIGNOFF PASS, 30 checks)
+- run07-density.txt: a trial of the kit's density rules on the same
+  layout; with no metal or Activ fill, 13 of the 16 density rules fail
 - signoff.csv: the main figures of run 5, written by the sign-off command's
   ``--record``, against which later runs are compared
 - layout.png: the routed layout of run 5, reduced from the final stage's
