@@ -80,3 +80,8 @@ max = 300
 [[goal]]
 figure = "bench_finish_cycles"     # FIGURE finish_cycles: longest time from a frame's last score beat to the end of its pass
 max = 280
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # outline at 50% starting utilization of scan cells and macros, with the core margin
+max = 4600000

@@ -1,0 +1,14 @@
+include = "signoff/kws_decoder.common.toml"
+design = "design.json"
+
+# WHOLE DRC DECK
+# The same layout and limits as signoff/kws_decoder.toml with the kit's extra
+# rules on. Each extra rule set runs on one core, for over an hour, so every
+# time-out is eight times the usual.
+patience = 8
+
+[vars]
+build = "build/kws_decoder"
+
+[decks]
+extra_rules = true
