@@ -171,7 +171,7 @@ class Decoder:
                     survivors.append(False)
                     continue
                 any_candidate = True
-                pruned = score < threshold and not (end_exempt and arc.final)
+                pruned = score < threshold and not (end_exempt and lane and arc.final)
                 survivors.append(not pruned)
                 if winner is None or score > winner[0]:
                     winner = (score, less_beam)
@@ -389,6 +389,7 @@ class KwsModel:
         self.run = int(bool(cfg.run))
         self.frame_report = int(bool(cfg.frame_report))
         self.end_exempt = int(bool(cfg.end_exempt)) if cfg.eco else 0
+        self.exempt_ring = self.end_exempt
         self.beam = cfg.beam & 0xFFFF
         for lane, count in enumerate(list(cfg.arc_counts)[:5]):
             self.arc_count[lane] = count & 0x1FF
@@ -447,7 +448,14 @@ class KwsModel:
     def dma_reset(self):
         self.dma.reset()
 
+    def ring_reset(self):
+        """The ring node's CTRL[2] clears at once; the image that follows clears the rest."""
+        self.exempt_ring = 0
+
     def core_write(self, addr, data):
+        # CTRL[2] reaches the core through its own synchronizer, not the FIFO
+        if self.eco and addr & 0x3FF == CTRL:
+            self.exempt_ring = data >> 2 & 1
         self.fifo.append((addr & 0x3FF, data & 0xFFFF))
 
     def read_token(self, lane, state, bank=None):
@@ -569,6 +577,7 @@ class KwsModel:
 
         pending.started = True
         self.busy_until = pending.end_cycle
+        self.end_exempt = self.exempt_ring if self.eco else 0
         result = self.decoder.run_pass(self.frame, self.seed, self.norm, self.beam,
                                        self.arc_count, pending.scores, self.end_exempt)
         for index, lane, keyword, score, start in result.finals:
@@ -655,8 +664,6 @@ class KwsModel:
         if addr == CTRL:
             self.run = data & 1
             self.frame_report = data >> 1 & 1
-            if self.eco:
-                self.end_exempt = data >> 2 & 1
         elif addr == BEAM:
             self.beam = data
         elif addr == ARC_ADDR:

@@ -487,3 +487,11 @@ def test_end_exempt_only_with_eco():
         tokens[eco] = (model.read_token(1, 1), model.read_token(1, 2))
     assert tokens[False] == (DEAD_WORD, DEAD_WORD)
     assert tokens[True] == (token_word(-500, 0), DEAD_WORD)
+
+
+def test_end_exempt_not_in_filler_lane():
+    lane0 = [arc_word(0, 0, 0, 0, entry=1),
+             arc_word(0, 1, 0, -500, entry=1, final=1)]
+    cfg = Config(run=True, beam=100, arc_counts=[2, 0, 0, 0], arcs=[lane0], eco=True, end_exempt=True)
+    model, _ = run_frames(cfg, [scores()])
+    assert model.read_token(0, 1) == DEAD_WORD
