@@ -2,7 +2,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final views equiv equiv-synth early check bench model ci clean FORCE
+.PHONY: all synth floorplan place cts route final views equiv equiv-synth early check bench model ci clean eco-src FORCE
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -239,6 +239,28 @@ $(BUILD)/model.pass: $(STAMPS)/model.sha
 	@rm -f $@
 	python3 -m pytest -q model
 	@touch $@
+
+# ECO SOURCES
+# The ECO revision's RTL and bench are the base's with the patches in eco/
+# applied, in a copy under the ECO's build folder.
+ECO := $(DESIGN)-eco
+ECO_BUILD := build/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_SRC)/design.json
+
+$(ECO_BUILD)/stamps/eco-src.sha: FORCE
+	$(call stamp,,design.json $(RTL) $(wildcard tb/*) $(ECO_PATCHES) scripts/eco_sources.py)
+
+eco-src: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_BUILD)/stamps/eco-src.sha
+	@echo "eco sources: $(ECO_SRC)"
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	@python3 scripts/eco_sources.py $(ECO_SRC)
 
 # CI
 CI_STEPS := model synth equiv-synth floorplan place equiv early check scan-sim xcheck xcheck-placed bench

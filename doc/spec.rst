@@ -383,10 +383,84 @@ failing test, given in its commit.
 The ECO revision
 ----------------
 
-The next stepping adds an end-detection exemption to the prune rule. A new
-bit, ``CTRL[2]`` (``end_exempt``), synchronized into ``clk`` and taken like the
-other control bits between passes, enables it. With the bit set a candidate
-whose arc carries the final flag is never pruned, and ``B`` and ``T`` update as
-before. With the bit clear behaviour is unchanged. The base design already
-carries the final flag into the beam stage, so the change is one term in each
-lane's prune logic, one ring register bit and a two-register synchronizer.
+The next stepping adds an end-detection exemption to the prune rule. With
+the exemption in force, a candidate in a keyword lane whose arc carries the
+final flag is never pruned, and ``B`` and ``T`` update exactly as before. The
+filler lane ignores the flag, since it has no keyword final state. With the
+exemption off, every port and register behaves as in the base revision,
+cycle for cycle. The base RTL stays as it is. The change is a patch in
+``eco/`` that the build applies to a copy of the sources.
+
+Register and synchronizer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL[2]`` (``end_exempt``) is a third bit of the ring node's CTRL register,
+in the ``ring_clk`` domain. It resets to 0 with the ring half, reads back at
+address 0x000 and is sent with CTRL in the register image. The core does not
+take it from the FIFO. The bit is a level that changes only on a ring write,
+so a two-flop synchronizer (``u_exempt_sync``, reset by the core reset) brings
+it into ``clk``. The beam loop takes the synchronizer's output into
+``exempt_pass`` in the cycle in which it resets ``B`` and ``T`` for a new
+pass, so the exemption holds for the whole pass.
+
+================================= ==================================================
+Case                              Outcome
+================================= ==================================================
+CTRL[2] written during a pass     in force from the next pass start
+CTRL[2] written near pass start   a write whose data word leaves the ring node at
+                                  least six ``clk`` cycles before ``P`` counts for
+                                  the pass, one that leaves after ``P-2`` counts
+                                  from the next; in between either is allowed
+core reset alone                  the synchronizer and ``exempt_pass`` clear. The
+                                  ring node keeps the bit, the synchronizer takes
+                                  it up again two cycles after the core reset
+                                  ends, and the first pass after the image resend
+                                  sets run runs with it
+ring reset alone                  the bit clears at once, and the pass that starts
+                                  after the synchronizer has followed runs without
+                                  it, as with every other register after a ring
+                                  reset
+================================= ==================================================
+
+Implementation
+~~~~~~~~~~~~~~
+
+The ECO is a scripted stage on the routed base database, not a new layout.
+
+- The patched RTL is synthesized with the base script. The registers whose
+  next state differs from the base netlist are found by comparing the two
+  netlists, and only the gates of their fan-in cones that the base does not
+  already compute are copied into the database. A gate counts as already
+  computed when a net of the base has the same values over random cycles of
+  both netlists, and the equivalence check against the new netlist proves the
+  result at the end.
+- The new registers are ``u_ring_node.control[2]``, the two stages of
+  ``u_exempt_sync`` and ``u_beam.exempt_pass``, each a scan flip-flop of the
+  kit. ``control[2]`` joins a ``ring_clk`` leaf beside the other CTRL bits,
+  the synchronizer a ``clk`` leaf near the ring node and ``exempt_pass`` a
+  leaf of the beam loop's gated clock. No leaf goes above eight sinks and no
+  clock buffer is added.
+- Each new register is stitched into a chain of its own clock, between two
+  existing flip-flops, so no chain ends on the synchronizer's first stage.
+- New cells are placed from the saved placement with every base cell locked,
+  following the guided incremental placement of the reference chapter
+  (Chapter 7, Experimental Results): the saved placement guides the new
+  cells, which go to free sites beside their fan-in, and nothing else moves.
+  Fill cells are removed only where a new cell goes.
+- The changed nets have their wires removed, global routing runs
+  incrementally, and detailed routing follows. Timing is repaired only on the
+  new cells and nets. The budget is 250 cells added or moved in all.
+- The clock tree, the macros and the DMA pipeline's flip-flops keep their
+  cells, masters and places, which the ECO's own sign-off configuration
+  checks against the base database.
+
+Verification
+~~~~~~~~~~~~
+
+The patched bench keeps every base run and adds ``+test=eco``. With the bit
+clear it repeats base cases and expects the base output. With the bit set, a
+keyword candidate below ``T`` whose arc is final survives and can reach a
+detection, while ``B`` and ``T`` move as in the base. It writes the bit in
+mid-pass, applies each reset alone, and sweeps the write over the phases of
+``clk`` against ``ring_clk``. The reference model's ``eco`` option gives the
+expected output.
