@@ -2,7 +2,7 @@
 import random
 import sys
 from contextlib import contextmanager
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -47,6 +47,7 @@ class Case:
     frames: list = field(default_factory=list)
     ready: list = field(default_factory=lambda: [(0, 1)])   # (cycle, det_ready) changes
     writes: list = field(default_factory=list)         # (cycle, addr, data) reaching the core
+    ring_reset: int = 0                                # cycle in which ring_rst_n falls, 0 for none
 
 
 def template(case, scores):
@@ -133,7 +134,7 @@ def make_config(arcs, counts=None, beam=0x0800, thresholds=None, frame_report=Tr
 def setup_writes(case):
     """Ring writes that load a case's configuration, run bit last."""
     cfg = case.cfg
-    report = int(bool(cfg.frame_report)) << 1
+    report = int(bool(cfg.frame_report)) << 1 | int(bool(cfg.end_exempt)) << 2
     writes = [(CTRL, report)]
     for lane, words in enumerate(cfg.arcs):
         if not words:
@@ -179,8 +180,19 @@ def ready_of(case, ncycles):
     return values
 
 
+class RingResetModel(KwsModel):
+    def __init__(self, cfg, cycle):
+        super().__init__(cfg)
+        self.ring_reset_cycle = cycle
+
+    def step(self, **ports):
+        if self.cycle == self.ring_reset_cycle:
+            self.ring_reset()
+        super().step(**ports)
+
+
 def simulate(case, ncycles):
-    model = KwsModel(case.cfg)
+    model = RingResetModel(case.cfg, case.ring_reset) if case.ring_reset else KwsModel(case.cfg)
     beats = beats_of(case)
     trace, taken = run_trace(case.cfg, beats, ready_of(case, ncycles), case.writes, ncycles, model=model)
     return model, trace, taken
@@ -299,7 +311,7 @@ def write_case(case, model, trace, taken):
                  enumerate(("lost_write", "det_overflow", "conf_overflow", "frame_error")))
     setup = setup_writes(case)
     meta = [ncycles, len(case.frames), len(case.templates), len(case.writes), len(case.ready),
-            len(expect), len(setup), sticky, len(dets), KW_LANES, 0, FORMAT]
+            len(expect), len(setup), sticky, len(dets), KW_LANES, case.ring_reset, FORMAT]
 
     def put(name, lines):
         (folder / name).write_text("\n".join(lines or ["0"]) + "\n")
@@ -993,6 +1005,143 @@ def build_thresh_wait():
     return case
 
 
+# ECO: END-DETECTION EXEMPTION
+ECO_BEAM = 1000
+ECO_PERIOD = 290
+ECO_PAD = 196           # dead-source arcs that put lane 1's late final arc at index 200
+SWEEP_STEPS = 64
+LOUD, QUIET, FILLER_LEVEL = 900, -2500, -400
+
+
+def eco_graph():
+    """Every keyword lane has final arcs below T at indices 1 and 2, and lane 1 one more at index 200.
+
+    The entry arcs at index 0 set B in every pass, so T is B less the beam from index 1 on. In the filler
+    lane an entry arc flagged final falls below T, and the state it would keep feeds an arc that would
+    take the filler reference and B if it lived.
+    """
+    filler = filler_loop([0, 1, 2, 3])
+    filler += [arc_word(0, 10, 4, 0, final=1, entry=1), arc_word(10, 11, 5, 8000)]
+    lanes = [filler]
+    for lane in KEYWORD_LANES:
+        phone = eco_phone(lane)
+        arcs = [
+            arc_word(0, 1, phone, 0, entry=1),
+            arc_word(1, 2, phone + 1, 0, final=1, keyword=1),                   # exempt only
+            arc_word(0, 3, phone + 2, 0, final=1, entry=1, keyword=2),          # exempt only, duration 0
+            arc_word(3, 4, phone + 3, 1400, final=1, keyword=3),                # above T, source kept by keyword 2
+        ]
+        if lane == 1:
+            arcs += [arc_word(250, 5, 0, 0)] * ECO_PAD
+            arcs += [
+                arc_word(1, 40, phone + 4, 0, final=1, keyword=4),              # exempt only, late in the pass
+                arc_word(0, 41, phone, -ECO_BEAM, entry=1),                     # exactly T, kept
+                arc_word(0, 42, phone, -ECO_BEAM - 1, entry=1),                 # one below T, pruned
+                arc_word(41, 43, phone + 5, 2400, final=1, keyword=5),
+                arc_word(42, 44, phone + 5, 2400, final=1, keyword=6),
+            ]
+        lanes.append(arcs)
+    return lanes
+
+
+def eco_phone(lane):
+    return 16 + 8 * (lane - 1)
+
+
+def eco_template(case):
+    s = [QUIET] * 128
+    for phone in range(4):
+        s[phone] = FILLER_LEVEL
+    for lane in KEYWORD_LANES:
+        s[eco_phone(lane)] = s[eco_phone(lane) + 3] = LOUD
+    return template(case, s)
+
+
+def eco_case(name, frames, end_exempt):
+    thresholds = {(lane, keyword): -32768 for lane in KEYWORD_LANES for keyword in range(8)}
+    cfg = make_config(eco_graph(), beam=ECO_BEAM, thresholds=thresholds)
+    cfg.eco = True
+    cfg.end_exempt = end_exempt
+    case = Case(name, cfg)
+    on_grid(case, [eco_template(case)] * frames, ECO_PERIOD)
+    return case
+
+
+def variant(case, **changes):
+    return replace(case, cfg=replace(case.cfg, **changes))
+
+
+def words_of(case, **changes):
+    _, trace, _ = settle(variant(case, **changes))
+    return [p["det_data"] for p in trace if p["det_valid"] and p["det_ready"]]
+
+
+def frame_ends(words):
+    return [word for word in words if not word >> 31]
+
+
+def detections(words):
+    return sorted(word for word in words if word >> 31)
+
+
+def build_eco_clear():
+    """The bit clear: the final arcs below T are pruned, and every port follows the base revision."""
+    case = eco_case("eco_clear", 8, False)
+    if settle(case)[1] != settle(variant(case, eco=False))[1]:
+        raise SystemExit(f"{case.name}: the bit clear differs from the base revision")
+    if words_of(case, end_exempt=True) == words_of(case):
+        raise SystemExit(f"{case.name}: no final arc falls below T")
+    return case
+
+
+def build_eco_set():
+    """The bit set: the final arcs below T survive and detect, while the frame-end words, which carry the
+    filler reference on the scale that B sets, stay those of the base revision."""
+    case = eco_case("eco_set", 8, True)
+    words, base = words_of(case), words_of(case, eco=False)
+    if frame_ends(words) != frame_ends(base):
+        raise SystemExit(f"{case.name}: the frame-end words move with the exemption")
+    extra = list(detections(words))
+    for word in detections(base):
+        extra.remove(word)
+    found = {((word >> 29 & 3) + 1, word >> 26 & 7) for word in extra}
+    wanted = {(lane, keyword) for lane in KEYWORD_LANES for keyword in (1, 3)} | {(1, 4)}
+    if found != wanted:
+        raise SystemExit(f"{case.name}: exempt detections {sorted(found)}, expected {sorted(wanted)}")
+    if any(word >> 26 & 7 == 6 for word in words) or not any(word >> 26 & 7 == 5 for word in base):
+        raise SystemExit(f"{case.name}: the probes at T and one below T do not show T")
+    return case
+
+
+def build_eco_mid():
+    """Writes of the bit in mid-pass: set in pass 2, cleared and set again in pass 5, cleared in pass 7.
+    Each counts from the next pass start, and lane 1's final arc at index 200 comes after every landing."""
+    case = eco_case("eco_mid", 10, False)
+    passes, _ = pass_windows(case)
+    writes_in_pass(case, passes[2][0], [(CTRL, 0b111)])
+    writes_in_pass(case, passes[5][0], [(CTRL, 0b011), (CTRL, 0b111)])
+    writes_in_pass(case, passes[7][0], [(CTRL, 0b011)])
+    return case
+
+
+def build_eco_sweep():
+    """The bit toggled once in every pass, far from its start, by writes that the bench steps across the
+    phases of clk."""
+    case = eco_case("eco_sweep", SWEEP_STEPS + 2, False)
+    passes, _ = pass_windows(case)
+    for index in range(SWEEP_STEPS):
+        case.writes.append((passes[index][0] + 130, CTRL, 0b011 | (index + 1) % 2 << 2))
+    return case
+
+
+def build_eco_ring(name, offset):
+    """The bit set, then ring_rst_n alone, offset cycles from the start of the last pass."""
+    case = eco_case(name, 4, True)
+    passes, _ = pass_windows(case)
+    case.ring_reset = passes[3][0] + offset
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "r1_history": build_r1,
@@ -1015,6 +1164,12 @@ BUILDERS = {
     "s_beam_winner": build_beam_winner,
     "s_sticky": build_sticky,
     "r4_thresh_wait": build_thresh_wait,
+    "eco_clear": build_eco_clear,
+    "eco_set": build_eco_set,
+    "eco_mid": build_eco_mid,
+    "eco_sweep": build_eco_sweep,
+    "eco_ring_start": lambda: build_eco_ring("eco_ring_start", -20),
+    "eco_ring_mid": lambda: build_eco_ring("eco_ring_mid", 100),
 }
 
 # what each saturation case must reach in the model
