@@ -2,7 +2,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final views equiv equiv-synth early check bench model ci clean eco-src FORCE
+.PHONY: all synth floorplan place cts route final views equiv equiv-synth early check bench model ci clean eco-src eco-synth eco-patch eco eco-views FORCE
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -21,7 +21,8 @@ LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g
 SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF := signoff/$(DESIGN).toml
-SIGNOFF_INPUTS := $(SIGNOFF) signoff/$(DESIGN).limits.toml design.json constraints/func.sdc constraints/shift.sdc
+SIGNOFF_COMMON := signoff/$(DESIGN).common.toml
+SIGNOFF_INPUTS := $(SIGNOFF) $(SIGNOFF_COMMON) signoff/$(DESIGN).limits.toml design.json constraints/func.sdc constraints/shift.sdc
 
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
@@ -43,7 +44,8 @@ FINAL := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 VIEWS_DIR := $(BUILD)/views
-VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .sdc $(foreach corner,slow typ fast,_$(corner).lib _$(corner).spef))
+VIEW_FILES := .gds .lef .v _func.sdc _shift.sdc $(foreach corner,slow typ fast,_$(corner).lib _$(corner).spef)
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),$(VIEW_FILES))
 
 all: place
 
@@ -73,7 +75,7 @@ $(STAMPS)/route.sha: $(CTS_DB) FORCE
 
 $(STAMPS)/final.sha: $(ROUTED) FORCE
 	$(call stamp,,$(ROUTED) $(SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/finish.tcl scripts/merge_gds.py \
-	    scripts/power_sources.py scripts/layout_picture.tcl $(SIGNOFF))
+	    scripts/power_sources.py scripts/layout_picture.tcl $(SIGNOFF_COMMON))
 
 $(STAMPS)/views.sha: $(FINAL) FORCE
 	$(call stamp,,$(FINAL) $(FINAL_GDS) $(SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/views.tcl)
@@ -172,24 +174,30 @@ $(FINAL) $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.sha
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$(FINAL_DIR)/$(DESIGN).png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
-	@python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF)
+	@python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_COMMON)
 	@test -s $(FINAL) && test -s $(FINAL_GDS) && test -s $(FINAL_DIR)/$(DESIGN).png
 
 # VIEWS
-# The corner-free views come from one session, each corner's Liberty and
-# parasitics from a session of its own.
-views: $(VIEWS)
+# The corner-free views come from one session for each mode, each corner's
+# Liberty and parasitics from a session of its own.
+views: $(VIEWS) $(ECO_VIEWS)
+
+define write_views
+	@echo "views: $(1)"
+	@mkdir -p $(1)
+	@for view in func shift slow typ fast; do \
+	    case $$view in func|shift) mode=$$view; corner= ;; *) mode=func; corner=$$view ;; esac; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner DESIGN_DIR=$(2) NETLIST=$(3) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	        THREADS=$(THREADS) $(PNR) flow/views.tcl > $(1)/views_$$view.log 2>&1 \
+	        || { tail -30 $(1)/views_$$view.log; exit 1; }; \
+	    if grep -E '^(\[ERROR|ERROR)' $(1)/views_$$view.log; then exit 1; fi; \
+	done
+	@cp $(2)/final/$(DESIGN).gds $(1)/$(DESIGN).gds
+	@for view in $(4); do test -s $$view || { echo "views: $$view is missing"; exit 1; }; done
+endef
 
 $(VIEWS) &: $(STAMPS)/views.sha
-	@echo "views: $(VIEWS_DIR)"
-	@mkdir -p $(VIEWS_DIR)
-	@for corner in all slow typ fast; do \
-	    VIEW_CORNER=$${corner#all} $(LAYOUT_ENV) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	    if grep -E '^(\[ERROR|ERROR)' $(VIEWS_DIR)/views_$$corner.log; then exit 1; fi; \
-	done
-	@cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
-	@for view in $(VIEWS); do test -s $$view || { echo "views: $$view is missing"; exit 1; }; done
+	$(call write_views,$(VIEWS_DIR),$(BUILD),$(NETLIST),$(VIEWS))
 
 # EQUIVALENCE
 # The synthesized netlist is compared with the RTL, and so is the placed one,
@@ -261,6 +269,88 @@ $(ECO_DESIGN): $(ECO_BUILD)/stamps/eco-src.sha
 	@cp -r rtl tb design.json $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	@python3 scripts/eco_sources.py $(ECO_SRC)
+
+# ECO SYNTHESIS
+# The patched RTL goes through the base's synthesis script unchanged. Its
+# netlist is what the ECO's cones are taken from, and what the final ECO
+# netlist is proved against.
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+$(ECO_BUILD)/stamps/eco-synth.sha: $(ECO_DESIGN) FORCE
+	$(call stamp,$(DESIGN),$(ECO_DESIGN) $(ECO_RTL) $(SDC) $(LIBERTY) $(LEF) tools/synth.tcl scripts/cell_count.py)
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_BUILD)/stamps/eco-synth.sha
+	@echo "eco synthesis: $@"
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@rm -rf $(ECO_SYNTH_DIR)/stages
+	@DESIGN_TOP=$(DESIGN) RTL_FILES='$(ECO_RTL)' LIBERTY='$(LIBERTY)' LEF='$(LEF)' SDC=$(SDC) \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) THREADS=$(THREADS) $(SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@python3 scripts/cell_count.py $@ $(addprefix --liberty ,$(LIBERTY)) $(addprefix --macro ,$(MACROS)) \
+	    --json $(ECO_SYNTH_DIR)/cells.json > $(ECO_SYNTH_DIR)/report.txt
+	@cat $(ECO_SYNTH_DIR)/timing.txt >> $(ECO_SYNTH_DIR)/report.txt
+	@sed -n '/^Group/,/^without/p' $(ECO_SYNTH_DIR)/report.txt
+
+# ECO LAYOUT
+# The ECO is a stage on the routed base: the patch script finds the gates to
+# add, and the ECO stage places and routes them with the base locked.
+ECO_SIGNOFF := signoff/$(ECO).toml
+ECO_PATCH := $(ECO_BUILD)/eco/patch.tcl
+ECO_FINAL_DIR := $(ECO_BUILD)/final
+ECO_FINAL := $(ECO_FINAL_DIR)/$(DESIGN).odb
+ECO_FINAL_DEF := $(ECO_FINAL_DIR)/$(DESIGN).def
+ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(DESIGN).gds
+ECO_VIEWS_DIR := $(ECO_BUILD)/views
+ECO_VIEWS := $(addprefix $(ECO_VIEWS_DIR)/$(DESIGN),$(VIEW_FILES))
+ECO_CHAINS := $(ECO_FINAL_DIR)/scan_chains.txt
+ECO_LIBERTY := $(LIBERTY)
+
+$(ECO_BUILD)/stamps/eco-patch.sha: $(FINAL) $(ECO_NETLIST) FORCE
+	$(call stamp,,$(FINAL_DIR)/$(DESIGN).v $(FINAL_DEF) $(ECO_NETLIST) scripts/eco_cones.py)
+
+$(ECO_BUILD)/stamps/eco.sha: $(ECO_PATCH) FORCE
+	$(call stamp,,$(ECO_PATCH) $(FINAL) $(CHAINS) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.tcl \
+	    scripts/merge_gds.py scripts/power_sources.py scripts/layout_picture.tcl $(SIGNOFF_COMMON))
+
+$(ECO_BUILD)/stamps/eco-views.sha: $(ECO_FINAL) FORCE
+	$(call stamp,,$(ECO_FINAL) $(ECO_FINAL_GDS) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/views.tcl)
+
+eco-patch: $(ECO_PATCH)
+
+$(ECO_PATCH): $(ECO_BUILD)/stamps/eco-patch.sha
+	@echo "eco patch: $@"
+	@mkdir -p $(@D)
+	@python3 scripts/eco_cones.py $(FINAL_DIR)/$(DESIGN).v $(ECO_NETLIST) --def $(FINAL_DEF) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --tcl $@.new --report $(@D)/patch.json > $(@D)/patch.log 2>&1 || { tail -5 $(@D)/patch.log; exit 1; }
+	@cat $(@D)/patch.log
+	@mv -f $@.new $@
+
+eco: $(ECO_FINAL_GDS)
+
+$(ECO_FINAL) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_CHAINS) &: $(ECO_BUILD)/stamps/eco.sha
+	@echo "eco: $(ECO_FINAL)"
+	@mkdir -p $(ECO_FINAL_DIR)
+	@DESIGN_DIR=$(ECO_BUILD) BASE_DIR=$(BUILD) ECO_PATCH=$(ECO_PATCH) NETLIST=$(ECO_NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	    LAYOUT_HOOKS=$(LAYOUT_HOOKS) THREADS=$(THREADS) $(PNR) flow/eco.tcl > $(ECO_FINAL_DIR)/eco.log 2>&1 \
+	    || { tail -30 $(ECO_FINAL_DIR)/eco.log; exit 1; }
+	@if grep -E '^(\[ERROR|ERROR)' $(ECO_FINAL_DIR)/eco.log; then exit 1; fi
+	@sed -n '/^base /,$$p' $(ECO_FINAL_DIR)/eco.txt
+	@python3 scripts/merge_gds.py $(ECO_FINAL_DEF) --technology $(KLAYOUT_TECH)/sg13g2.lyt --layer-map $(KLAYOUT_TECH)/sg13g2.map \
+	    $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEF)) $(addprefix --gds ,$(LAYOUT_GDS)) --out $(ECO_FINAL_GDS)
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE=$(ECO_FINAL_DIR)/$(DESIGN).png \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
+	@python3 scripts/power_sources.py $(ECO_FINAL_DEF) --check $(SIGNOFF_COMMON)
+	@test -s $(ECO_FINAL) && test -s $(ECO_FINAL_GDS) && test -s $(ECO_CHAINS)
+
+eco-views: $(ECO_VIEWS)
+
+$(ECO_VIEWS) &: $(ECO_BUILD)/stamps/eco-views.sha
+	$(call write_views,$(ECO_VIEWS_DIR),$(ECO_BUILD),$(ECO_NETLIST),$(ECO_VIEWS))
 
 # CI
 CI_STEPS := model synth equiv-synth floorplan place equiv early check scan-sim xcheck xcheck-placed bench

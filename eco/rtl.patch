@@ -119,16 +119,24 @@ diff -ru a/rtl/ring_node.sv b/rtl/ring_node.sv
    always_comb begin
      register_view = '0;
 -    register_view[0] = {14'd0, control};
-+    register_view[0] = {13'd0, control};
++    register_view[0] = {14'd0, control[1:0]};
      register_view[1] = beam;
      register_view[2] = {9'd0, core_status[6:1], core_status[0] | lost_write};
      for (int lane = 0; lane < COUNTS; lane++) begin
-@@ -123,6 +124,8 @@
-   assign read_value = header_address[9:VIEW_BITS] == '0 ? register_view[header_address[VIEW_BITS-1:0]] : '0;
-   assign image_data = image_addr[9:VIEW_BITS] == '0 ? register_view[image_addr[VIEW_BITS-1:0]] : '0;
+@@ -120,8 +121,14 @@
+     end
+   end
  
-+  assign end_exempt = control[2];
+-  assign read_value = header_address[9:VIEW_BITS] == '0 ? register_view[header_address[VIEW_BITS-1:0]] : '0;
+-  assign image_data = image_addr[9:VIEW_BITS] == '0 ? register_view[image_addr[VIEW_BITS-1:0]] : '0;
++  // CTRL[2] is ORed in after the base's view, so that the ECO adds one gate
++  // to each read path and leaves the view's multiplexers as they were.
++  assign read_value = (header_address[9:VIEW_BITS] == '0 ? register_view[header_address[VIEW_BITS-1:0]] : '0)
++                    | {13'd0, control[2] && header_address == ADDR_CTRL, 2'd0};
++  assign image_data = (image_addr[9:VIEW_BITS] == '0 ? register_view[image_addr[VIEW_BITS-1:0]] : '0)
++                    | {13'd0, control[2] && image_addr == ADDR_CTRL, 2'd0};
 +
++  assign end_exempt = control[2];
+ 
    // WRITES TO THE CROSSING
    assign write_valid = write_now;
-   assign write_addr = header_address;

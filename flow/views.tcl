@@ -4,6 +4,7 @@ source $flow_dir/backend.tcl
 set out_dir $design_dir/views
 file mkdir $out_dir
 set corner [expr {[info exists env(VIEW_CORNER)] ? $env(VIEW_CORNER) : ""}]
+set mode [expr {[info exists env(VIEW_MODE)] ? $env(VIEW_MODE) : "func"}]
 
 # CONSTRAINTS FOR THE VIEWS
 # The timing model would count the inputs' driving cell into every arc, so
@@ -30,14 +31,16 @@ if {$corner eq ""} {
 }
 read_db $design_dir/final/$design.odb
 set ::clock_tree_built 1
-read_constraints [views_sdc $env(SDC) $out_dir]
+read_constraints [views_sdc [expr {$mode eq "shift" ? $env(SHIFT_SDC) : $env(SDC)}] $out_dir]
 wire_estimates
 
 if {$corner eq ""} {
-  # ABSTRACT, NETLIST, CONSTRAINTS
-  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
-  write_verilog -remove_cells $fill_cells $out_dir/$design.v
-  write_sdc -digits 4 $out_dir/$design.sdc
+  # ABSTRACT, NETLIST, CONSTRAINTS BY MODE
+  if {$mode eq "func"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+    write_verilog -remove_cells $fill_cells $out_dir/$design.v
+  }
+  write_sdc -digits 4 $out_dir/${design}_$mode.sdc
 } else {
   # TIMING MODEL AND PARASITICS
   read_corner_parasitics $out_dir/$design
