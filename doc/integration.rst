@@ -1,70 +1,376 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``kws_decoder`` in the voice
-sensor chip. The block is hardened flat and delivered as GDS, LEF, Liberty for
-each corner, a netlist, SPEF and SDC, built by ``make views``.
+``kws_decoder`` is hardened flat as one block of 2,998.56 by 1,512.00 um
+(core 2,978.40 by 1,489.32 um) and is delivered as GDS, an abstract LEF, a
+netlist, Liberty and SPEF for each corner, and SDC. These notes give what the
+chip needs to place it, connect it and time it. Every figure is from the
+layout of run 5 (commit 81fea78), which run 6 judged again unchanged, unless
+another source is named.
 
-Clocks and resets
------------------
+Coordinates are in um from the south-west corner of the block in its
+delivered orientation (R0).
 
-- ``clk`` (115 MHz) enters at the south centre and ``ring_clk`` (20 MHz) beside
-  it. The two are asynchronous, and every path between them goes through a
-  synchronizer or the configuration FIFO.
-- ``rst_n`` is sampled by ``clk``, so ``clk`` must run while it is low. Hold it
-  low for at least 250 ns. ``ring_rst_n`` needs 250 ns with both clocks
-  running, and the ring must then stay idle for four ring cycles. ``dma_rst_n``
-  needs four ``clk`` cycles and belongs to the chip's DMA reset domain, so a
-  core reset never drops DMA beats.
-- The ring node number is the parameter ``RING_NODE`` (1 in the delivered
-  netlist).
+Pins
+----
 
-Interfaces at the edge
-----------------------
+Signal pins lie on the die edge, 0.20 by 0.72 um on Metal2 on the north and
+south edges and 0.72 by 0.20 um on Metal3 on the west and east edges. They are
+placed four tracks apart, which is 1.92 um on Metal2 and 1.68 um on Metal3.
+The span is the centre of the first and the last pin along the edge (x on the
+north and south edges, y on the west and east ones), bit 0 first.
 
-============== ======= ====================================================
-Interface      Edge    Notes
-============== ======= ====================================================
-Score stream   north   from the acoustic-model accelerator, 3.5 ns each side
-DMA in         west    first of the two register stages within 150 um
-DMA out        east    second stage within 150 um
-Detections     south   to the always-on controller, 4.3 ns each side
-Register ring  south   20 ns each side on ``ring_clk``
-Clocks, resets south   centre
-Scan           south   eight chains, ``scan_in[i]`` to ``scan_out[i]``
-============== ======= ====================================================
+================================== ====== ====== ===================== ==============
+Pins                               Side   Layer  Span (um)             Clock
+================================== ====== ====== ===================== ==============
+``score_last``, ``score_ready``,   north  Metal2 1,135.68 to 1,139.52  clk
+``score_valid``
+``score_data[30:0]``               north  Metal2 1,141.44 to 1,199.04  clk
+``score_data[63:31]``              north  Metal2 1,800.00 to 1,861.44  clk
+``dma_in_valid``                   west   Metal3 646.80                clk
+``dma_in_data[127:0]``             west   Metal3 648.48 to 861.84      clk
+``dma_out_valid``                  east   Metal3 646.80                clk
+``dma_out_data[127:0]``            east   Metal3 648.48 to 861.84      clk
+``scan_out[7:0]``                  south  Metal2 1,405.44 to 1,392.00  see Test
+``scan_in[7:0]``                   south  Metal2 1,420.80 to 1,407.36  see Test
+``scan_mode``, ``scan_en``         south  Metal2 1,422.72, 1,424.64
+``ring_out_data[15:0]``            south  Metal2 1,455.36 to 1,426.56  ring_clk
+``ring_out_valid``                 south  Metal2 1,457.28              ring_clk
+``ring_in_data[15:0]``             south  Metal2 1,488.00 to 1,459.20  ring_clk
+``ring_in_valid``                  south  Metal2 1,489.92              ring_clk
+``rst_n``, ``ring_rst_n``          south  Metal2 1,491.84, 1,493.76    async
+``ring_clk``                       south  Metal2 1,495.68
+``clk``                            south  Metal2 1,499.52
+``dma_rst_n``                      south  Metal2 1,503.36              async
+``det_ready``, ``det_valid``       south  Metal2 1,505.28, 1,507.20    clk
+``det_data[31:0]``                 south  Metal2 1,509.12 to 1,568.64  clk
+================================== ====== ====== ===================== ==============
 
-Budgets count from the mean clock arrival at the block's port registers, as
-the chip's budgets do. The chip's 128-bit DMA bus crosses the block west to
-east in a corridor beside the beam region, on Metal3 and Metal5.
+The score pins stand in the two gaps beside lane 4's score memory, so there
+is nothing between 1,199.04 and 1,800.00 um on the north edge. The DMA bus
+passes through the block's own two register stages, so the chip connects it
+at the west and east pins and does not route it over the block.
 
-Power
------
+The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline, and
+TopMetal2 is left to the chip. Chip signals must not cross the block below
+TopMetal2.
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS, north-south).
-Its own grid uses Metal1 rails and Metal5 straps east-west. TopMetal2 is left
-free for the chip grid, whose rails are expected to cross the block east-west,
-VDD and VSS alternating, one pair every 150 um, and to join our straps with
-vias where they cross. The static drop inside the block is held to 3% of the
-supply on each rail with feed only at those crossings, so the chip's own share
-of the drop must be budgeted on top of it.
+Supply
+------
+
+The block's supply pins are its TopMetal1 straps, running north-south over
+the full core height. Inside, they feed Metal5 straps (east-west, 30.24 um
+pitch) and the Metal1 rails. The block has no ring.
+
+====== ========= ====== ======= ===================== ========= ===================
+Net    Layer     Straps Width   x of first and last   Pitch     y span
+====== ========= ====== ======= ===================== ========= ===================
+VDD    TopMetal1 40     4.0 um  28.98 to 2,977.38     75.6 um   11.12 to 1,500.88
+VSS    TopMetal1 39     4.0 um  66.78 to 2,939.58     75.6 um   11.12 to 1,500.88
+====== ========= ====== ======= ===================== ========= ===================
+
+The x values are strap centres, and VDD and VSS alternate 37.8 um apart.
+
+The chip grid must cross the block on TopMetal2 with east-west rails, VDD and
+VSS alternating, one pair every 150 um, with a via at every crossing with a
+strap of the same net. Sign-off fed the block only at those crossings, with
+rail centres at:
+
+- VDD: y = 37.5 + 150 k um, k = 0 to 9, which gives 400 feed points
+- VSS: y = 112.5 + 150 k um, k = 0 to 9, which gives 390 feed points
+
+These points are the ``[power]`` sources of the sign-off configuration. The
+static drop with ideal supplies at them was 0.076% (0.913 mV) on VDD and
+0.068% (0.816 mV) on VSS at the typical corner on the sustained workload (run
+5), against the specification's 3% on each rail. The drops of the block and
+the chip add, so the chip's grid may take at most the rest of the 3% at the
+block's edge. Rails at other positions, or fewer of them, change the feed and
+need a new drop run.
+
+Fill
+----
+
+The block carries standard-cell fill in its rows (162,917 plain fill cells,
+no decap) but no Activ or metal fill. A trial of the kit's density rules on
+the same layout (run 7) failed 13 rules:
+
+============================= ============================================ ===========
+Rule                          Limit                                        Markers
+============================= ============================================ ===========
+AFil.g                        global Activ density at least 35%            1
+M1.j to M5.j                  global Metal1 to Metal5 density at least 35% 1 each
+M1Fil.h                       Metal1 and fill, any 800 by 800 um, 25%      10
+M2Fil.h to M5Fil.h            the same for Metal2 to Metal5                21 each
+TM1.c, TM2.c                  global TopMetal1 and TopMetal2 density, 25%  1 each
+============================= ============================================ ===========
+
+The chip fill must therefore cover the block's area on Activ, Metal1 to
+Metal5, TopMetal1 and TopMetal2. Because the LEF blocks the lower layers, the
+fill has to be drawn on the merged GDS, not from the abstract.
+
+Timing was closed without fill capacitance. The SPEF of the views and of
+sign-off has none, and we have not timed the block with fill. The margin left
+for it (run 5) is:
+
+- setup +0.776 ns at the slow corner (func mode), about 9% of the 8.695 ns
+  period, on the token read from ``g_lane[1]``'s token memory into its
+  register at the macro pins
+- hold +0.073 ns at the fast corner, on an arc memory data input of lane 3
+
+The hold margin is small. The macros are clocked about 0.4 ns ahead of their
+registers, and fill on the clock and macro input nets can move that, so the
+chip's timing with fill extracted must show hold at the fast corner again.
+
+Timing views
+------------
+
+``make views`` writes the views into ``build/kws_decoder/views``. The netlist,
+LEF and SDC come from one session. Each corner's Liberty and SPEF come from a
+session with that corner alone, so no corner's clock arrival leaks into
+another corner's model.
+
+=========================== ====================================================
+View                        Contents
+=========================== ====================================================
+``kws_decoder.gds``         the merged layout
+``kws_decoder.lef``         abstract, pins and supply straps, Metal1 to
+                            TopMetal1 obstructed
+``kws_decoder.v``           routed netlist without fill cells
+``kws_decoder.sdc``         func mode as written by the timer
+``kws_decoder_slow.lib``    timing model at 1.08 V, 125 C
+``kws_decoder_typ.lib``     timing model at 1.20 V, 25 C
+``kws_decoder_fast.lib``    timing model at 1.32 V, -40 C
+``kws_decoder_*.spef``      one extraction with the kit's nominal rules,
+                            capacitance scaled by 1.12 (slow), 1.0 (typ) and
+                            0.88 (fast), resistance not scaled
+=========================== ====================================================
+
+The views are made from the SDC with its ``set_driving_cell`` lines removed,
+since the timing model would otherwise count the driver into every arc. The
+written SDC gives each port budget against the clock pin of one port register
+(``-reference_pin``), so a flat chip run with the netlist sees the same
+reference as the block. Shift mode has no written view. It is
+``constraints/shift.sdc``, which needs the sign-off installation's SDC helper
+for its mean-arrival reference.
+
+The views' own sessions report setup +0.687 ns (slow) and hold +0.031 ns
+(fast), against +0.776 ns and +0.073 ns in sign-off (run 5). The difference
+is the driving cell and sign-off's own extraction, and the sign-off figures
+are the ones that bind.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the block's port
+registers, as the chip's budgets do. The chip's tree must therefore balance
+its own leaves against those registers, which means taking the ``clk`` and
+``ring_clk`` pins as sinks with the block's mean insertion delay (run 5):
+
+========== ======= ======= =======
+Clock      Slow    Typical Fast
+========== ======= ======= =======
+clk        2.079   1.337   0.920
+ring_clk   0.834   0.556   0.393
+========== ======= ======= =======
+
+Delays are in ns. At the slow corner the ``clk`` skew is 0.249 ns and the
+port registers lie within 0.127 ns of the mean.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each figure is the input or output delay in the block's constraints, the
+outside's share of the cycle. The minimum delay is 0 ns on every port, so
+hold is timed with no delay outside the pin. Inputs are driven as by
+``sg13g2_buf_2`` and outputs drive 20 fF.
+
+===================== ============================================== ========== ============
+Interface             Ports                                          Clock      In and out
+===================== ============================================== ========== ============
+Score stream          ``score_valid``, ``score_last``,               clk        3.5 ns
+                      ``score_data``, ``score_ready``
+Detection stream      ``det_ready``, ``det_valid``, ``det_data``     clk        4.3 ns
+DMA bus               ``dma_in_*``, ``dma_out_*``                    clk        4.8 ns
+Register ring         ``ring_in_*``, ``ring_out_*``                  ring_clk   20 ns
+Scan, core chains     ``scan_in[5:0]``, ``scan_out[5:0]``,           clk        3.478 ns
+                      ``scan_en``, ``scan_mode``
+Scan, ring chains     ``scan_in[7:6]``, ``scan_out[7:6]``            ring_clk   20 ns
+Resets                ``rst_n``, ``dma_rst_n``, ``ring_rst_n``       async      8 ns max
+===================== ============================================== ========== ============
+
+The scan figures in func mode are 40% of each chain's clock period. The
+reset pins are asynchronous, with a maximum delay of 8 ns from the pin and no
+hold check. In shift mode both clocks run at 50 ns and every port has 20 ns
+outside.
+
+Resets
+------
+
+Each reset clears only its own domain, and the chip can assert any of them
+alone. At power-up all three can be held low together, with both clocks
+running.
+
+=============== =========================== =============================================
+Reset           Minimum low time            Notes
+=============== =========================== =============================================
+``rst_n``       250 ns                      ``clk`` must run while it is low, because the
+                                            pin is sampled by ``clk``. ``ring_clk`` must
+                                            run too
+``ring_rst_n``  250 ns, both clocks running no ring word for four ``ring_clk`` cycles
+                                            after it rises
+``dma_rst_n``   4 ``clk`` cycles            in the chip's DMA reset domain. Core and ring
+                                            resets never touch the DMA stages
+=============== =========================== =============================================
+
+After ``rst_n`` rises, a 512-cycle token clear starts two cycles later, and
+``score_ready`` stays low until it ends. No frame is decoded until the ring
+half has resent the register image (41 entries), which starts once both
+``rst_n`` and ``ring_rst_n`` are high. The arcs in the macros survive a core
+reset, so the host need not reload the graph. A ring reset alone restores the
+registers to their reset values, so the decoder stops after its current pass
+until the host sets them again.
+
+Always-on power
+---------------
+
+The chip runs the decoder with one frame every 10 ms, so it is idle for
+almost all of the time. The average power at that rate is an estimate. It is
+built from the sign-off power check and from an idle run that we measured for
+these notes. Neither is a run of the sign-off command at that frame rate.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The sign-off power check (run 6, the same figures as run 5) computes power
+from the activity of the bench run ``test=workload``, at the typical corner
+(1.20 V, 25 C), on the routed netlist with extracted parasitics. That run
+lasts 554.8 us at 8.695 ns. It first loads full graphs into all five lanes at
+the ring's full rate, then decodes 60 frames, whose segment the bench case
+gives as 16,976 ``clk`` cycles (147.6 us). The longest interval between frame starts is 292 cycles
+(2.539 us).
+
+==================== ========== ===========
+Group                Workload   Idle
+==================== ========== ===========
+Clock network        21.004     14.128
+Sequential           31.367     24.714
+Combinational        3.055      0.021
+Macros               16.777     1.099
+Total                72.203     39.959
+==================== ========== ===========
+
+Figures are in mW. The workload total contains 0.014 mW of leakage and
+spends 40,061.5 nJ over the run. Leakage at the idle run is the same
+0.014 mW.
+
+Idle
+~~~~
+
+We measured the idle power on the routed netlist of run 5. The simulator ran
+it with the kit's cell models at zero delay, from a random two-state start,
+with all resets released after 300 ns and both clocks running. No score beat,
+ring word or DMA beat arrives. After 2,000 ``clk`` cycles (the image resend
+and the token clear are over, and ``score_ready`` is high) it dumped a VCD of
+2,300 cycles (20.0 us). OpenSTA's ``report_power`` read that VCD with the
+typical cell Liberty, the typical SRAM Liberty as the sign-off power check
+reads it, and the typical SPEF of the views, on four threads. The activity of
+all 164,487 pins came from the VCD.
+
+Six clock gates (``sg13g2_slgcp_1``) stop the five lanes and the beam loop
+between passes. The rest of the core runs on the free clock, and that is what
+the idle power pays for:
+
+============================================ ========= ===========
+Part                                         Clocked   Idle (mW)
+                                             flops
+============================================ ========= ===========
+clock tree and top-level cells                         14.14
+confidence unit                              2,082     10.37
+frame sequencer                              853       4.23
+detection queue                              266       1.32
+DMA stages                                   258       1.28
+five lanes, flops on the free clock, macros  611       6.12
+config crossing                              923       0.94
+history                                      77        0.60
+ring node                                    595       0.51
+score intake, reset synchronizers            91        0.44
+beam loop                                    0         0.00
+============================================ ========= ===========
+
+Of the 7,972 flops, 5,756 are clocked in idle. The macros draw 1.10 mW
+through their clock pins with every enable off. The DMA figure is for a
+still bus, so the chip's own DMA traffic adds to it.
+
+Average at one frame every 10 ms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The energy of one frame is bounded from above by giving all of the
+workload's energy above the idle floor to its 60 frames:
+
+- the energy above idle is 40,061.5 nJ - 39.959 mW x 554.8 us = 17,890 nJ
+- a frame then costs at most 17,890 nJ / 60 = 298 nJ, because the graph load
+  also spends energy above idle that we could not separate
+- the average is 39.959 mW + 298 nJ / 10 ms = 39.959 + 0.030 mW, about
+  40.0 mW
+
+The assumptions are these:
+
+- a frame's energy does not depend on the interval between frames, so a
+  pass at 10 ms costs what a pass at 292 cycles costs
+- the workload's graphs (256 arcs in every lane, with detections) are as
+  busy as the chip's
+- the ring and the DMA bus are idle between frames
+- typical corner, and no glitch power, since both activities come from
+  zero-delay simulation
+- leakage is the typical corner's 0.014 mW. We have not computed it at
+  125 C
+
+The average is therefore set by the idle power, about 40 mW, and a frame
+adds at most 0.03 mW. Clock gates on the confidence unit and the frame
+sequencer, or stopping ``clk`` between frames, are what would lower it.
 
 Test
 ----
 
-Every register is on one of eight scan chains, the ``ring_clk`` registers on
-chains of their own. ``scan_mode`` must be high in every test mode, which
-bypasses the reset synchronizers so that the resets are controlled from their
-pins. ``scan_en`` opens every clock gate, and ``scan_out`` is low while
-``scan_en`` is low. Shift runs at 20 MHz on both clocks. The chain order is
-written by the layout (``scan_chains.txt`` in the placement folder) and
-``make scan-sim`` flushes a pattern through every chain of a gate netlist.
-The SRAMs' BIST ports are tied off, so the macros are tested only through the
-functional ports.
+Every register is on one of eight scan chains, and the ``ring_clk``
+registers are on chains 6 and 7. ``scan_mode`` must be high in every test
+mode, where it bypasses the reset synchronizers so that the resets are
+controlled from their pins. ``scan_en`` opens every clock gate, and each
+``scan_out`` is held low while ``scan_en`` is low. Shift runs at 20 MHz on
+both clocks. The layout writes the chain order (``scan_chains.txt`` in the
+placement folder), and ``make scan-sim`` passed a pattern through all eight
+chains of the routed netlist (run 5). The SRAMs' BIST ports are tied off, so
+the macros are tested only through their functional ports.
 
 The ECO revision
 ----------------
 
-The next stepping, built by the ECO flow from the routed base database, adds
-``CTRL[2]`` (end-detection exemption). Its ports, pins, outline and macros are
-the base revision's, so the chip needs no change beyond the new register bit.
+The next stepping adds the end-detection exemption (``CTRL[2]``). It is built
+by a scripted stage on the routed base database, so the chip sees the same
+block with the following changes:
+
+============ =========================================================================
+Area         Change from the base revision
+============ =========================================================================
+Ports, pins  none. The port list, pin places, outline, supply straps and LEF are the
+             base revision's
+Registers    ``CTRL[2]`` (``end_exempt``) at 0x000, reset 0 with the ring half,
+             read back, and sent in the register image. With it clear the block
+             behaves as the base, cycle for cycle. A write counts from the next
+             pass start
+Flops        four new scan flops: ``u_ring_node.control[2]`` on a ``ring_clk``
+             chain, the two stages of ``u_exempt_sync`` and ``u_beam.exempt_pass``
+             on ``clk`` chains. Chain lengths and the chain order change
+Timing       one new crossing from ``ring_clk`` to ``clk`` through the two-flop
+             synchronizer. The constraints and port budgets are the base
+             revision's, and the beam loop's prune term gains the exemption
+Layout       at most 250 cells added or moved, placed beside their fan-in with
+             every base cell locked. The clock tree, the macros and the DMA flops
+             keep their cells and places. Fill cells go only where a new cell
+             goes, and only the changed nets are routed again
+Views        new GDS, netlist, Liberty, SPEF and SDC, which the chip must take.
+             The LEF keeps its outline, pins and straps
+============ =========================================================================
+
+The ECO revision's slack, drop, power and cell counts are pending its
+sign-off run.

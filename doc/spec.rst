@@ -368,8 +368,9 @@ controlled from their pins.
 Full scan uses the kit's scan flip-flops in eight chains, with the ring
 domain on chains of its own. Clock gates are the kit's scan-enabled gate and
 are open in shift. The decoder is busy for about 2.6 us of every 10 ms frame,
-so each lane's pipeline, the beam loop and the confidence unit are clock
-gated when idle.
+so each lane's pipeline and the beam loop are clock gated when idle. The
+confidence unit and the frame sequencer run on the free clock, which is most
+of the idle power (see the integration notes).
 
 RTL freeze
 ----------
