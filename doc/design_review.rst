@@ -241,3 +241,80 @@ Second set of cases
      - Changing only an arc count revives old tokens.
      - Fixed. An ARC_COUNT write is a graph write: taken only while stopped, and followed by a token clear.
      - ``+test=graph``
+
+ECO review
+----------
+
+The plan of the ECO revision (the specification's section on it, the RTL
+patch and the routed base) was reviewed before the ECO's layout stage was
+built, by a reviewer who had no part in the plan. It was given the
+requirements, the specification and the plan, and worked through a write of
+the bit in mid-pass and near pass start, each reset alone and both together,
+the crossing in every phase, hold on the new registers at the fast corner,
+scan order, clock leaves and the count of added cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the bit set, ``ring_rst_n`` held low across several frames. The
+       bit clears at once and reaches the core in three cycles, but the core
+       keeps run, BEAM and THRESH until the image after the reset, so passes
+       run without the exemption and with thresholds set for it.
+     - serious
+     - None in the design. The requirements name a ring register bit with a
+       two-flop synchronizer taken at pass start, which a path through the
+       FIFO would not be. The interface specification now gives the outcome,
+       and a host sets the bit again after a ring reset.
+     - ``+test=eco`` (ring reset before a pass start and inside a pass)
+   * - E2
+     - THRESH written and then CTRL with bit 2 while passes follow each other
+       back to back. THRESH waits in the FIFO, the bit does not, so passes run
+       with the exemption and the old threshold.
+     - minor
+     - Documented under "Requests that meet" of the ECO revision, with the
+       order a host should use.
+     - Not covered by a test
+   * - E3
+     - The interface specification did not describe CTRL[2]: a write of
+       0x0007 reads back 0x0003 in the base and 0x0007 in the ECO.
+     - minor
+     - Added: the register, its timing against pass start, each reset and the
+       path outside the FIFO.
+     - ``+test=eco`` (CTRL read back after each case, writes of 0xFFFB and 0xFFFC)
+   * - E4
+     - Changed registers found over random cycles: bit 2 of the 32 FIFO
+       entries and the ring node's read word differ only in rare states, so a
+       patch built from the changes seen would read CTRL[2] back as 0.
+     - serious
+     - Every endpoint in reach of the new registers is compared by proof,
+       and a net of the base is reused only once proved equal.
+     - ECO patch log (169 endpoints proved); ``equiv`` and ``rtl`` of the ECO sign-off
+   * - E5
+     - No ``clk`` leaf next to the ring node has room for both synchronizer
+       stages under the fanout limit of eight.
+     - minor
+     - The stage takes the nearest leaf with room for both stages and
+       places them by its buffer.
+     - ECO run record (leaf of each new register); ``electrical`` of the ECO sign-off
+   * - E6
+     - New registers in the chain of their stripe make the clk chains differ
+       by three, against the limit of two.
+     - minor
+     - Each new register goes into the shortest chain of its clock, the
+       synchronizer pair first and as one unit.
+     - Floorplan and scan check on the ECO's routed DEF; scan shift simulation of the ECO netlist
+   * - E7
+     - The ECO's sign-off configuration had no ``[frozen]`` table and no
+       target for the cell count.
+     - minor
+     - Added the table (ports, pins, pin order, outline, clock tree, the new
+       registers excepted) and a goal on cells added and moved, and the
+       project's ECO check for macros and DMA registers.
+     - ``frozen`` and ``goals`` of the ECO sign-off; ``make signoff``

@@ -346,3 +346,43 @@ rst_n and ring_rst_n together                    Both domains restart. The image
 rst_n during a graph load                        Writes in the FIFO are lost and lost_write is set
 Final tokens of several lanes in one cycle       Queued in lane order
 ================================================ ==============================================================
+
+ECO revision
+------------
+
+The ECO revision differs at the ports only in CTRL. Everything above holds
+for it, with these additions.
+
+======= ============== ===== ======= ===============================================
+Address Name           Kind  Reset   Fields
+======= ============== ===== ======= ===============================================
+0x000   CTRL           RW    0x0000  [0] run, [1] frame_report, [2] end_exempt
+======= ============== ===== ======= ===============================================
+
+``end_exempt`` is stored in the ring node, read back at 0x000 and sent in the
+register image. The core does not take it from the FIFO. A two-flop
+synchronizer carries it into ``clk``, and the beam loop takes it in cycle
+``P-2`` of each pass and holds it to the end of the pass. While it is in
+force, a candidate in a keyword lane whose arc has the final flag is never
+pruned. The filler lane ignores the flag. ``B`` and ``T`` are updated as in the
+base revision.
+
+=============================================== ==============================================================
+Requests                                        Outcome
+=============================================== ==============================================================
+end_exempt written during a pass                In force from the next pass
+end_exempt written near pass start              A data word that leaves the ring node at least six clk cycles
+                                                before P counts for the pass, one that leaves after P-2
+                                                counts from the next pass. In between either is allowed
+end_exempt written after a THRESH or BEAM write The bit does not wait in the FIFO, so it can be in force for
+that still waits in the FIFO                    one or more passes before the earlier write is applied
+rst_n alone                                     The ring node keeps the bit. The core takes it up again two
+                                                cycles after the reset ends, well before the image lets a
+                                                pass run
+ring_rst_n alone                                The bit clears at once. Passes that start two clk cycles later,
+                                                while the core still decodes with its other registers, run
+                                                without the exemption
+=============================================== ==============================================================
+
+A host that relies on the exemption therefore writes CTRL[2] together with
+run, after the thresholds, and sets it again after a ring reset.
