@@ -2,7 +2,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final views equiv equiv-synth early check bench model ci clean eco-src eco-synth eco-patch eco eco-views FORCE
+.PHONY: all synth floorplan place cts route final views equiv equiv-synth early check bench model ci clean eco-src eco-synth eco-patch eco eco-views eco-bench FORCE
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -145,7 +145,7 @@ LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MAC
 
 define clock_report
 	@for corner in slow fast; do \
-	    CLOCK_CORNER=$$corner CLOCK_DB=$(1) CLOCK_PARASITICS=$(2) CLOCK_REPORT=$(@D)/clock_$$corner.txt SDC=$(SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	    $(3) CLOCK_CORNER=$$corner CLOCK_DB=$(1) CLOCK_PARASITICS=$(2) CLOCK_REPORT=$(@D)/clock_$$corner.txt SDC=$(SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	        $(PNR) scripts/clock_report.tcl > $(@D)/clock_$$corner.log 2>&1 || { tail -30 $(@D)/clock_$$corner.log; exit 1; }; \
 	    sed -n '/ port registers lie/p; / lead /p; /^leaves/p' $(@D)/clock_$$corner.txt; \
 	done
@@ -313,7 +313,7 @@ $(ECO_BUILD)/stamps/eco-patch.sha: $(FINAL) $(ECO_NETLIST) FORCE
 	$(call stamp,,$(FINAL_DIR)/$(DESIGN).v $(FINAL_DEF) $(ECO_NETLIST) scripts/eco_cones.py)
 
 $(ECO_BUILD)/stamps/eco.sha: $(ECO_PATCH) FORCE
-	$(call stamp,,$(ECO_PATCH) $(FINAL) $(CHAINS) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.tcl \
+	$(call stamp,,$(ECO_PATCH) $(FINAL) $(CHAINS) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.tcl scripts/clock_report.tcl \
 	    scripts/merge_gds.py scripts/power_sources.py scripts/layout_picture.tcl $(SIGNOFF_COMMON))
 
 $(ECO_BUILD)/stamps/eco-views.sha: $(ECO_FINAL) FORCE
@@ -346,14 +346,61 @@ $(ECO_FINAL) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_CHAINS) &: $(ECO_BUILD)/sta
 	    || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
 	@python3 scripts/power_sources.py $(ECO_FINAL_DEF) --check $(SIGNOFF_COMMON)
 	@test -s $(ECO_FINAL) && test -s $(ECO_FINAL_GDS) && test -s $(ECO_CHAINS)
+	$(call clock_report,$(ECO_FINAL),$(@D)/$(DESIGN)_$$corner.spef,CLOCK_AFTER_ECO=1)
 
 eco-views: $(ECO_VIEWS)
 
 $(ECO_VIEWS) &: $(ECO_BUILD)/stamps/eco-views.sha
 	$(call write_views,$(ECO_VIEWS_DIR),$(ECO_BUILD),$(ECO_NETLIST),$(ECO_VIEWS))
 
+# The ECO revision's bench on its patched sources
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco-bench -j $(THREADS)
+
+# SIGN-OFF
+# Both revisions from the sources to GDS and views, the sign-off command on
+# each configuration, and the project's own checks on each routed netlist.
+# Every step runs and prints one verdict line; the target fails if any did.
+# The whole-deck DRC run is apart (make deck), as it takes an hour and a half.
+.PHONY: signoff deck
+SIGNOFF_JOBS := 8
+SUB_MAKE := $(MAKE) --no-print-directory
+CLOCK_LINES := $(BUILD)/route/clock_slow.txt $(BUILD)/route/clock_fast.txt
+ECO_CLOCK_LINES := $(ECO_FINAL_DIR)/clock_slow.txt $(ECO_FINAL_DIR)/clock_fast.txt
+SIGNOFF_STEPS := \
+    "base layout and views|$(SUB_MAKE) final views" \
+    "ECO layout and views|$(SUB_MAKE) eco eco-views" \
+    "sign-off of the base|signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
+    "sign-off of the ECO|signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
+    "scan shift, routed base|$(SUB_MAKE) scan-sim NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_DIR=build/scan-sim/base" \
+    "scan shift, routed ECO|$(SUB_MAKE) scan-sim NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v CHAINS=$(ECO_CHAINS) SCAN_DIR=build/scan-sim/eco" \
+    "unknowns after reset, routed base|$(SUB_MAKE) xcheck NETLIST=$(FINAL_DIR)/$(DESIGN).v XCHECK_DIR=build/xcheck/base" \
+    "unknowns after reset, routed ECO|$(SUB_MAKE) xcheck NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v XCHECK_DIR=build/xcheck/eco" \
+    "floorplan, scan and fill, routed base|python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --chains $(CHAINS) $(FINAL_DEF)" \
+    "floorplan, scan and fill, routed ECO|python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --chains $(ECO_CHAINS) $(ECO_FINAL_DEF)" \
+    "clock at the port registers, base|python3 scripts/clock_figures.py $(CLOCK_LINES)" \
+    "clock at the port registers, ECO|python3 scripts/clock_figures.py $(ECO_CLOCK_LINES)" \
+    "ECO cells, macros and DMA registers|python3 scripts/eco_check.py $(FINAL_DEF) $(ECO_FINAL_DEF) --frozen '^u_dma\\.'"
+
+signoff:
+	@mkdir -p build/signoff
+	@rm -f build/signoff/verdicts.txt
+	@start=$$(date +%s); failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    name=$${step%%|*}; command=$${step#*|}; log=build/signoff/$$(echo "$$name" | tr -c 'A-Za-z0-9\n' '_').log; \
+	    begin=$$(date +%s); \
+	    if eval "$$command" > $$log 2>&1; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	    detail=$$(grep -E '^SIGNOFF |^eco check: [0-9]|passed in|checks passed|failed:|^clock: ' $$log | tail -1); \
+	    printf '%-4s %-40s %5d s  %s\n' $$verdict "$$name" $$(( $$(date +%s) - begin )) "$$detail" | tee -a build/signoff/verdicts.txt; \
+	done; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$failed = 0 ] && echo passed || echo failed)" | tee -a build/signoff/verdicts.txt; \
+	exit $$failed
+
+deck:
+	signoff run signoff/$(DESIGN)-deck.toml --only drc --out build/signoff/deck -j 6
+
 # CI
-CI_STEPS := model synth equiv-synth floorplan place equiv early check scan-sim xcheck xcheck-placed bench
+CI_STEPS := model synth equiv-synth floorplan place equiv early check scan-sim xcheck xcheck-placed bench eco-bench
 
 ci:
 	@for step in $(CI_STEPS); do \

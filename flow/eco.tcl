@@ -316,6 +316,67 @@ dict for {index members} $chains {
 }
 close $chain_file
 
+# FANOUT
+# Synthesis leaves fanout to the layout, and the patch adds loads to base
+# nets, so a touched net over the kit's limit of eight gets a buffer that
+# takes the new loads first, then the base loads nearest to them.
+set fanout_limit 8
+set fanout_buffer sg13g2_buf_2
+set fanout_buffers 0
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads [signal_loads $net]
+  if {[lsearch -exact [lmap iterm $loads {[$iterm getMTerm] getName}] CLK] >= 0} {
+    continue
+  }
+  set count [expr {[llength $loads] + [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? 1 : [continue]}}]]}]
+  while {$count > $fanout_limit} {
+    set take [expr {min($fanout_limit, $count - $fanout_limit + 1)}]
+    set fresh [lmap iterm $loads {expr {[dict exists $new_names [[$iterm getInst] getName]] ? $iterm : [continue]}}]
+    set old [lmap iterm $loads {expr {[dict exists $new_names [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+    set centre [expr {[llength $fresh] ? [inst_centre [[lindex $fresh 0] getInst]] : [inst_centre [[lindex $old 0] getInst]]}]
+    set ranked {}
+    foreach iterm $old {
+      lassign [inst_centre [$iterm getInst]] x y
+      lappend ranked [list [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}] $iterm]
+    }
+    set moved [lrange [concat $fresh [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]] 0 [expr {$take - 1}]]
+    incr fanout_buffers
+    set buffer_net [odb::dbNet_create $block eco_fanout_net_$fanout_buffers]
+    set xs [lmap iterm $moved {lindex [inst_centre [$iterm getInst]] 0}]
+    set ys [lmap iterm $moved {lindex [inst_centre [$iterm getInst]] 1}]
+    set buffer [make_cell eco_fanout_$fanout_buffers $fanout_buffer \
+      [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    dict set new_names [$buffer getName] 1
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    touch $buffer_net
+    set loads [signal_loads $net]
+    set count [expr {$count - $take + 1}]
+  }
+}
+
 # PLACEMENT
 # Guided incremental placement: every base cell keeps its place, and each
 # new cell takes the free sites nearest its guide point, which are the sites
@@ -484,7 +545,7 @@ set report [open $out_dir/eco.txt w]
 foreach line $steps {
   figure $report $line
 }
-figure $report "cells added [llength $new_cells] ([dict size $new_registers] registers), removed [llength $removed]"
+figure $report "cells added [llength $new_cells] ([dict size $new_registers] registers, $fanout_buffers fanout buffers), removed [llength $removed]"
 figure $report "fill cells removed under new cells $removed_fill, fill cells $fill_before before refill and $fill_after after"
 figure $report [format "largest distance from a guide point %.2f um" $guide_distance]
 foreach line $clock_report {

@@ -7,7 +7,8 @@ import sys
 from collections import defaultdict
 
 LANE_NAME = re.compile(r"^g_lane\\?\[(\d+)\\?\]")
-BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+$")
+BUFFER = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$")   # hold repair puts delay cells on scan paths
+FILL = re.compile(r"sg13g2_(fill|decap)_\d+$")
 TIERS = ["north_edge_tier", "north_inner_tier", "south_edge_tier", "south_inner_tier"]
 ORIENT_PIN_EDGE = {"N": "south", "FS": "north", "S": "north", "FN": "south"}
 DIE_PORT_SIDES = [
@@ -110,7 +111,9 @@ def read_def(path):
     for entry in section.split(";\n"):
         match = re.search(r"- (\S+)", entry)
         if match:
-            design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
+            # connections come before any wiring of a routed net
+            connections = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE)\b", entry)[0]
+            design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", connections)
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if section:
@@ -460,7 +463,7 @@ def cell_fill(design, lef, box):
     area = 0.0
     for component in design["components"].values():
         master = lef[component["master"]]
-        if master["class"] == "BLOCK" or component["x"] is None:
+        if master["class"] == "BLOCK" or component["x"] is None or FILL.match(component["master"]):
             continue
         width, height = master["size"]
         x = component["x"] + width / 2.0

@@ -11,7 +11,7 @@ from pathlib import Path
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
-HELD_LOW = ("scan_en", "scan_mode")     # functional mode, as the equivalence checks hold them
+HELD_LOW = ("scan_en",)     # shift enable off, as the equivalence checks hold it; scan_mode stays free
 SCAN_MASTER = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 
 
@@ -584,9 +584,15 @@ def main():
             return net
         if net in mapped:
             return mapped[net]
-        if net in new.ports and new.ports[net] == "input":
-            return net
         value = on.get(net)
+        if net in new.ports and new.ports[net] == "input":
+            # a port's own buffer, so that no new gate meets the port
+            for candidate in state["lookup"].get(value, ()):
+                if candidate != net and patched.driver.get(candidate, ("port",))[0] != "port" \
+                        and prover.equal((new, net, ()), (patched, candidate, ())):
+                    mapped[net] = candidate
+                    return candidate
+            return net
         driver = new.driver.get(net)
         if driver is None:
             sys.exit(f"eco: net {net} of the new netlist has no driver")
@@ -595,7 +601,9 @@ def main():
             mapped[net] = net
             return net
         if informative(value):
-            for candidate in state["lookup"].get(value, ())[:4]:
+            # the copy with the fewest loads first, for the fanout limit
+            candidates = sorted(state["lookup"].get(value, ()), key=lambda candidate: len(base.loads.get(candidate, ())))
+            for candidate in candidates[:4]:
                 if prover.equal((new, net, ()), (patched, candidate, ())):
                     mapped[net] = candidate
                     return candidate
