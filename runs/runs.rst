@@ -16,6 +16,10 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 5   81fea78                sign-off  +0.78 (4)  0       +0.07    0        0     0.87         first whole sign-off, see run 5
 6   d400b85                release   +0.78 (4)  0       +0.07    0        0     0.87         release bars pass, run06-release.txt
 7   8ce4eeb                density   n/a        n/a     n/a      n/a      13    0.87         no fill yet, run07-density.txt
+8   1421a76                sign-off  +0.78 (4)  0       +0.07    0        0     0.87         outline goal met, see run 8
+9   28dfa19                whole DRC n/a        n/a     n/a      n/a      0     0.87         kit's whole deck clean, see run 9
+10  574d9ac                ECO       +0.78 (4)  0       +0.07    0        0     0.87         ECO fails equiv and fanout, run 10
+11  6b3717b                ECO       passed (4) 0       passed   0        n/a   0.87         one port buffer missing, run 11
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -38,6 +42,10 @@ Records
   recorded figures compared (SIGNOFF PASS, 30 checks)
 - run07-density.txt: a trial of the kit's density rules on the same
   layout; with no metal or Activ fill, 13 of the 16 density rules fail
+- run08-outline.rst, run08-outline.txt: the whole run with the outline goal
+- run09-deck.rst, run09-deck.txt: the kit's whole DRC deck on the base GDS
+- run10-eco.rst, run10-eco.txt, run11-eco.txt: the ECO stage, its first
+  sign-off and the one after the fixes
 - signoff.csv: the main figures of run 5, written by the sign-off command's
   ``--record``, against which later runs are compared
 - layout.png: the routed layout of run 5, reduced from the final stage's
