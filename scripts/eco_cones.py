@@ -601,8 +601,11 @@ def main():
             mapped[net] = net
             return net
         if informative(value):
-            # the copy with the fewest loads first, for the fanout limit
-            candidates = sorted(state["lookup"].get(value, ()), key=lambda candidate: len(base.loads.get(candidate, ())))
+            # the copy with the fewest loads first, for the fanout limit; never
+            # a port's own net, whose buffer is the only cell it meets
+            candidates = sorted((candidate for candidate in state["lookup"].get(value, ())
+                                 if candidate not in patched.ports),
+                                key=lambda candidate: len(base.loads.get(candidate, ())))
             for candidate in candidates[:4]:
                 if prover.equal((new, net, ()), (patched, candidate, ())):
                     mapped[net] = candidate
