@@ -55,3 +55,12 @@ xcheck:
 xcheck-placed:
 	@test -s $(SCAN_DIR)/$(DESIGN).v || { echo "xcheck-placed: run scan-sim first"; exit 1; }
 	@$(MAKE) --no-print-directory xcheck NETLIST=$(SCAN_DIR)/$(DESIGN).v
+
+# ECO CHECK ON BAD INPUTS
+# The ECO check runs on small DEFs made for each of its rules, and must pass
+# the good ones and fail every bad one.
+.PHONY: eco-check-inputs
+eco-check-inputs:
+	@python3 tests/eco_check_inputs.py
+
+CI_STEPS += eco-check-inputs
