@@ -64,3 +64,24 @@ eco-check-inputs:
 	@python3 tests/eco_check_inputs.py
 
 CI_STEPS += eco-check-inputs
+
+# PRUNE TERM PATHS
+# The worst setup (slow) and hold (fast) path through each base net that the
+# ECO drives from a new gate, on the routed base and on the ECO, with the
+# views' SPEF of that corner. Run after make views.
+.PHONY: eco-paths
+ECO_PATHS_DIR := $(ECO_BUILD)/paths
+eco-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	@nets=$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["gates_inserted"]))' $(ECO_BUILD)/eco/patch.json) \
+	    && test -n "$$nets" || { echo "eco-paths: no inserted gates in $(ECO_BUILD)/eco/patch.json"; exit 1; }; \
+	for revision in $(BUILD) $(ECO_BUILD); do \
+	    for corner in slow fast; do \
+	        log=$(ECO_PATHS_DIR)/$$(basename $$revision)_$$corner.log; \
+	        PATH_CORNER=$$corner PATH_DB=$$revision/final/$(DESIGN).odb PATH_SPEF=$$revision/views/$(DESIGN)_$$corner.spef \
+	            PATH_NETS="$$nets" SDC=$(SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) scripts/prune_paths.tcl > $$log 2>&1 \
+	            || { tail -5 $$log; exit 1; }; \
+	        test $$(grep -c '^path ' $$log) -eq $$(echo $$nets | wc -w) || { echo "eco-paths: $$log lacks paths"; exit 1; }; \
+	        grep '^path ' $$log | sed "s|^|$$(basename $$revision) |"; \
+	    done; \
+	done
