@@ -361,17 +361,20 @@ eco-bench: $(ECO_DESIGN)
 # Both revisions from the sources to GDS and views, the sign-off command on
 # each configuration, and the project's own checks on each routed netlist.
 # Every step runs and prints one verdict line; the target fails if any did.
-# The whole-deck DRC run is apart (make deck), as it takes an hour and a half.
+# The whole-deck DRC runs are apart (make deck), as each takes an hour and a
+# half.
 .PHONY: signoff deck
 SIGNOFF_JOBS := 8
+# SIGNOFF_FLAGS=--release holds both configurations to the release bars.
+SIGNOFF_FLAGS ?=
 SUB_MAKE := $(MAKE) --no-print-directory
 CLOCK_LINES := $(BUILD)/route/clock_slow.txt $(BUILD)/route/clock_fast.txt
 ECO_CLOCK_LINES := $(ECO_FINAL_DIR)/clock_slow.txt $(ECO_FINAL_DIR)/clock_fast.txt
 SIGNOFF_STEPS := \
     "base layout and views|$(SUB_MAKE) final views" \
     "ECO layout and views|$(SUB_MAKE) eco eco-views" \
-    "sign-off of the base|signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
-    "sign-off of the ECO|signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
+    "sign-off of the base|signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
+    "sign-off of the ECO|signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
     "scan shift, routed base|$(SUB_MAKE) scan-sim NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_DIR=build/scan-sim/base" \
     "scan shift, routed ECO|$(SUB_MAKE) scan-sim NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v CHAINS=$(ECO_CHAINS) SCAN_DIR=build/scan-sim/eco" \
     "unknowns after reset, routed base|$(SUB_MAKE) xcheck NETLIST=$(FINAL_DIR)/$(DESIGN).v XCHECK_DIR=build/xcheck/base" \
@@ -398,6 +401,7 @@ signoff:
 
 deck:
 	signoff run signoff/$(DESIGN)-deck.toml --only drc --out build/signoff/deck -j 6
+	signoff run signoff/$(DESIGN)-eco-deck.toml --only drc --out build/signoff/eco-deck -j 6
 
 # CI
 CI_STEPS := model synth equiv-synth floorplan place equiv early check scan-sim xcheck xcheck-placed bench eco-bench
