@@ -280,7 +280,10 @@ scan order, clock leaves and the count of added cells.
      - minor
      - Documented under "Requests that meet" of the ECO revision, with the
        order a host should use.
-     - Not covered by a test
+     - ``+test=eco``, case ``eco_thresh_order``: THRESH of lane 1's keyword 1
+       and then CTRL with bit 2, written while passes start every 272
+       cycles; the probe keyword detects under the old threshold from the
+       next pass start on, and THRESH lands after the last pass
    * - E3
      - The interface specification did not describe CTRL[2]: a write of
        0x0007 reads back 0x0003 in the base and 0x0007 in the ECO.

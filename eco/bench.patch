@@ -1,6 +1,6 @@
 diff -ru a/design.json b/design.json
---- a/design.json	2026-12-23 09:52:03.597101743 +0000
-+++ b/design.json	2026-12-23 09:52:44.146446507 +0000
+--- a/design.json	2026-12-23 15:53:36.266609094 +0000
++++ b/design.json	2026-12-23 15:53:36.275188741 +0000
 @@ -49,7 +49,8 @@
        "+test=stream +seed=8",
        "+test=saturation +seed=9",
@@ -12,8 +12,8 @@ diff -ru a/design.json b/design.json
    },
    "spec": "doc/spec.rst",
 diff -ru a/tb/kws_tb.sv b/tb/kws_tb.sv
---- a/tb/kws_tb.sv	2026-12-23 09:52:03.596585783 +0000
-+++ b/tb/kws_tb.sv	2026-12-23 10:03:04.241879914 +0000
+--- a/tb/kws_tb.sv	2026-12-23 15:53:36.269179676 +0000
++++ b/tb/kws_tb.sv	2026-12-23 15:53:36.275522445 +0000
 @@ -18,6 +18,7 @@
    real clk_high, clk_low;
    bit clk_stopped = 1'b0;                  // clk is held low in place of its rising edges
@@ -83,15 +83,16 @@ diff -ru a/tb/kws_tb.sv b/tb/kws_tb.sv
        default: watchdog_us = 700.0;
      endcase
 diff -ru a/tb/kws_tests.svh b/tb/kws_tests.svh
---- a/tb/kws_tests.svh	2026-12-23 09:52:03.596708849 +0000
-+++ b/tb/kws_tests.svh	2026-12-23 10:03:04.241316663 +0000
-@@ -478,6 +478,113 @@
+--- a/tb/kws_tests.svh	2026-12-23 15:53:36.269334699 +0000
++++ b/tb/kws_tests.svh	2026-12-23 15:53:39.985810615 +0000
+@@ -478,6 +478,117 @@
      end
    endtask
  
 +  // ECO: END-DETECTION EXEMPTION
 +  // CTRL[2] on one graph whose final arcs fall below T: clear as in the base revision, set, across rst_n and
-+  // ring_rst_n alone, written in mid-pass, and written at ring edges stepped across a clk period.
++  // ring_rst_n alone, written in mid-pass, written behind a THRESH write that waits, and written at ring
++  // edges stepped across a clk period.
 +  task automatic test_eco();
 +    run_case("eco_clear", 1);
 +    ctrl_expect(16'h0003, "eco_clear");
@@ -123,6 +124,9 @@ diff -ru a/tb/kws_tests.svh b/tb/kws_tests.svh
 +    ctrl_expect(16'h0004, "CTRL after writing FFFC");
 +
 +    run_case("eco_mid", 0);
++    // THRESH and then CTRL[2] while passes follow each other: the bit takes effect at the next pass start,
++    // and THRESH only once the passes stop (the order a host should avoid)
++    run_case("eco_thresh_order", 0);
 +    eco_sweep();
 +  endtask
 +
@@ -199,7 +203,7 @@ diff -ru a/tb/kws_tests.svh b/tb/kws_tests.svh
    task automatic run_test(input string name);
      case (name)
        "workload":   test_workload();
-@@ -491,6 +598,7 @@
+@@ -491,6 +602,7 @@
        "saturation": test_saturation();
        "status":     test_status();
        "reset_writes": test_reset_writes();

@@ -1057,13 +1057,13 @@ def eco_template(case):
     return template(case, s)
 
 
-def eco_case(name, frames, end_exempt):
+def eco_case(name, frames, end_exempt, period=ECO_PERIOD):
     thresholds = {(lane, keyword): -32768 for lane in KEYWORD_LANES for keyword in range(8)}
     cfg = make_config(eco_graph(), beam=ECO_BEAM, thresholds=thresholds)
     cfg.eco = True
     cfg.end_exempt = end_exempt
     case = Case(name, cfg)
-    on_grid(case, [eco_template(case)] * frames, ECO_PERIOD)
+    on_grid(case, [eco_template(case)] * frames, period)
     return case
 
 
@@ -1142,6 +1142,26 @@ def build_eco_ring(name, offset):
     return case
 
 
+def build_eco_thresh_order():
+    """THRESH for lane 1's keyword 1 and then CTRL with bit 2, both written in pass 2 while every pass ends
+    with tests. THRESH waits in the configuration FIFO until the passes stop, and the bit does not, so the
+    passes from the next start run with the exemption and the old threshold. Keyword 1 of lane 1 is the
+    probe: it detects only with the exemption on, and never under the new threshold."""
+    case = eco_case("eco_thresh_order", 8, False, period=250)
+    passes, _ = pass_windows(case)
+    if any(later[0] - earlier[0] != 272 for earlier, later in zip(passes, passes[1:])):
+        raise SystemExit(f"{case.name}: the passes do not follow each other back to back")
+    writes_in_pass(case, passes[2][0], [(THRESH + 1, 0x7FFF), (CTRL, 0b111)])
+    probe = [word for word in detections(words_of(case)) if ((word >> 29 & 3) + 1, word >> 26 & 7) == (1, 1)]
+    if not probe:
+        raise SystemExit(f"{case.name}: no exempt detection under the old threshold")
+    landed = eco_case("eco_thresh_landed", 8, True, period=250)
+    landed.cfg.thresholds[(1, 1)] = 0x7FFF
+    if any(((word >> 29 & 3) + 1, word >> 26 & 7) == (1, 1) for word in detections(words_of(landed))):
+        raise SystemExit(f"{case.name}: the new threshold does not stop the probe")
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "r1_history": build_r1,
@@ -1170,6 +1190,7 @@ BUILDERS = {
     "eco_sweep": build_eco_sweep,
     "eco_ring_start": lambda: build_eco_ring("eco_ring_start", -20),
     "eco_ring_mid": lambda: build_eco_ring("eco_ring_mid", 100),
+    "eco_thresh_order": build_eco_thresh_order,
 }
 
 # what each saturation case must reach in the model
