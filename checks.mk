@@ -65,12 +65,14 @@ eco-check-inputs:
 
 CI_STEPS += eco-check-inputs
 
-# PRUNE TERM PATHS
+# PRUNE TERM AND BEAM LOOP PATHS
 # The worst setup (slow) and hold (fast) path through each base net that the
-# ECO drives from a new gate, on the routed base and on the ECO, with the
-# views' SPEF of that corner. Run after make views.
+# ECO drives from a new gate, and into the beam loop's registers (best,
+# threshold, accumulators), on the routed base and on the ECO, with the views'
+# SPEF of that corner. Run after make views.
 .PHONY: eco-paths
 ECO_PATHS_DIR := $(ECO_BUILD)/paths
+BEAM_LOOP_ENDS := u_beam.best_score*/D u_beam.threshold*/D u_beam.group_score*/D
 eco-paths:
 	@mkdir -p $(ECO_PATHS_DIR)
 	@nets=$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["gates_inserted"]))' $(ECO_BUILD)/eco/patch.json) \
@@ -79,9 +81,9 @@ eco-paths:
 	    for corner in slow fast; do \
 	        log=$(ECO_PATHS_DIR)/$$(basename $$revision)_$$corner.log; \
 	        PATH_CORNER=$$corner PATH_DB=$$revision/final/$(DESIGN).odb PATH_SPEF=$$revision/views/$(DESIGN)_$$corner.spef \
-	            PATH_NETS="$$nets" SDC=$(SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) scripts/prune_paths.tcl > $$log 2>&1 \
+	            PATH_NETS="$$nets" PATH_ENDS="$(BEAM_LOOP_ENDS)" SDC=$(SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) scripts/prune_paths.tcl > $$log 2>&1 \
 	            || { tail -5 $$log; exit 1; }; \
 	        test $$(grep -c '^path ' $$log) -eq $$(echo $$nets | wc -w) || { echo "eco-paths: $$log lacks paths"; exit 1; }; \
-	        grep '^path ' $$log | sed "s|^|$$(basename $$revision) |"; \
+	        grep -E '^(path|end) ' $$log | sed "s|^|$$(basename $$revision) |"; \
 	    done; \
 	done
