@@ -372,5 +372,10 @@ Views        new GDS, netlist, Liberty, SPEF and SDC, which the chip must take.
              The LEF keeps its outline, pins and straps
 ============ =========================================================================
 
-The ECO revision's slack, drop, power and cell counts are pending its
-sign-off run.
+The ECO revision passed sign-off in run 12 (layout from commit 20171b9) with
+the base's slack to the picosecond (setup +0.776 ns at the slow corner, hold
++0.073 ns at the fast one, both modes), the same static drop (0.076% on each
+rail) and the same power on the workload run (72.2 mW). It adds 149 cells
+(4 flops, 10 fanout buffers, 135 logic cells), moves and resizes none, and
+removes 61 base cells whose logic the change made dead, for 46,175 placed
+cells. Runs 12 and 13 of the runs record give the figures.
