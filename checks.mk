@@ -87,3 +87,11 @@ eco-paths:
 	        grep -E '^(path|end) ' $$log | sed "s|^|$$(basename $$revision) |"; \
 	    done; \
 	done
+
+# PICTURE OF THE ECO'S CELLS
+# The routed ECO with every cell that the base lacks marked in red, over the
+# macros and a shade of the base's cells.
+.PHONY: eco-picture
+eco-picture:
+	@python3 scripts/eco_picture.py $(FINAL_DEF) $(ECO_FINAL_DEF) $(addprefix --lef ,$(MACRO_LEF)) \
+	    --out $(ECO_FINAL_DIR)/eco_cells.png
