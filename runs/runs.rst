@@ -20,6 +20,9 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 9   28dfa19                whole DRC n/a        n/a     n/a      n/a      0     0.87         kit's whole deck clean, see run 9
 10  574d9ac                ECO       +0.78 (4)  0       +0.07    0        0     0.87         ECO fails equiv and fanout, run 10
 11  6b3717b                ECO       passed (4) 0       passed   0        n/a   0.87         one port buffer missing, run 11
+12  20171b9                ECO       +0.78 (4)  0       +0.07    0        0     0.87         ECO signed off, see run 12
+13  f677bbd                release   +0.78 (4)  0       +0.07    0        0     0.87         both revisions, fresh clone, run 13
+14  20171b9                whole DRC n/a        n/a     n/a      n/a      0     0.87         kit's whole deck clean on the ECO, run14-eco-deck.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -46,7 +49,21 @@ Records
 - run09-deck.rst, run09-deck.txt: the kit's whole DRC deck on the base GDS
 - run10-eco.rst, run10-eco.txt, run11-eco.txt: the ECO stage, its first
   sign-off and the one after the fixes
-- signoff.csv: the main figures of run 5, written by the sign-off command's
-  ``--record``, against which later runs are compared
+- run12-eco.rst, run12-eco.txt: the ECO revision signed off, with its cells,
+  timing and the prune term's paths before and after
+- run13-release.rst, run13-release.txt: ``make signoff
+  SIGNOFF_FLAGS=--release`` from a fresh clone, both revisions at the
+  release bars
+- run14-eco-deck.txt: the kit's whole DRC deck on the ECO's GDS
+- loop-closure.rst: how the beam loop met the clock in each revision
+- eco-cells.png: the ECO's 149 cells in red over the macros (blue) and a
+  shade of the base's cells, drawn by ``make eco-picture``
+  (``scripts/eco_picture.py``) from run 12's DEFs. Twelve stand in and
+  beside the beam region at the centre (the prune term and
+  ``exempt_pass``), the rest by the ring node and the configuration
+  crossing in the south
+- signoff.csv: the main figures of the base (run 5, written again by run 8)
+  and of the ECO (run 12), written by the sign-off command's ``--record``,
+  against which later runs are compared
 - layout.png: the routed layout of run 5, reduced from the final stage's
   picture
