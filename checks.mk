@@ -95,3 +95,32 @@ eco-paths:
 eco-picture:
 	@python3 scripts/eco_picture.py $(FINAL_DEF) $(ECO_FINAL_DEF) $(addprefix --lef ,$(MACRO_LEF)) \
 	    --out $(ECO_FINAL_DIR)/eco_cells.png
+
+# ALWAYS-ON POWER
+# An estimate at one frame every 10 ms for each routed revision: the idle
+# run's activity through the typical corner's power report, and the
+# workload energy of the sign-off run of the same revision (make signoff
+# first). The power report runs in OpenROAD: the place-and-route tool's
+# report_power gave each flop's clock pin half the internal power that its
+# Liberty tables hold.
+.PHONY: always-on
+ALWAYS_ON_DIR := build/always-on
+always-on:
+	@mkdir -p $(ALWAYS_ON_DIR)
+	@for revision in $(DESIGN) $(ECO); do \
+	    dir=build/$$revision; out=$(ALWAYS_ON_DIR)/$$revision; mkdir -p $$out; \
+	    report=build/signoff/$$revision/report.json; \
+	    test -s $$report || { echo "always-on: no sign-off report $$report (run make signoff)"; exit 1; }; \
+	    test -s $$dir/final/$(DESIGN).v || { echo "always-on: no routed netlist in $$dir/final"; exit 1; }; \
+	    printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $$dir/final/$(DESIGN).v tb/idle_tb.sv > $$out/files.f; \
+	    $(call sim_idle,$$out/files.f) +vcd=$$out/idle.vcd > $$out/idle.log 2>&1 \
+	        && grep -qx 'idle: window dumped' $$out/idle.log || { tail -10 $$out/idle.log; echo "always-on: idle run of $$revision failed"; exit 1; }; \
+	    grep '^idle: window to' $$out/idle.log; \
+	    QT_QPA_PLATFORM=offscreen POWER_DEF=$$dir/final/$(DESIGN).def POWER_SPEF=$$dir/views/$(DESIGN)_typ.spef POWER_SCOPE=idle_tb/dut \
+	        POWER_VCD=$$out/idle.vcd SDC=$(SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	        openroad -no_splash -exit scripts/idle_power.tcl > $$out/power.log 2>&1 || { tail -10 $$out/power.log; exit 1; }; \
+	    grep -q '^Annotated' $$out/power.log || { echo "always-on: no activity was annotated for $$revision"; exit 1; }; \
+	    rm -f $$out/idle.vcd; \
+	    echo "always-on: $$revision"; grep '^idle flops' $$out/power.log; \
+	    python3 scripts/always_on.py $$out/power.log $$report --frames tests/cases/workload/meta.hex || exit 1; \
+	done

@@ -234,84 +234,99 @@ Always-on power
 ---------------
 
 The chip runs the decoder with one frame every 10 ms, so it is idle for
-almost all of the time. The average power at that rate is an estimate. It is
-built from the sign-off power check and from an idle run that we measured for
-these notes. Neither is a run of the sign-off command at that frame rate.
+almost all of the time. The average power at that rate is an estimate, built
+from the sign-off power check's workload run and from the project's idle run
+(``make always-on``, after ``make signoff``). Neither is a run of the
+sign-off command at that frame rate.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
 
-The sign-off power check (run 6, the same figures as run 5) computes power
-from the activity of the bench run ``test=workload``, at the typical corner
-(1.20 V, 25 C), on the routed netlist with extracted parasitics. That run
-lasts 554.8 us at 8.695 ns. It first loads full graphs into all five lanes at
-the ring's full rate, then decodes 60 frames, whose segment the bench case
-gives as 16,976 ``clk`` cycles (147.6 us). The longest interval between frame starts is 292 cycles
-(2.539 us).
+The sign-off power check (run 13) computes power from the activity of the
+bench run ``test=workload``, at the typical corner (1.20 V, 25 C), on the
+routed netlist with extracted parasitics. That run lasts 554.8 us at
+8.695 ns. It first loads full graphs into all five lanes at the ring's full
+rate, then decodes 60 frames, whose segment the bench case gives as 16,976
+``clk`` cycles (147.6 us). The longest interval between frame starts is 292
+cycles (2.539 us).
 
 ==================== ========== ===========
 Group                Workload   Idle
 ==================== ========== ===========
-Clock network        21.004     14.128
-Sequential           31.367     24.714
-Combinational        3.055      0.021
-Macros               16.777     1.099
-Total                72.203     39.959
+Clock network        21.004     11.947
+Sequential           31.367     20.514
+Combinational        3.055      0.004
+Macros               16.777     0.003
+Total                72.203     32.469
 ==================== ========== ===========
 
-Figures are in mW. The workload total contains 0.014 mW of leakage and
-spends 40,061.5 nJ over the run. Leakage at the idle run is the same
-0.014 mW.
+Figures are in mW, base revision. The workload column is the sign-off
+check's (run 5, equal to run 13 within its record band: 72.2 mW); it spends
+40,061.5 nJ over the run and contains 0.014 mW of leakage. The idle column
+is ``make always-on`` on run 13's routed base.
 
 Idle
 ~~~~
 
-We measured the idle power on the routed netlist of run 5. The simulator ran
-it with the kit's cell models at zero delay, from a random two-state start,
-with all resets released after 300 ns and both clocks running. No score beat,
-ring word or DMA beat arrives. After 2,000 ``clk`` cycles (the image resend
-and the token clear are over, and ``score_ready`` is high) it dumped a VCD of
-2,300 cycles (20.0 us). OpenSTA's ``report_power`` read that VCD with the
-typical cell Liberty, the typical SRAM Liberty as the sign-off power check
-reads it, and the typical SPEF of the views, on four threads. The activity of
-all 164,487 pins came from the VCD.
+``make always-on`` simulates each routed netlist (``tb/idle_tb.sv``) with
+the kit's cell and memory models at zero delay, from a two-state random
+start (seed 7), with all resets released after 300 ns and both clocks
+running. No score beat, ring word or DMA beat arrives. After 2,000 ``clk``
+cycles (the image resend and the token clear are over, and the bench fails
+unless ``score_ready`` is high) it dumps 2,300 cycles (20.0 us) of the
+design's nets and every cell's and macro's pins. OpenROAD's
+``report_power`` reads that dump with the kit's typical Liberty of cells and
+macros and the typical SPEF of the views; the activity of all 164,487 pins
+(164,764 in the ECO revision) comes from the dump. The power report runs in
+OpenROAD because the place-and-route tool's gave each flop's clock pin half
+the internal power of its Liberty tables (2.46 against 5.02 uW for one
+``sg13g2_sdfrbpq_1`` on the free clock, where the tables give about
+0.043 pJ a cycle, 4.9 uW at 115 MHz).
 
 Six clock gates (``sg13g2_slgcp_1``) stop the five lanes and the beam loop
-between passes. The rest of the core runs on the free clock, and that is what
-the idle power pays for:
+between passes. The rest of the core runs on the free clock, and that is
+what the idle power pays for: 5,300 of the 7,972 flops are clocked in idle
+(5,303 of 7,976 in the ECO revision).
 
-============================================ ========= ===========
-Part                                         Clocked   Idle (mW)
-                                             flops
-============================================ ========= ===========
-clock tree and top-level cells                         14.14
-confidence unit                              2,082     10.37
-frame sequencer                              853       4.23
-detection queue                              266       1.32
-DMA stages                                   258       1.28
-five lanes, flops on the free clock, macros  611       6.12
-config crossing                              923       0.94
-history                                      77        0.60
-ring node                                    595       0.51
-score intake, reset synchronizers            91        0.44
-beam loop                                    0         0.00
-============================================ ========= ===========
+=========================================== ==========
+Unit                                        Clocked
+                                            flops
+=========================================== ==========
+confidence unit                             2,082
+config crossing                             923
+frame sequencer                             853
+ring node                                   595
+detection queue                             266
+DMA stages                                  258
+five lanes, flops on the free clock         155
+score intake                                82
+history                                     77
+reset synchronizers                         9
+beam loop                                   0
+=========================================== ==========
 
-Of the 7,972 flops, 5,756 are clocked in idle. The macros draw 1.10 mW
-through their clock pins with every enable off. The DMA figure is for a
-still bus, so the chip's own DMA traffic adds to it.
+The macros draw 0.003 mW, their leakage, since the kit's memory Liberty
+gives no clock power with every enable off. The DMA figure is for a still
+bus, so the chip's own DMA traffic adds to it.
+
+An earlier estimate for these notes, from an idle run outside the build on
+run 5's netlist, gave 39.96 mW: it counted 611 lane flops as clocked where
+this run counts 155, and 1.10 mW of macro clock power from the memory
+views as the sign-off power check reads them, not the kit's. We did not find why its lane count differed; the lane
+clock gates are closed between passes by design, as this run shows.
 
 Average at one frame every 10 ms
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The energy of one frame is bounded from above by giving all of the
-workload's energy above the idle floor to its 60 frames:
+workload's energy above the idle floor to its 60 frames (``make always-on``,
+``scripts/always_on.py``, run 13's sign-off reports):
 
-- the energy above idle is 40,061.5 nJ - 39.959 mW x 554.8 us = 17,890 nJ
-- a frame then costs at most 17,890 nJ / 60 = 298 nJ, because the graph load
+- the energy above idle is 40,061.5 nJ - 32.469 mW x 554.8 us = 22,046 nJ
+- a frame then costs at most 22,046 nJ / 60 = 367 nJ, because the graph load
   also spends energy above idle that we could not separate
-- the average is 39.959 mW + 298 nJ / 10 ms = 39.959 + 0.030 mW, about
-  40.0 mW
+- the average is 32.469 mW + 367 nJ / 10 ms = 32.469 + 0.037 mW, about
+  32.5 mW (the ECO revision: 32.52 mW)
 
 The assumptions are these:
 
@@ -322,12 +337,16 @@ The assumptions are these:
 - the ring and the DMA bus are idle between frames
 - typical corner, and no glitch power, since both activities come from
   zero-delay simulation
+- the idle run's memory views are the kit's, the workload's are the
+  sign-off check's
 - leakage is the typical corner's 0.014 mW. We have not computed it at
   125 C
 
-The average is therefore set by the idle power, about 40 mW, and a frame
-adds at most 0.03 mW. Clock gates on the confidence unit and the frame
-sequencer, or stopping ``clk`` between frames, are what would lower it.
+The average is therefore set by the idle power, about 32.5 mW, and a frame
+adds at most 0.04 mW. Clock gates on the confidence unit, the config
+crossing and the frame sequencer, or stopping ``clk`` between frames, are
+what would lower it. Until the difference from the earlier 40 mW estimate
+is explained, a chip budget should allow 40 mW.
 
 Test
 ----
