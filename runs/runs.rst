@@ -23,6 +23,7 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 12  20171b9                ECO       +0.78 (4)  0       +0.07    0        0     0.87         ECO signed off, see run 12
 13  f677bbd                release   +0.78 (4)  0       +0.07    0        0     0.87         both revisions, fresh clone, run 13
 14  20171b9                whole DRC n/a        n/a     n/a      n/a      0     0.87         kit's whole deck clean on the ECO, run14-eco-deck.txt
+15  c4f2017                idle      n/a        n/a     n/a      n/a      n/a   0.87         always-on estimate, run15-always-on.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -55,6 +56,8 @@ Records
   SIGNOFF_FLAGS=--release`` from a fresh clone, both revisions at the
   release bars
 - run14-eco-deck.txt: the kit's whole DRC deck on the ECO's GDS
+- run15-always-on.txt: ``make always-on`` on run 13's layouts, the idle
+  power and the always-on estimate of both revisions
 - loop-closure.rst: how the beam loop met the clock in each revision
 - eco-cells.png: the ECO's 149 cells in red over the macros (blue) and a
   shade of the base's cells, drawn by ``make eco-picture``
