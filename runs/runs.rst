@@ -24,6 +24,7 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 13  f677bbd                release   +0.78 (4)  0       +0.07    0        0     0.87         both revisions, fresh clone, run 13
 14  20171b9                whole DRC n/a        n/a     n/a      n/a      0     0.87         kit's whole deck clean on the ECO, run14-eco-deck.txt
 15  c4f2017                idle      n/a        n/a     n/a      n/a      n/a   0.87         always-on estimate, run15-always-on.txt
+16  5d2a653                sign-off  +0.78 (4)  0       +0.07    0        0     0.87         make signoff, fresh clone, run16-signoff.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -58,6 +59,9 @@ Records
 - run14-eco-deck.txt: the kit's whole DRC deck on the ECO's GDS
 - run15-always-on.txt: ``make always-on`` on run 13's layouts, the idle
   power and the always-on estimate of both revisions
+- run16-signoff.txt: plain ``make signoff`` from a fresh clone of the last
+  commit that changed a build input, both revisions (DEFs byte-identical to
+  run 13's)
 - loop-closure.rst: how the beam loop met the clock in each revision
 - eco-cells.png: the ECO's 149 cells in red over the macros (blue) and a
   shade of the base's cells, drawn by ``make eco-picture``
