@@ -59,9 +59,8 @@ Records
 - run14-eco-deck.txt: the kit's whole DRC deck on the ECO's GDS
 - run15-always-on.txt: ``make always-on`` on run 13's layouts, the idle
   power and the always-on estimate of both revisions
-- run16-signoff.txt: plain ``make signoff`` from a fresh clone of the last
-  commit that changed a build input, both revisions (DEFs byte-identical to
-  run 13's)
+- run16-signoff.txt: plain ``make signoff`` from a fresh clone of commit
+  5d2a653, both revisions (DEFs byte-identical to run 13's)
 - loop-closure.rst: how the beam loop met the clock in each revision
 - eco-cells.png: the ECO's 149 cells in red over the macros (blue) and a
   shade of the base's cells, drawn by ``make eco-picture``
