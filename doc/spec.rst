@@ -367,10 +367,115 @@ controlled from their pins.
 
 Full scan uses the kit's scan flip-flops in eight chains, with the ring
 domain on chains of its own. Clock gates are the kit's scan-enabled gate and
-are open in shift. The decoder is busy for about 2.6 us of every 10 ms frame,
-so each lane's pipeline and the beam loop are clock gated when idle. The
-confidence unit and the frame sequencer run on the free clock, which is most
-of the idle power (see the integration notes).
+are open in shift.
+
+Clock gating
+~~~~~~~~~~~~
+
+The decoder is busy for about 300 of the 1,150,000 ``clk`` cycles of a 10 ms
+frame. In release 1.0 only the lanes and the beam loop were gated, and 5,300
+of the 7,972 flip-flops stayed clocked between passes, which set an
+always-on power of 32.5 mW (run 15). From release 1.1 every unit is gated,
+so that between passes only the synchronizers, a few status and pointer
+registers and the ring's word path see a clock edge.
+
+Every gate is an instance of the ``clock_gate`` wrapper (the kit's
+``sg13g2_slgcp_1``: a latch on the enable, open while the clock is low, and a
+test enable ``SCE``). Its enable is a combinational function of registers and
+ports of the same clock, formed in the cycle before the edge that it passes,
+and timed by the clock-gating checks of the sign-off timing. A register under
+a gate keeps its value when the gate is closed, so each enable below covers
+every cycle in which a register of its group can take a new value. The
+function at the ports is that of release 1.0, cycle for cycle, with one
+difference at a port, which the interface note states: ``dma_out_data``
+holds the last beat while ``dma_out_valid`` is low.
+
+=============================== ============== ==================================== =============================================
+Gate (instance)                 Clock          Registers                            Enable
+=============================== ============== ==================================== =============================================
+``g_lane[n].u_lane.             clk            all of the lane, the memory pin      ``pass_active``, ``clear_active``, an arc load
+u_clock_gate``                                 registers included                   to this lane, ``score_write``, or any memory
+                                                                                    enable, read or write register high
+``u_beam.u_clock_gate``         clk            beam loop                            ``pass_active``
+``u_intake.u_clock_gate``       clk            all of the score intake              a beat taken (``score_valid`` and
+                                                                                    ``score_ready``), or scores going out
+``u_sequencer.u_config_gate``   clk            run, report, beam, arc counts,       a register write applied from the FIFO, or
+                                               thresholds, arc load registers       an arc word going out
+``u_sequencer.u_pass_gate``     clk            token clear, pass control, seed,     a clear starting or running, a frame's first
+                                               norm, total, frame number, the four  or last beat taken, ``pass_busy``,
+                                               bases of the candidate sums          ``pass_active``, ``fetch_start``,
+                                                                                    ``pass_end``, or ``bases_due`` (seed, norm or
+                                                                                    beam changed at the last edge)
+``u_history.u_clock_gate``      clk            memory pin registers, read data,     a write, a read or an owed zero of word 0, a
+                                               the owed zero                        pin register high, the cycle after an access,
+                                                                                    and the cycle after the memory was enabled
+``u_confidence.u_queue_gate``   clk            the 48 queue entries                 a final token from any keyword lane
+``u_confidence.u_test_gate``    clk            pointers, counts, pass snapshot,     a final token, ``pass_end``, a test popping,
+                                               test pipeline                        or a test in any of the three stages
+``u_detection_queue.            clk            pointers and count                   a push, or words in the queue
+u_clock_gate``
+``u_detection_queue.            clk            the eight words                      a push
+u_word_gate``
+``u_dma.u_stage1_gate``         clk            stage 1 data                         ``dma_in_valid``
+``u_dma.u_stage2_gate``         clk            stage 2 data                         stage 1 valid
+``u_ring_node.u_clock_gate``    ring_clk       CTRL, BEAM, ARC_COUNT, THRESH        a ring write to this node
+``u_crossing.u_entry_gate``     ring_clk       the 32 FIFO entries                  a push from the ring or the image
+=============================== ============== ==================================== =============================================
+
+On the free clocks stay the reset synchronizers, every synchronizer of the
+crossing (pointers, status, reset states), the crossing's pointers, image
+state and lost-write logic, the ring node's word path and lost-write bit,
+the sequencer's six status bits and ``bases_due``, the DMA valid bits, and
+the history's two access flags: about 60 ``clk`` and 60 ``ring_clk``
+registers. The synchronizers must see every edge, the ring word path
+forwards a word in every ring cycle, and the rest are single bits whose
+gating would cost more in enable logic than it saves. The memories' clock
+pins stay on the free clock: the kit's memory model draws no clock power
+with its enables low, and their branch is only 16 pins.
+
+Wake-up. A port event opens its gate in the cycle in which it arrives:
+``score_valid`` with ``score_ready`` opens the intake, and the frame's first
+and last beats open the pass gate, ``dma_in_valid`` opens stage 1, and a ring
+write opens the register file on the ring clock. The enable from the port
+passes through one AND gate and the gate's latch, so no cycle is added, and a
+pass still starts five cycles after its last beat: the frame interval stays
+at 292 cycles and the finish time at 272 (limits 300 and 280). The port
+enables are timed against the input delays of the interface note (3.5 ns for
+the scores, 4.8 ns for the DMA bus, 20 ns for the ring).
+
+Resets. Every gate whose registers have a reset is also open while that
+reset is asserted (the enable has a term ``!rst_n`` of its domain's
+synchronized reset), so its registers see clock edges during a reset as a
+free register does. A reset that is already low when the clocks start, with
+no falling edge, then still ends in the reset state, in simulation from any
+start as in the circuit, and every gate's latch holds a known value when the
+reset ends. Registers with a reset clear through their asynchronous pin
+whether their gate is open or not. A register without a reset keeps its value
+through a reset, as before. Every enable is formed from registers of its own
+clock and reset or from ports, so a reset of one domain alone leaves the
+other domain's gates as they were. During a core reset the token clear
+(``clear_active`` resets to one) holds the lane, pass and history gates open,
+so the memory pin registers fall to zero one cycle after the early reset
+copy, as in release 1.0. The first cycle after a reset ends sees each gate's
+enable from the reset values of its registers.
+
+Crossings. The FIFO entries are written under the ring gate and read on
+``clk`` only below the synchronized write pointer, so the gate closing after
+a push changes nothing that the core reads. The pointers and every
+synchronizer run on the free clocks.
+
+Scan. ``scan_en`` drives every gate's ``SCE``, so all gates are open in
+shift and capture is gated as in function. A gate's own latch and enable
+logic are tested through the registers that feed its enable.
+
+Floorplan and tree. The clock tree script moves each gate to the median of
+its registers before the tree is built, builds the tree below each gate
+first, and then the area trees, so that the area trees see the gated
+branches' delay and balance them against the free registers. ``ring_clk``
+gates get their trees in the same way. The trunk, the area tap buffers and
+the delay buffers of the area balance stay on the free clock, as do the
+memories' branches. The port registers (score intake, detection queue, DMA
+stages) stay within 0.3 ns of the mean ``clk`` latency at their area.
 
 RTL freeze
 ----------

@@ -69,7 +69,7 @@ module beam_loop
 
   clock_gate u_clock_gate (
     .clk    (clk),
-    .enable (pass_active),
+    .enable (!rst_n || pass_active),
     .scan_en(scan_en),
     .gclk   (beam_clk)
   );

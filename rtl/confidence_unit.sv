@@ -4,6 +4,7 @@ module confidence_unit #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // final tokens of the keyword lanes, lane 1 first
   input  logic [KW_LANES-1:0]       final_valid,
@@ -58,6 +59,12 @@ module confidence_unit #(
   logic [BANKS-1:0]                 bank_write;
   logic [BANKS-1:0][3:0]            bank_row;
   logic [BANKS-1:0][ENTRY_BITS-1:0] bank_entry;
+
+  // CLOCK GATES
+  logic        queue_clk;
+  logic        test_clk;
+  logic        queue_write;
+  logic        test_busy;
 
   // PASS SNAPSHOT
   logic [8:0]  tested_frame;
@@ -116,9 +123,30 @@ module confidence_unit #(
 
   assign write_step = wrap(write_pointer + accepted);
 
+  // CLOCK GATES
+  // The entries take a token only from a lane's final token. The pointers,
+  // the pass snapshot and the test pipeline move only while tokens arrive, at
+  // the end of a pass and while tests are in flight.
+  assign queue_write = final_valid != '0;
+  assign test_busy = !rst_n || queue_write || pass_end || pop || first_valid || second_valid || third_valid;
+
+  clock_gate u_queue_gate (
+    .clk    (clk),
+    .enable (queue_write),
+    .scan_en(scan_en),
+    .gclk   (queue_clk)
+  );
+
+  clock_gate u_test_gate (
+    .clk    (clk),
+    .enable (test_busy),
+    .scan_en(scan_en),
+    .gclk   (test_clk)
+  );
+
   assign overflow = (final_valid & ~accept) != '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     for (int index = 0; index < DEPTH; index++) begin
       if (bank_write[index % BANKS] && bank_row[index % BANKS] == 4'(index / BANKS)) begin
         entry[index] <= bank_entry[index % BANKS];
@@ -131,7 +159,7 @@ module confidence_unit #(
   // the next pass may already queue its own behind them.
   assign pop = pending != '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -147,7 +175,7 @@ module confidence_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge test_clk) begin
     if (pass_end) begin
       tested_frame <= frame;
       tested_seed <= seed;
@@ -165,7 +193,7 @@ module confidence_unit #(
   assign history_address = head_start;
 
   // TEST
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
       second_valid <= 1'b0;
@@ -193,7 +221,7 @@ module confidence_unit #(
   assign first_frames_high = {1'b0, first_duration[8:5]};
   assign second_bound = (26'(second_bound_high) <<< 5) + 26'(second_bound_low);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge test_clk) begin
     first_lane <= head_lane;
     first_keyword <= head_keyword;
     first_score <= head_score;

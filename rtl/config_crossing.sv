@@ -5,6 +5,7 @@ module config_crossing
   parameter int KW_LANES = 4
 ) (
   input  logic        ring_clk,
+  input  logic        scan_en,
   // Each reset is also synchronized into the other domain as data
   /* verilator lint_off SYNCASYNCNET */
   input  logic        ring_rst_n,
@@ -41,6 +42,7 @@ module config_crossing
   // Written in the ring domain and never reset. The core reads the head only
   // once the synchronized write pointer has passed it.
   logic [DEPTH-1:0][25:0] entries;
+  logic                   entry_clk;
 
   // RING SIDE
   logic                    core_running;       // core reset released, as the ring sees it
@@ -156,7 +158,15 @@ module config_crossing
     end
   end
 
-  always_ff @(posedge ring_clk) begin
+  // The entries are clocked only by a push.
+  clock_gate u_entry_gate (
+    .clk    (ring_clk),
+    .enable (ring_push || image_push),
+    .scan_en(scan_en),
+    .gclk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (ring_push || image_push) begin
       entries[write_pointer[POINTER_BITS-2:0]] <= push_entry;
     end

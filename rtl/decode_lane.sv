@@ -58,6 +58,7 @@ module decode_lane
 
   logic        lane_clk;
   logic        arc_load;
+  logic        pins_busy;
 
   // FETCH, arc memory pins
   logic        arc_enable;
@@ -156,11 +157,16 @@ module decode_lane
   logic [15:0] score_store_data;
 
   // CLOCK GATE
+  // The whole lane stops between passes. Besides a pass, a clear and an arc
+  // load, the gate opens for a score write and while any memory pin register
+  // is high, so that those registers fall back to zero, also when the early
+  // reset turns them off.
   assign arc_load = arc_write && int'(arc_write_lane) == LANE;
+  assign pins_busy = arc_read || arc_store || arc_enable || token_read || score_read || token_write || score_store;
 
   clock_gate u_clock_gate (
     .clk    (clk),
-    .enable (pass_active || clear_active || arc_load),
+    .enable (!rst_n || pass_active || clear_active || arc_load || score_write || pins_busy),
     .scan_en(scan_en),
     .gclk   (lane_clk)
   );
@@ -169,7 +175,7 @@ module decode_lane
   // Counts above 256 stop at the last arc like 256
   assign fetch_next = fetch_start ? arc_count != '0 : arc_read && arc_address != 8'd255 && {1'b0, arc_address} + 9'd1 < arc_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     arc_read <= early_rst_n && fetch_next;
     arc_store <= early_rst_n && arc_load;
     arc_enable <= early_rst_n && (fetch_next || arc_load);
@@ -221,7 +227,7 @@ module decode_lane
   assign arc_same = arc_valid && read_valid && arc_dest == read_dest;
 
   // READ
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     token_read <= early_rst_n && arc_valid && !arc_entry;
     score_read <= early_rst_n && arc_valid;
   end
@@ -347,7 +353,7 @@ module decode_lane
   end
 
   // WRITE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     token_write <= early_rst_n && (clear_active || group_write);
   end
 
@@ -357,11 +363,11 @@ module decode_lane
   end
 
   // SCORE WRITE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     score_store <= early_rst_n && score_write;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (score_write) begin
       score_store_address <= score_write_address;
       score_store_data <= score_write_data;

@@ -3,6 +3,7 @@ module detection_queue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,     // low from the moment rst_n falls
+  input  logic        scan_en,
   input  logic        push,
   input  logic [31:0] push_data,
   output logic        overflow,
@@ -18,6 +19,8 @@ module detection_queue (
   logic        full;
   logic        accept;
   logic        pop;
+  logic        queue_clk;
+  logic        word_clk;
 
   // A push is judged on the count at the start of its cycle, so a word that
   // leaves in the same cycle makes no room for it.
@@ -26,7 +29,25 @@ module detection_queue (
   assign overflow = push && full;
   assign pop = det_valid && det_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // CLOCK GATES
+  // The pointers only move on a push or while the queue holds words, and
+  // the words only on a push.
+  clock_gate u_clock_gate (
+    .clk    (clk),
+    .enable (!rst_n || push || count != '0),
+    .scan_en(scan_en),
+    .gclk   (queue_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk    (clk),
+    .enable (push),
+    .scan_en(scan_en),
+    .gclk   (word_clk)
+  );
+
+  // POINTERS
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -42,7 +63,8 @@ module detection_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // WORDS
+  always_ff @(posedge word_clk) begin
     if (accept) begin
       word[write_pointer] <= push_data;
     end

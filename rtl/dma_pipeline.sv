@@ -2,6 +2,7 @@
 module dma_pipeline (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [127:0] in_data,
   output logic         out_valid,
@@ -12,6 +13,8 @@ module dma_pipeline (
   logic [127:0] stage1_data;
   logic         stage2_valid;
   logic [127:0] stage2_data;
+  logic         stage1_clk;
+  logic         stage2_clk;
 
   // VALID
   always_ff @(posedge clk or negedge rst_n) begin
@@ -25,8 +28,27 @@ module dma_pipeline (
   end
 
   // DATA
-  always_ff @(posedge clk) begin
+  // Each stage takes a word only with its valid, so the data holds the last
+  // beat while the bus is idle.
+  clock_gate u_stage1_gate (
+    .clk    (clk),
+    .enable (in_valid),
+    .scan_en(scan_en),
+    .gclk   (stage1_clk)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk    (clk),
+    .enable (stage1_valid),
+    .scan_en(scan_en),
+    .gclk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     stage1_data <= in_data;
+  end
+
+  always_ff @(posedge stage2_clk) begin
     stage2_data <= stage1_data;
   end
 

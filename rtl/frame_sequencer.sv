@@ -6,6 +6,7 @@ module frame_sequencer
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // register writes from the crossing
   input  logic        cfg_valid,
@@ -106,6 +107,12 @@ module frame_sequencer
   logic [9:0]  thresh_index;
   logic        thresh_built;
 
+  // CLOCK GATES
+  logic        config_clk;
+  logic        pass_clk;
+  logic        bases_due;       // seed, norm or beam changed at the last edge
+  logic        pass_moving;
+
   assign write_ctrl = cfg_addr == ADDR_CTRL;
   assign write_beam = cfg_addr == ADDR_BEAM;
   assign write_status = cfg_addr == ADDR_STATUS;
@@ -134,8 +141,38 @@ module frame_sequencer
   assign graph_apply = apply && graph_class && !run;
   assign clear_start = graph_apply;
 
-  // CONTROL AND BEAM
+  // CLOCK GATES
+  // The register copies change only on an applied write or while an arc word
+  // goes out. The pass and clear state moves only in a clear, a frame's
+  // first and last beat, a pass, and the cycle after the seed, norm or beam
+  // changed, when the bases follow.
+  assign pass_moving = !rst_n || clear_start || clear_active || frame_begin || frame_end || pass_busy || pass_active
+                    || fetch_start || pass_end || bases_due;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bases_due <= 1'b0;
+    end else begin
+      bases_due <= pass_end || (apply && write_beam);
+    end
+  end
+
+  clock_gate u_config_gate (
+    .clk    (clk),
+    .enable (!rst_n || apply || arc_write),
+    .scan_en(scan_en),
+    .gclk   (config_clk)
+  );
+
+  clock_gate u_pass_gate (
+    .clk    (clk),
+    .enable (pass_moving),
+    .scan_en(scan_en),
+    .gclk   (pass_clk)
+  );
+
+  // CONTROL AND BEAM
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       frame_report <= 1'b0;
@@ -152,7 +189,7 @@ module frame_sequencer
   end
 
   // ARC COUNTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       arc_count <= '0;
     end else if (graph_apply && write_count) begin
@@ -165,7 +202,7 @@ module frame_sequencer
   end
 
   // THRESHOLDS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= '0;
     end else if (apply && write_thresh && thresh_built) begin
@@ -176,7 +213,7 @@ module frame_sequencer
   // ARC LOAD
   // The arc word goes to the lane a cycle after ARC_DATA2 is taken, so the
   // index steps at the end of that cycle, unless ARC_ADDR is written then.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       arc_write <= 1'b0;
       arc_write_lane <= '0;
@@ -192,7 +229,7 @@ module frame_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       arc_data0 <= '0;
       arc_data1 <= '0;
@@ -206,7 +243,7 @@ module frame_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (graph_apply && write_data2) begin
       arc_data2 <= cfg_data;
     end
@@ -216,7 +253,7 @@ module frame_sequencer
 
   // TOKEN CLEAR
   // The clear runs out of reset as well, so its register resets to one.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_active <= 1'b1;
       clear_address <= '0;
@@ -232,7 +269,7 @@ module frame_sequencer
   assign clear_first = clear_active && clear_address == '0;
 
   // PASS CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_clean <= 1'b0;
     end else if (clear_start) begin
@@ -242,7 +279,7 @@ module frame_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_busy <= 1'b0;
       pass_clean <= 1'b0;
@@ -283,7 +320,7 @@ module frame_sequencer
   // SEED, NORMALIZATION AND FRAME NUMBER
   assign next_norm = any_candidate ? best : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       seed <= '0;
       norm <= '0;
@@ -307,7 +344,7 @@ module frame_sequencer
   end
 
   // Bases of the candidate sums, stable through a pass
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     entry_base <= {{2{seed[22]}}, seed} - {{2{norm[22]}}, norm};
     plain_base <= -{{2{norm[22]}}, norm};
     entry_base_beam <= {{2{seed[22]}}, seed} - {{2{norm[22]}}, norm} - {9'd0, beam};

@@ -3,6 +3,7 @@ module history_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        early_rst_n,
+  input  logic        scan_en,
   input  logic        write,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -18,6 +19,9 @@ module history_store (
   logic [8:0]  macro_address;
   logic [31:0] macro_din;
   logic [31:0] macro_dout;
+  logic        history_clk;
+  logic        access_done;     // the pins held an access last cycle
+  logic        dout_due;        // the macro was enabled last cycle
 
   // CLEAR OF WORD 0
   logic        zero_owed;
@@ -36,7 +40,27 @@ module history_store (
   assign zero_through = zero_owed && read && read_address == '0;
   assign zero_done = zero_write || zero_through;
 
+  // CLOCK GATE
+  // Open for an access, for the cycle after it that returns the pins to rest,
+  // and for the cycle in which the read word is taken.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_done <= 1'b0;
+      dout_due <= 1'b0;
+    end else begin
+      access_done <= write || read;
+      dout_due <= macro_enable;
+    end
+  end
+
+  clock_gate u_clock_gate (
+    .clk    (clk),
+    .enable (!rst_n || write || read || zero_owed || macro_enable || macro_write || macro_read || access_done || dout_due),
+    .scan_en(scan_en),
+    .gclk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       zero_due <= 1'b0;
     end else begin
@@ -45,13 +69,13 @@ module history_store (
   end
 
   // MACRO PINS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge history_clk) begin
     macro_enable <= early_rst_n && (write || zero_write || read);
     macro_write <= early_rst_n && (write || zero_done);
     macro_read <= early_rst_n && read;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge history_clk) begin
     macro_address <= write ? write_address : read ? read_address : 9'd0;
     macro_din <= write ? write_data : 32'd0;
   end
@@ -67,7 +91,7 @@ module history_store (
   );
 
   // READ DATA
-  always_ff @(posedge clk) begin
+  always_ff @(posedge history_clk) begin
     read_data <= macro_dout;
   end
 

@@ -166,6 +166,7 @@ module kws_decoder #(
   ) u_ring_node (
     .ring_clk      (ring_clk),
     .rst_n         (ring_sync_rst_n),
+    .scan_en       (scan_en),
     .in_valid      (ring_in_valid),
     .in_data       (ring_in_data),
     .out_valid     (ring_out_valid),
@@ -184,6 +185,7 @@ module kws_decoder #(
   ) u_crossing (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_sync_rst_n),
+    .scan_en       (scan_en),
     .write_valid   (write_valid),
     .write_addr    (write_addr),
     .write_data    (write_data),
@@ -206,6 +208,7 @@ module kws_decoder #(
     .clk                (clk),
     .rst_n              (core_rst_n),
     .port_rst_n         (port_rst_n),
+    .scan_en            (scan_en),
     .score_valid        (score_valid),
     .score_ready        (score_ready),
     .score_last         (score_last),
@@ -229,6 +232,7 @@ module kws_decoder #(
   ) u_sequencer (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .cfg_valid            (cfg_valid),
     .cfg_addr             (cfg_addr),
     .cfg_data             (cfg_data),
@@ -345,6 +349,7 @@ module kws_decoder #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .early_rst_n  (core_early_rst_n),
+    .scan_en      (scan_en),
     .write        (history_write),
     .write_address(history_write_address),
     .write_data   (history_write_data),
@@ -360,6 +365,7 @@ module kws_decoder #(
   ) u_confidence (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .final_valid    (final_valid[KW_LANES:1]),
     .final_keyword  (final_keyword[KW_LANES:1]),
     .final_token    (final_token[KW_LANES:1]),
@@ -383,6 +389,7 @@ module kws_decoder #(
     .clk       (clk),
     .rst_n     (core_rst_n),
     .port_rst_n(port_rst_n),
+    .scan_en   (scan_en),
     .push      (det_push),
     .push_data (det_push_data),
     .overflow  (det_overflow),
@@ -395,6 +402,7 @@ module kws_decoder #(
   dma_pipeline u_dma (
     .clk      (clk),
     .rst_n    (dma_sync_rst_n),
+    .scan_en  (scan_en),
     .in_valid (dma_in_valid),
     .in_data  (dma_in_data),
     .out_valid(dma_out_valid),

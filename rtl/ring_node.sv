@@ -7,6 +7,7 @@ module ring_node
 ) (
   input  logic        ring_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_data,
   output logic        out_valid,
@@ -44,6 +45,7 @@ module ring_node
   logic [THRESHOLDS-1:0][15:0] threshold;
   logic                        lost_write;
   logic [VIEW_SIZE-1:0][15:0]  register_view;   // readable registers by address, zero elsewhere
+  logic                        file_clk;
 
   // TRANSACTION DECODE
   assign read_header = in_valid && !data_due && in_data[15:12] == RING_NODE && in_data[11:10] == 2'b00;
@@ -77,7 +79,16 @@ module ring_node
   assign out_data = word;
 
   // WRITES
-  always_ff @(posedge ring_clk or negedge rst_n) begin
+  // The register file is clocked only by a write to this node, the ring word
+  // path on the free clock.
+  clock_gate u_clock_gate (
+    .clk    (ring_clk),
+    .enable (!rst_n || write_now),
+    .scan_en(scan_en),
+    .gclk   (file_clk)
+  );
+
+  always_ff @(posedge file_clk or negedge rst_n) begin
     if (!rst_n) begin
       control <= '0;
       beam <= 16'h0800;

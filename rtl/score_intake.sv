@@ -3,6 +3,7 @@ module score_intake (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,     // low from the moment rst_n falls
+  input  logic        scan_en,
 
   // score stream
   input  logic        score_valid,
@@ -48,6 +49,7 @@ module score_intake (
   logic        beat_decoded;
   logic        early_last;
   logic        missing_last;
+  logic        intake_clk;
 
   // HANDSHAKE
   // The last beat of a decoded frame waits for the previous pass, so every
@@ -56,6 +58,16 @@ module score_intake (
   assign last_held = final_beat && decoded && pass_busy;
   assign score_ready = port_rst_n && !clear_active && !pacing && !last_held;
   assign take = score_valid && score_ready;
+
+  // CLOCK GATE
+  // Every register of the intake moves only on a taken beat or while its
+  // scores go out, so a beat opens the gate in the cycle it is taken.
+  clock_gate u_clock_gate (
+    .clk    (clk),
+    .enable (!rst_n || take || writing),
+    .scan_en(scan_en),
+    .gclk   (intake_clk)
+  );
 
   // FRAMING
   assign in_frame = take && !resync;
@@ -70,7 +82,7 @@ module score_intake (
   assign frame_end = in_frame && final_beat && score_last && decoded;
   assign frame_error = early_last || missing_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge intake_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
       decoded <= 1'b0;
@@ -88,7 +100,7 @@ module score_intake (
 
   // Halves swap at the last beat of a decoded frame, whose scores still go
   // to the old half through write_base.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge intake_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_half <= 1'b0;
     end else if (frame_end) begin
@@ -99,7 +111,7 @@ module score_intake (
   assign read_half = !write_half;
 
   // PACING AND SCORE WRITES
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge intake_clk or negedge rst_n) begin
     if (!rst_n) begin
       writing <= 1'b0;
       slot <= '0;
@@ -114,7 +126,7 @@ module score_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge intake_clk) begin
     if (take) begin
       write_base <= {write_half, beat};
       beat_data <= score_data;
