@@ -159,6 +159,30 @@ foreach iterm [$clk_net getITerms] {
   $iterm disconnect
 }
 
+# Gates on ring_clk move to their registers in the same way; ring_clk keeps
+# the tree builder's own tree from its pin.
+proc move_to_sinks {inst} {
+  set xs {}
+  set ys {}
+  foreach sink [clock_sinks [[$inst findITerm GCLK] getNet]] {
+    lassign [inst_centre [$sink getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set master [$inst getMaster]
+  $inst setLocation [ord::microns_to_dbu [expr {[median $xs] - [ord::dbu_to_microns [$master getWidth]] / 2.0}]] \
+    [ord::microns_to_dbu [expr {[median $ys] - [ord::dbu_to_microns [$master getHeight]] / 2.0}]]
+}
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_gated_nets {}
+foreach iterm [$ring_net getITerms] {
+  set inst [$iterm getInst]
+  if {[is_clock_gate $inst]} {
+    move_to_sinks $inst
+    lappend ring_gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+
 # TRUNK
 # From a root buffer at the clk pin a trunk runs north to the core centre,
 # where the last buffer feeds one branch for each area. Every branch has the
@@ -236,11 +260,10 @@ global_connect
 detailed_placement
 
 # TREES BELOW THE TAPS
-# The kit's fanout limit of eight binds the leaves. Leaves of the beam loop
-# and of ring_clk keep one pin free for the ECO's new registers. Trees below
-# the clock gates come first, so that the tap trees see their delay and
-# balance gated registers against free ones.
-set ring_net [[$block findBTerm ring_clk] getNet]
+# The kit's fanout limit of eight binds the leaves. Leaves of the beam loop,
+# of the ring_clk gates and of every free tap tree keep one pin free for the
+# ECO's new registers. Trees below the clock gates come first, so that the
+# tap trees see their delay and balance gated registers against free ones.
 proc net_names {nets wanted} {
   set names {}
   dict for {net area} $nets {
@@ -251,10 +274,13 @@ proc net_names {nets wanted} {
   return $names
 }
 set start [clock seconds]
-foreach {nets kind} [list $gated_nets full $gated_nets spare $tap_nets full $tap_nets spare] {
-  set names [net_names $nets $kind]
-  if {$kind eq "spare" && $nets eq $tap_nets} {
-    lappend names [$ring_net getName]
+foreach {nets kind} [list $gated_nets full $gated_nets spare ring spare tap spare] {
+  if {$nets eq "ring"} {
+    set names [lmap net $ring_gated_nets {$net getName}]
+  } elseif {$nets eq "tap"} {
+    set names [concat [lmap {net area} $tap_nets {$net getName}] [list [$ring_net getName]]]
+  } else {
+    set names [net_names $nets $kind]
   }
   if {![llength $names]} {
     continue
