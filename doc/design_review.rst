@@ -321,3 +321,98 @@ scan order, clock leaves and the count of added cells.
        registers excepted) and a goal on cells added and moved, and the
        project's ECO check for macros and DMA registers.
      - ``frozen`` and ``goals`` of the ECO sign-off; ``make signoff``
+
+Clock gating review (release 1.1)
+---------------------------------
+
+The clock-gating plan of release 1.1 (the specification's clocking section,
+with the interface note) was read against the requirements by a reviewer who
+had no part in it and saw no RTL, bench or flow. The review worked through
+gates closing with a transfer between the clocks in flight, each reset alone
+and a reset that is low when the clocks start, the first cycle after each
+reset, a score beat, ring word and DMA beat arriving at a stopped unit, scan
+entry and exit, the memories' early reset, and the clock tree and the ECO's
+leaves. Where the finding was a gap in the documents and not in the design,
+the fix is the text that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - If ``score_ready`` were a register of the intake, its gate (open only
+       for a taken beat or scores going out) could not raise it after the
+       last-beat hold or at the end of a clear, and the stream would stall.
+     - high as read; no fault in the design
+     - ``score_ready`` is decoded from the intake's state, which changes only
+       under its own enable, and from the sequencer's ``pass_busy`` and
+       ``clear_active``; the specification's gate table says which registers
+       each gate holds.
+     - ``+test=workload`` (back-to-back frames, 292 cycles), ``+test=stream``
+   * - G2
+     - The beam gate's enable ``pass_active`` was not tied to the cycle that
+       resets B and T and takes ``exempt_pass``; a later rise would prune
+       with the last pass's threshold.
+     - medium
+     - ``pass_active`` rises with ``fetch_start``, in the cycle that resets B
+       and T; stated in the gate table.
+     - every bench run with a pass; ``+test=eco`` in the ECO bench
+   * - G3
+     - The ECO's synchronizer could join a gated ``clk`` leaf and miss
+       CTRL[2] while the gate is closed.
+     - medium
+     - The synchronizer joins a free ``clk`` leaf (the ECO stage searches the
+       leaves of the clock's own tree, which stops at gates), and every free
+       leaf keeps a pin spare.
+     - the ECO stage's clock report; ``make signoff`` (ECO sign-off, rtl and
+       equivalence)
+   * - G4
+     - ``ring_rst_n`` alone while writes wait in the FIFO had no stated
+       outcome.
+     - medium
+     - Stated in the interface note: writes the core takes within the two
+       ``clk`` cycles in which it sees the ring reset are applied, the rest
+       dropped without ``lost_write``. Unchanged from release 1.0.
+     - ``+test=resets``, ``+test=reset_writes``
+   * - G5
+     - The clocking section gave 292 cycles as the frame interval, the pass
+       timing 272 cycles between passes.
+     - low
+     - The section now says that 292 is the longest interval between frame
+       starts that the bench measures, 272 the finish time.
+     - ``+test=workload`` figures in ``make signoff``
+   * - G6
+     - The reset paragraph credited the token clear with opening the gates
+       when ``rst_n`` falls, but the clear takes its reset value a cycle after
+       the early reset copy.
+     - low
+     - Reworded: a memory pin register that is high holds its own gate open
+       and falls on the next edge, one that is low stays low.
+     - ``+test=core_reset``; the clock-gate bench (``make gate-check``)
+   * - G7
+     - The ECO note said passes starting two ``clk`` cycles after a ring
+       reset run without the exemption; through the two-flop synchronizer
+       and the capture at pass start only about six cycles are sure.
+     - low
+     - The interface note now says six cycles, with either outcome before.
+     - ``+test=eco`` in the ECO bench (ring reset alone)
+   * - G8
+     - The beats in the first cycles after ``dma_rst_n`` rises had no stated
+       outcome, against the rule that the bus is two cycles late.
+     - medium
+     - The reset table says beats in the first two cycles after release may
+       be dropped, never altered, as the bench allows.
+     - every bench run (DMA checker across ``dma_rst_n``)
+   * - G9
+     - If the "register image is in" flag sat under the sequencer's
+       register gate, the end marker (outside the register classes) would
+       never open it and no frame would be decoded after a core reset.
+     - low as read; no fault in the design
+     - The flag (``image_pending``) is on the free clock in the crossing;
+       listed among the free registers.
+     - ``+test=core_reset``, ``+test=resets``

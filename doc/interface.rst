@@ -238,7 +238,10 @@ Register image
   writing at the full rate needs.
   After a core reset no frame is decoded until the end marker has arrived.
   After a ring reset alone the image holds the reset values, so the decoder
-  stops after its current pass.
+  stops after its current pass. Writes that still wait in the FIFO when
+  ``ring_rst_n`` falls are applied only if the core takes them within the two
+  ``clk`` cycles in which it sees the ring reset; the rest are dropped
+  without ``lost_write``, and the host writes them again.
 
 Loading a graph
   The host clears run, writes ARC_ADDR once per lane, and then ARC_DATA0,
@@ -251,9 +254,12 @@ Loading a graph
 DMA pass-through
 ----------------
 
-``dma_out_valid`` and ``dma_out_data`` in cycle t+2 are ``dma_in_valid`` and
-``dma_in_data`` of cycle t. There is no ready. Only ``dma_rst_n`` clears the two
-valid registers. A core or ring reset never touches the bus.
+``dma_out_valid`` in cycle t+2 is ``dma_in_valid`` of cycle t, and while it is
+high ``dma_out_data`` is ``dma_in_data`` of cycle t. Each stage takes a data
+word only with its valid, so while ``dma_out_valid`` is low ``dma_out_data``
+holds the last beat (release 1.0 passed every word through). There is no
+ready. Only ``dma_rst_n`` clears the two valid registers. A core or ring reset
+never touches the bus.
 
 Resets
 ------
@@ -268,7 +274,10 @@ rst_n        250 ns, both clocks run ``score_ready`` and ``det_valid`` are low. 
                                      registers and drops graph writes (lost_write)
 ring_rst_n   250 ns, both clocks run ``ring_out_valid`` is low and ring words are ignored. The
                                      core goes on decoding with the registers it has
-dma_rst_n    4 clk cycles            ``dma_out_valid`` is low. Decoding and the ring go on
+dma_rst_n    4 clk cycles            ``dma_out_valid`` is low. Decoding and the ring go on.
+                                     The release passes through a two-stage synchronizer,
+                                     so beats in the first two cycles after ``dma_rst_n``
+                                     rises may be dropped, never altered
 ============ ======================= ========================================================
 
 ``rst_n`` is sampled by ``clk``: its assertion first stops every memory access
@@ -379,9 +388,10 @@ that still waits in the FIFO                    one or more passes before the ea
 rst_n alone                                     The ring node keeps the bit. The core takes it up again two
                                                 cycles after the reset ends, well before the image lets a
                                                 pass run
-ring_rst_n alone                                The bit clears at once. Passes that start two clk cycles later,
-                                                while the core still decodes with its other registers, run
-                                                without the exemption
+ring_rst_n alone                                The bit clears at once. A pass whose start P lies six or more clk
+                                                cycles after ring_rst_n falls runs without the exemption, one
+                                                that starts earlier may run with it. The core decodes on with
+                                                its other registers
 =============================================== ==============================================================
 
 A host that relies on the exemption therefore writes CTRL[2] together with

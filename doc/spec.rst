@@ -396,7 +396,9 @@ Gate (instance)                 Clock          Registers                        
 ``g_lane[n].u_lane.             clk            all of the lane, the memory pin      ``pass_active``, ``clear_active``, an arc load
 u_clock_gate``                                 registers included                   to this lane, ``score_write``, or any memory
                                                                                     enable, read or write register high
-``u_beam.u_clock_gate``         clk            beam loop                            ``pass_active``
+``u_beam.u_clock_gate``         clk            beam loop                            ``pass_active``, which rises with
+                                                                                    ``fetch_start``, in the cycle that resets B
+                                                                                    and T
 ``u_intake.u_clock_gate``       clk            all of the score intake              a beat taken (``score_valid`` and
                                                                                     ``score_ready``), or scores going out
 ``u_sequencer.u_config_gate``   clk            run, report, beam, arc counts,       a register write applied from the FIFO, or
@@ -424,7 +426,7 @@ u_word_gate``
 
 On the free clocks stay the reset synchronizers, every synchronizer of the
 crossing (pointers, status, reset states), the crossing's pointers, image
-state and lost-write logic, the ring node's word path and lost-write bit,
+state (``image_pending`` among them) and lost-write logic, the ring node's word path and lost-write bit,
 the sequencer's six status bits and ``bases_due``, the DMA valid bits, and
 the history's two access flags: about 60 ``clk`` and 60 ``ring_clk``
 registers. The synchronizers must see every edge, the ring word path
@@ -438,8 +440,10 @@ Wake-up. A port event opens its gate in the cycle in which it arrives:
 and last beats open the pass gate, ``dma_in_valid`` opens stage 1, and a ring
 write opens the register file on the ring clock. The enable from the port
 passes through one AND gate and the gate's latch, so no cycle is added, and a
-pass still starts five cycles after its last beat: the frame interval stays
-at 292 cycles and the finish time at 272 (limits 300 and 280). The port
+pass still starts five cycles after its last beat. The sustained workload's
+longest interval between frame starts (first beat to first beat, which the
+bench measures) stays at 292 cycles and the finish time at 272 cycles, the
+release 1.0 figures (limits 300 and 280). The port
 enables are timed against the input delays of the interface note (3.5 ns for
 the scores, 4.8 ns for the DMA bus, 20 ns for the ring).
 
@@ -453,11 +457,14 @@ reset ends. Registers with a reset clear through their asynchronous pin
 whether their gate is open or not. A register without a reset keeps its value
 through a reset, as before. Every enable is formed from registers of its own
 clock and reset or from ports, so a reset of one domain alone leaves the
-other domain's gates as they were. During a core reset the token clear
-(``clear_active`` resets to one) holds the lane, pass and history gates open,
-so the memory pin registers fall to zero one cycle after the early reset
-copy, as in release 1.0. The first cycle after a reset ends sees each gate's
-enable from the reset values of its registers.
+other domain's gates as they were. When ``rst_n`` falls, the early reset
+copy turns the memory pin registers off one cycle ahead of the rest of the
+core, as in release 1.0: a pin register that is high holds its own gate open
+(the lane's and the history's enables have a term for each of them), so it
+falls at the next edge, and one that is low stays low, since its next value
+is the early reset copy ANDed with its request. The ``!rst_n`` term opens
+the gates a cycle later, with the core reset. The first cycle after a reset
+ends sees each gate's enable from the reset values of its registers.
 
 Crossings. The FIFO entries are written under the ring gate and read on
 ``clk`` only below the synchronized write pointer, so the gate closing after
@@ -485,6 +492,13 @@ line and branch of the RTL and catches all 30 drawn mutants and all 20 in
 control logic, and the routed design has been through a whole sign-off run.
 From then on an RTL change needs a reason from a report, a review or a
 failing test, given in its commit.
+
+Release 1.1 changes the RTL once, at commit bcd5d0e, for the clock gating
+above. The reason is the idle power report of run 15 (``make always-on`` on
+release 1.0): 32.5 mW at one frame every 10 ms, nearly all of it clock power
+of registers that stayed clocked between passes. The function at the ports,
+the reference model, the test cases and the bench runs are those of release
+1.0; the testbench files are unchanged.
 
 The ECO revision
 ----------------
@@ -542,9 +556,10 @@ The ECO is a scripted stage on the routed base database, not a new layout.
   result at the end.
 - The new registers are ``u_ring_node.control[2]``, the two stages of
   ``u_exempt_sync`` and ``u_beam.exempt_pass``, each a scan flip-flop of the
-  kit. ``control[2]`` joins a ``ring_clk`` leaf beside the other CTRL bits,
-  the synchronizer a ``clk`` leaf near the ring node and ``exempt_pass`` a
-  leaf of the beam loop's gated clock. No leaf goes above eight sinks and no
+  kit. ``control[2]`` joins a leaf of the ring node's gated register-file
+  clock beside the other CTRL bits, the synchronizer a free ``clk`` leaf
+  near the ring node (it must see every edge) and ``exempt_pass`` a leaf of
+  the beam loop's gated clock. No leaf goes above eight sinks and no
   clock buffer is added.
 - Each new register is stitched into a chain of its own clock, between two
   existing flip-flops, so no chain ends on the synchronizer's first stage.
