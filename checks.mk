@@ -15,9 +15,9 @@ SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.
 define check_run
 	@start=$$(date +%s); \
 	$(call sim_check,$(1),$(2),$(3)) $(4) > $(5) 2>&1; status=$$?; \
-	grep -E '^(scan|xcheck): ' $(5); \
+	grep -E '^(scan|xcheck|gate): ' $(5); \
 	if [ $$status -ne 0 ] || ! grep -qx '$(6)' $(5); then \
-	    grep -v -E '^(scan|xcheck): ' $(5) | tail -10; echo "$@: failed, see $(5)"; exit 1; \
+	    grep -v -E '^(scan|xcheck|gate): ' $(5) | tail -10; echo "$@: failed, see $(5)"; exit 1; \
 	fi; \
 	echo "$@: passed in $$(( $$(date +%s) - start )) s"
 endef
@@ -55,6 +55,21 @@ xcheck:
 xcheck-placed:
 	@test -s $(SCAN_DIR)/$(DESIGN).v || { echo "xcheck-placed: run scan-sim first"; exit 1; }
 	@$(MAKE) --no-print-directory xcheck NETLIST=$(SCAN_DIR)/$(DESIGN).v
+
+# CLOCK GATES ON THE RTL
+# Every gate of the gating table stays still in idle, opens in shift, wakes
+# on each port event, and the macro enables fall on the first edge of a
+# reset in scan mode.
+.PHONY: gate-check
+GATE_DIR := build/gate-check
+
+gate-check:
+	@mkdir -p $(GATE_DIR)
+	@for file in $(RTL); do test -s $$file || { echo "gate-check: no file $$file"; exit 1; }; done
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RTL) tb/gate_tb.sv > $(GATE_DIR)/files.f
+	$(call check_run,gate_tb,$(GATE_DIR)/files.f,rtl,,$(GATE_DIR)/gate.log,gate: every check passed)
+
+CI_STEPS += gate-check
 
 # ECO CHECK ON BAD INPUTS
 # The ECO check runs on small DEFs made for each of its rules, and must pass
