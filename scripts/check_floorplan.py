@@ -114,6 +114,8 @@ def read_def(path):
             # connections come before any wiring of a routed net
             connections = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE)\b", entry)[0]
             design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", connections)
+            if "+ ROUTED" in entry:
+                design["routed"] = True
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if section:
@@ -494,8 +496,15 @@ def check_regions(report, settings, design, lef, boxes):
                 and settings["beam_side_min"] - 1 <= width <= settings["beam_side_max"] + 1,
                 "beam region", f"{width:.1f} x {height:.1f} um, {offset_x:.1f} um east and {offset_y:.1f} um north of the "
                 f"centre of the centre band, {len(members)} cells of {member_area:.0f} um2")
-    report.line(abs(planned - settings["beam_fill"]) <= 0.05 and fill <= settings["beam_fill_max"], "beam fill",
-                f"group fill {planned:.3f}, placed fill {fill:.3f} (plan {settings['beam_fill']:.2f}, ceiling {settings['beam_fill_max']:.2f})")
+    # The plan's fill holds at placement. Timing repair and hold buffers add
+    # cells later, so a routed layout is held to the ceiling alone.
+    if design.get("routed"):
+        report.line(planned <= settings["beam_fill_max"] and fill <= settings["beam_fill_max"], "beam fill",
+                    f"routed: group fill {planned:.3f}, placed fill {fill:.3f} (ceiling {settings['beam_fill_max']:.2f}; "
+                    f"plan {settings['beam_fill']:.2f} at placement)")
+    else:
+        report.line(abs(planned - settings["beam_fill"]) <= 0.05 and fill <= settings["beam_fill_max"], "beam fill",
+                    f"group fill {planned:.3f}, placed fill {fill:.3f} (plan {settings['beam_fill']:.2f}, ceiling {settings['beam_fill_max']:.2f})")
     for name in ("dma_stage1", "dma_stage2"):
         box = design["regions"].get(name)
         if box is None:
