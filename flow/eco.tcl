@@ -262,10 +262,37 @@ foreach line [split [read $chain_file] "\n"] {
 }
 close $chain_file
 
+# A gate's registers belong to the clock port ahead of the gate, found by
+# walking up through the tree's buffers and gates.
+proc domain_port {domain} {
+  if {![string match gate:* $domain]} {
+    return $domain
+  }
+  set inst [find_inst [string range $domain 5 end]]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet]
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst $driver
+  }
+  error "no clock port found ahead of $domain"
+}
+
 set scan_report {}
 foreach group [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups] {
   set names [lassign $group domain]
-  set port [expr {[string match gate:* $domain] ? "clk" : $domain}]
+  set port [domain_port $domain]
   set shortest ""
   dict for {index members} $chains {
     if {[dict get $chain_clock $index] ne $port} {
