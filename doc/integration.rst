@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-``kws_decoder`` is hardened flat as one block of 2,998.56 by 1,512.00 um
-(core 2,978.40 by 1,489.32 um) and is delivered as GDS, an abstract LEF, a
+``kws_decoder`` is hardened flat as one block of 2,997.60 by 1,512.00 um
+(core 2,977.44 by 1,489.32 um) and is delivered as GDS, an abstract LEF, a
 netlist, Liberty and SPEF for each corner, and SDC. These notes give what the
 chip needs to place it, connect it and time it. Every figure is from the
-layout of run 5 (commit 81fea78), which run 6 judged again unchanged, unless
-another source is named.
+release 1.1 layout of run 18 unless another source is named; release 1.0's
+figures were from run 5 (commit 81fea78).
 
 Coordinates are in um from the south-west corner of the block in its
 delivered orientation (R0).
@@ -26,28 +26,28 @@ Pins                               Side   Layer  Span (um)             Clock
 ``score_last``, ``score_ready``,   north  Metal2 1,135.68 to 1,139.52  clk
 ``score_valid``
 ``score_data[30:0]``               north  Metal2 1,141.44 to 1,199.04  clk
-``score_data[63:31]``              north  Metal2 1,800.00 to 1,861.44  clk
+``score_data[63:31]``              north  Metal2 1,799.52 to 1,860.96  clk
 ``dma_in_valid``                   west   Metal3 646.80                clk
 ``dma_in_data[127:0]``             west   Metal3 648.48 to 861.84      clk
 ``dma_out_valid``                  east   Metal3 646.80                clk
 ``dma_out_data[127:0]``            east   Metal3 648.48 to 861.84      clk
-``scan_out[7:0]``                  south  Metal2 1,405.44 to 1,392.00  see Test
-``scan_in[7:0]``                   south  Metal2 1,420.80 to 1,407.36  see Test
-``scan_mode``, ``scan_en``         south  Metal2 1,422.72, 1,424.64
-``ring_out_data[15:0]``            south  Metal2 1,455.36 to 1,426.56  ring_clk
-``ring_out_valid``                 south  Metal2 1,457.28              ring_clk
-``ring_in_data[15:0]``             south  Metal2 1,488.00 to 1,459.20  ring_clk
-``ring_in_valid``                  south  Metal2 1,489.92              ring_clk
-``rst_n``, ``ring_rst_n``          south  Metal2 1,491.84, 1,493.76    async
-``ring_clk``                       south  Metal2 1,495.68
-``clk``                            south  Metal2 1,499.52
-``dma_rst_n``                      south  Metal2 1,503.36              async
-``det_ready``, ``det_valid``       south  Metal2 1,505.28, 1,507.20    clk
-``det_data[31:0]``                 south  Metal2 1,509.12 to 1,568.64  clk
+``scan_out[7:0]``                  south  Metal2 1,404.96 to 1,391.52  see Test
+``scan_in[7:0]``                   south  Metal2 1,420.32 to 1,406.88  see Test
+``scan_mode``, ``scan_en``         south  Metal2 1,422.24, 1,424.16
+``ring_out_data[15:0]``            south  Metal2 1,454.88 to 1,426.08  ring_clk
+``ring_out_valid``                 south  Metal2 1,456.80              ring_clk
+``ring_in_data[15:0]``             south  Metal2 1,487.52 to 1,458.72  ring_clk
+``ring_in_valid``                  south  Metal2 1,489.44              ring_clk
+``rst_n``, ``ring_rst_n``          south  Metal2 1,491.36, 1,493.28    async
+``ring_clk``                       south  Metal2 1,495.20
+``clk``                            south  Metal2 1,499.04
+``dma_rst_n``                      south  Metal2 1,502.88              async
+``det_ready``, ``det_valid``       south  Metal2 1,504.80, 1,506.72    clk
+``det_data[31:0]``                 south  Metal2 1,508.64 to 1,568.16  clk
 ================================== ====== ====== ===================== ==============
 
 The score pins stand in the two gaps beside lane 4's score memory, so there
-is nothing between 1,199.04 and 1,800.00 um on the north edge. The DMA bus
+is nothing between 1,199.04 and 1,799.52 um on the north edge. The DMA bus
 passes through the block's own two register stages, so the chip connects it
 at the west and east pins and does not route it over the block.
 
@@ -110,12 +110,13 @@ fill has to be drawn on the merged GDS, not from the abstract.
 
 Timing was closed without fill capacitance. The SPEF of the views and of
 sign-off has none, and we have not timed the block with fill. The margin left
-for it (run 5) is:
+for it (run 18) is:
 
-- setup +0.776 ns at the slow corner (func mode), about 9% of the 8.695 ns
-  period, on the token read from ``g_lane[1]``'s token memory into its
-  register at the macro pins
-- hold +0.073 ns at the fast corner, on an arc memory data input of lane 3
+- setup +1.074 ns at the slow corner (func mode), about 12% of the 8.695 ns
+  period, on the history word (seed plus total) into the history memory's
+  data register; release 1.0 had +0.776 ns on a token read
+- hold +0.090 ns at the fast corner, on a token memory data input of lane 2;
+  release 1.0 had +0.073 ns on an arc memory input of lane 3
 
 The hold margin is small. The macros are clocked about 0.4 ns ahead of their
 registers, and fill on the clock and macro input nets can move that, so the
@@ -153,8 +154,8 @@ reference as the block. Shift mode has no written view. It is
 ``constraints/shift.sdc``, which needs the sign-off installation's SDC helper
 for its mean-arrival reference.
 
-The views' own sessions report setup +0.687 ns (slow) and hold +0.031 ns
-(fast), against +0.776 ns and +0.073 ns in sign-off (run 5). The difference
+The views' own sessions report setup +0.632 ns (slow) and hold +0.034 ns
+(fast), against +1.074 ns and +0.090 ns in sign-off (run 18). The difference
 is the driving cell and sign-off's own extraction, and the sign-off figures
 are the ones that bind.
 
@@ -164,13 +165,14 @@ Clock arrival
 Every budget counts from the mean clock arrival at the block's port
 registers, as the chip's budgets do. The chip's tree must therefore balance
 its own leaves against those registers, which means taking the ``clk`` and
-``ring_clk`` pins as sinks with the block's mean insertion delay (run 5):
+``ring_clk`` pins as sinks with the block's mean insertion delay (run 18; release 1.0's was
+0.2 ns shorter on ``clk`` and 0.4 ns on ``ring_clk``, before the gates):
 
 ========== ======= ======= =======
 Clock      Slow    Typical Fast
 ========== ======= ======= =======
-clk        2.079   1.337   0.920
-ring_clk   0.834   0.556   0.393
+clk        2.277   1.468   1.011
+ring_clk   1.262   0.805   0.543
 ========== ======= ======= =======
 
 Delays are in ns. At the slow corner the ``clk`` skew is 0.249 ns and the
@@ -237,33 +239,38 @@ The chip runs the decoder with one frame every 10 ms, so it is idle for
 almost all of the time. The average power at that rate is an estimate, built
 from the sign-off power check's workload run and from the project's idle run
 (``make always-on``, after ``make signoff``). Neither is a run of the
-sign-off command at that frame rate.
+sign-off command at that frame rate. The figures below are run 18's (the
+release 1.1 layouts); release 1.0's are beside them.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
 
-The sign-off power check (run 13) computes power from the activity of the
-bench run ``test=workload``, at the typical corner (1.20 V, 25 C), on the
-routed netlist with extracted parasitics. That run lasts 554.8 us at
-8.695 ns. It first loads full graphs into all five lanes at the ring's full
-rate, then decodes 60 frames, whose segment the bench case gives as 16,976
-``clk`` cycles (147.6 us). The longest interval between frame starts is 292
-cycles (2.539 us).
+The sign-off power check computes power from the activity of the bench run
+``test=workload``, at the typical corner (1.20 V, 25 C), on the routed
+netlist with extracted parasitics. That run lasts 554.8 us at 8.695 ns. It
+first loads full graphs into all five lanes at the ring's full rate, then
+decodes 60 frames, whose segment the bench case gives as 16,976 ``clk``
+cycles (147.6 us). The longest interval between frame starts is 292 cycles
+(2.539 us).
 
-==================== ========== ===========
-Group                Workload   Idle
-==================== ========== ===========
-Clock network        21.004     11.947
-Sequential           31.367     20.514
-Combinational        3.055      0.004
-Macros               16.777     0.003
-Total                72.203     32.469
-==================== ========== ===========
+==================== ========== ========== =========== ===========
+Group                Workload   Workload   Idle        Idle
+                     1.1        1.0        1.1         1.0
+==================== ========== ========== =========== ===========
+Clock network        15.289     21.004     2.243       11.947
+Sequential           15.689     31.367     0.334       20.514
+Combinational        2.700      3.055      0.004       0.004
+Macros               16.776     16.777     0.003       0.003
+Total                50.455     72.203     2.585       32.469
+==================== ========== ========== =========== ===========
 
-Figures are in mW, base revision. The workload column is the sign-off
-check's (run 5, equal to run 13 within its record band: 72.2 mW); it spends
-40,061.5 nJ over the run and contains 0.014 mW of leakage. The idle column
-is ``make always-on`` on run 13's routed base.
+Figures are in mW, base revision. The workload columns are the sign-off
+check's (run 18 and run 13); release 1.1 spends 27,994.7 nJ over the run,
+with 0.015 mW of leakage. The idle columns are ``make always-on`` on run
+18's and run 13's routed bases. The ECO revision gives 50.479 mW on the
+workload and 2.597 mW idle. The workload power fell by a third because the
+confidence queue, the sequencer's registers, the detection queue and the
+DMA stages are now clocked only when they take data.
 
 Idle
 ~~~~
@@ -276,57 +283,72 @@ cycles (the image resend and the token clear are over, and the bench fails
 unless ``score_ready`` is high) it dumps 2,300 cycles (20.0 us) of the
 design's nets and every cell's and macro's pins. OpenROAD's
 ``report_power`` reads that dump with the kit's typical Liberty of cells and
-macros and the typical SPEF of the views; the activity of all 164,487 pins
-(164,764 in the ECO revision) comes from the dump. The power report runs in
-OpenROAD because the place-and-route tool's gave each flop's clock pin half
-the internal power of its Liberty tables (2.46 against 5.02 uW for one
-``sg13g2_sdfrbpq_1`` on the free clock, where the tables give about
-0.043 pJ a cycle, 4.9 uW at 115 MHz).
+macros and the typical SPEF of the views; the activity of every pin comes
+from the dump. The power report runs in OpenROAD because the place-and-route
+tool's gave each flop's clock pin half the internal power of its Liberty
+tables (2.46 against 5.02 uW for one ``sg13g2_sdfrbpq_1`` on the free clock,
+where the tables give about 0.043 pJ a cycle, 4.9 uW at 115 MHz).
 
-Six clock gates (``sg13g2_slgcp_1``) stop the five lanes and the beam loop
-between passes. The rest of the core runs on the free clock, and that is
-what the idle power pays for: 5,300 of the 7,972 flops are clocked in idle
-(5,303 of 7,976 in the ECO revision).
+Eighteen clock gates (``sg13g2_slgcp_1``; the specification's clocking
+section lists them) stop every unit between passes. In idle 131 of the 7,975
+flops see a clock edge (133 of 7,979 in the ECO revision), against 5,300 in
+release 1.0:
 
-=========================================== ==========
-Unit                                        Clocked
-                                            flops
-=========================================== ==========
-confidence unit                             2,082
-config crossing                             923
-frame sequencer                             853
-ring node                                   595
-detection queue                             266
-DMA stages                                  258
-five lanes, flops on the free clock         155
-score intake                                82
-history                                     77
-reset synchronizers                         9
-beam loop                                   0
-=========================================== ==========
+=========================================== ========== ==========
+Unit                                        Clocked    Clocked
+                                            1.1        1.0
+=========================================== ========== ==========
+config crossing (synchronizers, pointers,   91         923
+image and lost-write state, both clocks)
+ring node (word path, lost-write bit)       20         595
+frame sequencer (status bits, bases_due)    7          853
+reset synchronizers                         9          9
+DMA stages (valid bits)                     2          258
+history (access flags)                      2          77
+confidence unit                             0          2,082
+detection queue                             0          266
+score intake                                0          82
+five lanes                                  0          155
+beam loop                                   0          0
+=========================================== ========== ==========
 
-The macros draw 0.003 mW, their leakage, since the kit's memory Liberty
-gives no clock power with every enable off. The DMA figure is for a still
-bus, so the chip's own DMA traffic adds to it.
+What is left is the free clock tree: 2.24 of the 2.59 mW. The trunk, the
+area branches and their delay buffers (75 cells) draw 1.36 mW, of which the
+memories' branches, which stay on the free clock, about 0.6 mW; the tree
+builder's cells below the taps draw 0.85 mW, and the 18 gates 0.03 mW
+(an instance report of the same idle run). The macros draw 0.003 mW, their
+leakage, since the kit's memory Liberty gives no clock power with every
+enable off. The DMA figure is for a still bus, so the chip's own DMA traffic
+adds to it.
 
-An earlier estimate for these notes, from an idle run outside the build on
-run 5's netlist, gave 39.96 mW: it counted 611 lane flops as clocked where
-this run counts 155, and 1.10 mW of macro clock power from the memory
-views as the sign-off power check reads them, not the kit's. We did not find why its lane count differed; the lane
-clock gates are closed between passes by design, as this run shows.
+An earlier estimate for these notes gave 39.96 mW for release 1.0, against
+run 15's 32.47 mW. Run 17 found why: it read the memory Liberty that the
+sign-off power check writes for its own use, in which each memory's read
+data is a combinational arc from its clock pin where the kit's is
+edge-triggered. The timer then carried ``clk`` through the memories onto the
+read-data nets and the 488 registers that they feed, and the power report
+gave those pins the clock's activity in place of the idle dump's. That added
+1.10 mW of switching on the read data, which the estimate took for macro
+clock power, 2.47 mW to the clock group and 4.53 mW to the sequential
+group, and 456 lane registers that it counted as clocked. The sign-off
+check's own figures are not affected, because it sets the activity of every
+pin from its bench run. No bench run of the sign-off configuration has an
+idle stretch (the bench drives DMA beats in most cycles), so the sign-off
+check was not run on an idle window; run 17 compares its workload figures
+instance by instance with the idle run instead.
 
 Average at one frame every 10 ms
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The energy of one frame is bounded from above by giving all of the
 workload's energy above the idle floor to its 60 frames (``make always-on``,
-``scripts/always_on.py``, run 13's sign-off reports):
+``scripts/always_on.py``, run 18's sign-off reports):
 
-- the energy above idle is 40,061.5 nJ - 32.469 mW x 554.8 us = 22,046 nJ
-- a frame then costs at most 22,046 nJ / 60 = 367 nJ, because the graph load
+- the energy above idle is 27,994.7 nJ - 2.585 mW x 554.8 us = 26,561 nJ
+- a frame then costs at most 26,561 nJ / 60 = 443 nJ, because the graph load
   also spends energy above idle that we could not separate
-- the average is 32.469 mW + 367 nJ / 10 ms = 32.469 + 0.037 mW, about
-  32.5 mW (the ECO revision: 32.52 mW)
+- the average is 2.585 mW + 443 nJ / 10 ms = 2.585 + 0.044 mW, about
+  2.63 mW (the ECO revision: 2.64 mW); release 1.0 gave 32.5 mW
 
 The assumptions are these:
 
@@ -339,14 +361,13 @@ The assumptions are these:
   zero-delay simulation
 - the idle run's memory views are the kit's, the workload's are the
   sign-off check's
-- leakage is the typical corner's 0.014 mW. We have not computed it at
+- leakage is the typical corner's 0.015 mW. We have not computed it at
   125 C
 
-The average is therefore set by the idle power, about 32.5 mW, and a frame
-adds at most 0.04 mW. Clock gates on the confidence unit, the config
-crossing and the frame sequencer, or stopping ``clk`` between frames, are
-what would lower it. Until the difference from the earlier 40 mW estimate
-is explained, a chip budget should allow 40 mW.
+A chip budget can take 2.64 mW for the block at one frame every 10 ms. It is
+a typical-corner figure for a still DMA bus, so the chip adds its own margin
+for the corner, for leakage at 125 C and for its DMA traffic. Gating the
+memories' clock branches would take off about another 0.6 mW.
 
 Test
 ----
@@ -358,7 +379,7 @@ controlled from their pins. ``scan_en`` opens every clock gate, and each
 ``scan_out`` is held low while ``scan_en`` is low. Shift runs at 20 MHz on
 both clocks. The layout writes the chain order (``scan_chains.txt`` in the
 placement folder), and ``make scan-sim`` passed a pattern through all eight
-chains of the routed netlist (run 5). The SRAMs' BIST ports are tied off, so
+chains of the routed netlist (run 18; every clock gate is open while ``scan_en`` is high). The SRAMs' BIST ports are tied off, so
 the macros are tested only through their functional ports.
 
 The ECO revision
@@ -378,7 +399,7 @@ Registers    ``CTRL[2]`` (``end_exempt``) at 0x000, reset 0 with the ring half,
              behaves as the base, cycle for cycle. A write counts from the next
              pass start
 Flops        four new scan flops: ``u_ring_node.control[2]`` on a ``ring_clk``
-             chain, the two stages of ``u_exempt_sync`` and ``u_beam.exempt_pass``
+             chain behind the ring node's gate, the two stages of ``u_exempt_sync`` and ``u_beam.exempt_pass``
              on ``clk`` chains. Chain lengths and the chain order change
 Timing       one new crossing from ``ring_clk`` to ``clk`` through the two-flop
              synchronizer. The constraints and port budgets are the base
@@ -391,10 +412,14 @@ Views        new GDS, netlist, Liberty, SPEF and SDC, which the chip must take.
              The LEF keeps its outline, pins and straps
 ============ =========================================================================
 
-The ECO revision passed sign-off in run 12 (layout from commit 20171b9) with
-the base's slack to the picosecond (setup +0.776 ns at the slow corner, hold
-+0.073 ns at the fast one, both modes), the same static drop (0.076% on each
-rail) and the same power on the workload run (72.2 mW). It adds 149 cells
-(4 flops, 10 fanout buffers, 135 logic cells), moves and resizes none, and
-removes 61 base cells whose logic the change made dead, for 46,175 placed
-cells. Runs 12 and 13 of the runs record give the figures.
+In release 1.1 the ECO revision passed sign-off in run 18, rebuilt by the
+same stage on the release 1.1 base. Its setup slack is +0.536 ns at the slow
+corner against the base's +1.074 ns: the worst path now runs through seven of
+the ECO's gates in lane 4's group comparison into ``u_beam.group_start``,
+which the stage leaves at the sizes synthesis gave them. Hold is the base's
++0.090 ns at the fast corner, the static drop 0.106% on each rail, and the
+workload power 50.5 mW. It adds 169 cells (4 flops, 14 fanout buffers, 151
+logic cells), moves and resizes none, and removes 72 base cells whose logic
+the change made dead, for 46,740 placed cells. In release 1.0 (run 12,
+commit 20171b9) it added 149 cells and had the base's slack to the
+picosecond (+0.776 ns, hold +0.073 ns).
