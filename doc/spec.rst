@@ -337,9 +337,10 @@ Clock structure
 The ``clk`` pin sits at the south centre. A trunk runs to the die centre and
 splits to the four quadrants, the north centre and the beam region. The macros
 are clocked about 0.4 ns ahead of the registers around them. ``ring_clk`` stays
-in the south centre with its few hundred registers. Leaves near the beam
-region and the ring node keep no more than seven sinks, so that the ECO's new
-flip-flops can join them under the kit's fanout limit of eight.
+in the south centre with its few hundred registers. The leaves of the beam
+loop's gate, of the ``ring_clk`` gates and of every free area tree keep no
+more than seven sinks, so that the ECO's new flip-flops can join them under
+the kit's fanout limit of eight.
 
 Clocks and resets
 -----------------

@@ -25,6 +25,8 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 14  20171b9                whole DRC n/a        n/a     n/a      n/a      0     0.87         kit's whole deck clean on the ECO, run14-eco-deck.txt
 15  c4f2017                idle      n/a        n/a     n/a      n/a      n/a   0.87         always-on estimate, run15-always-on.txt
 16  5d2a653                sign-off  +0.78 (4)  0       +0.07    0        0     0.87         make signoff, fresh clone, run16-signoff.txt
+17  f0d20e0 (clone)        idle      n/a        n/a     n/a      n/a      n/a   0.87         earlier 40 mW estimate explained, run 17
+18  fb117fa                sign-off  +1.07 (4)  0       +0.09    0        0     0.90         release 1.1 gated, 2.63 mW, see run 18
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -61,6 +63,10 @@ Records
   power and the always-on estimate of both revisions
 - run16-signoff.txt: plain ``make signoff`` from a fresh clone of commit
   5d2a653, both revisions (DEFs byte-identical to run 13's)
+- run17-idle-measurement.rst: release 1.0's two idle estimates repeated;
+  the earlier 40 mW read the sign-off check's memory Liberty
+- run18-gating.rst: release 1.1, every unit clock gated: idle power, both
+  sign-offs, the beam region fill, the mutants and the clock-gate bench
 - loop-closure.rst: how the beam loop met the clock in each revision
 - eco-cells.png: the ECO's 149 cells in red over the macros (blue) and a
   shade of the base's cells, drawn by ``make eco-picture``
@@ -68,8 +74,8 @@ Records
   beside the beam region at the centre (the prune term and
   ``exempt_pass``), the rest by the ring node and the configuration
   crossing in the south
-- signoff.csv: the main figures of the base (run 5, written again by run 8)
-  and of the ECO (run 12), written by the sign-off command's ``--record``,
+- signoff.csv: the main figures of both revisions, written by the sign-off
+  command's ``--record`` in run 18 (release 1.0's were runs 5, 8 and 12),
   against which later runs are compared
-- layout.png: the routed layout of run 5, reduced from the final stage's
-  picture
+- layout.png: the routed base of run 18 (release 1.1), drawn by
+  ``scripts/layout_picture.tcl`` with ``PICTURE_RESOLUTION=3.75``

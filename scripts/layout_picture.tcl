@@ -59,4 +59,6 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -resolution 2.5 {*}$options $env(PICTURE)
+# PICTURE_RESOLUTION in um a pixel; the README's reduced picture takes 3.75
+set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 2.5}]
+save_image -resolution $resolution {*}$options $env(PICTURE)
