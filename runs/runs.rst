@@ -68,12 +68,12 @@ Records
 - run18-gating.rst: release 1.1, every unit clock gated: idle power, both
   sign-offs, the beam region fill, the mutants and the clock-gate bench
 - loop-closure.rst: how the beam loop met the clock in each revision
-- eco-cells.png: the ECO's 149 cells in red over the macros (blue) and a
-  shade of the base's cells, drawn by ``make eco-picture``
-  (``scripts/eco_picture.py``) from run 12's DEFs. Twelve stand in and
-  beside the beam region at the centre (the prune term and
-  ``exempt_pass``), the rest by the ring node and the configuration
-  crossing in the south
+- eco-cells.png: the ECO's 169 cells of release 1.1 in red over the macros
+  (blue) and a shade of the base's cells, drawn by ``make eco-picture``
+  (``scripts/eco_picture.py``) from run 18's DEFs. A dozen stand beside the
+  beam region at the centre (the prune term and ``exempt_pass``), the rest
+  by the ring node and the configuration crossing in the south (release
+  1.0's 149 cells of run 12 lay the same way)
 - signoff.csv: the main figures of both revisions, written by the sign-off
   command's ``--record`` in run 18 (release 1.0's were runs 5, 8 and 12),
   against which later runs are compared
