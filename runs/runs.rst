@@ -70,8 +70,8 @@ Records
 - loop-closure.rst: how the beam loop met the clock in each revision
 - eco-cells.png: the ECO's 169 cells of release 1.1 in red over the macros
   (blue) and a shade of the base's cells, drawn by ``make eco-picture``
-  (``scripts/eco_picture.py``) from run 18's DEFs. A dozen stand beside the
-  beam region at the centre (the prune term and ``exempt_pass``), the rest
+  (``scripts/eco_picture.py``) from run 18's DEFs. About fifteen stand in and
+  beside the beam region at the centre (the prune term and ``exempt_pass``), the rest
   by the ring node and the configuration crossing in the south (release
   1.0's 149 cells of run 12 lay the same way)
 - signoff.csv: the main figures of both revisions, written by the sign-off
