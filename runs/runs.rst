@@ -27,6 +27,9 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 16  5d2a653                sign-off  +0.78 (4)  0       +0.07    0        0     0.87         make signoff, fresh clone, run16-signoff.txt
 17  f0d20e0 (clone)        idle      n/a        n/a     n/a      n/a      n/a   0.87         earlier 40 mW estimate explained, run 17
 18  fb117fa                sign-off  +1.07 (4)  0       +0.09    0        0     0.90         release 1.1 gated, 2.63 mW, see run 18
+19  fb117fa                sign-off  +1.07 (4)  0       +0.09    0        0     0.90         make signoff, fresh clone, run19-signoff.txt
+20  fb117fa                whole DRC n/a        n/a     n/a      n/a      0     0.90         kit's whole deck clean, base, run20-deck.txt
+21  fb117fa                whole DRC n/a        n/a     n/a      n/a      0     0.90         kit's whole deck clean, ECO, run21-eco-deck.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -67,6 +70,10 @@ Records
   the earlier 40 mW read the sign-off check's memory Liberty
 - run18-gating.rst: release 1.1, every unit clock gated: idle power, both
   sign-offs, the beam region fill, the mutants and the clock-gate bench
+- run19-signoff.txt: plain ``make signoff`` from a fresh clone of commit
+  fb117fa (release 1.1), both revisions, DEFs byte-identical to run 18's
+- run20-deck.txt, run21-eco-deck.txt: the kit's whole DRC deck on release
+  1.1's base and ECO GDS
 - loop-closure.rst: how the beam loop met the clock in each revision
 - eco-cells.png: the ECO's 169 cells of release 1.1 in red over the macros
   (blue) and a shade of the base's cells, drawn by ``make eco-picture``
