@@ -10,7 +10,7 @@ clocked between passes).
 What changed
 ------------
 
-- RTL: thirteen new gates behind the ``clock_gate`` wrapper (eighteen in
+- RTL: twelve new gates behind the ``clock_gate`` wrapper (eighteen in
   all), listed with their enables in the specification's clocking section.
   The lanes' gates now also hold the memory pin registers. Every enable
   also opens its gate while the domain's reset is asserted: without that
