@@ -391,39 +391,80 @@ function at the ports is that of release 1.0, cycle for cycle, with one
 difference at a port, which the interface note states: ``dma_out_data``
 holds the last beat while ``dma_out_valid`` is low.
 
-=============================== ============== ==================================== =============================================
-Gate (instance)                 Clock          Registers                            Enable
-=============================== ============== ==================================== =============================================
-``g_lane[n].u_lane.             clk            all of the lane, the memory pin      ``pass_active``, ``clear_active``, an arc load
-u_clock_gate``                                 registers included                   to this lane, ``score_write``, or any memory
-                                                                                    enable, read or write register high
-``u_beam.u_clock_gate``         clk            beam loop                            ``pass_active``, which rises with
-                                                                                    ``fetch_start``, in the cycle that resets B
-                                                                                    and T
-``u_intake.u_clock_gate``       clk            all of the score intake              a beat taken (``score_valid`` and
-                                                                                    ``score_ready``), or scores going out
-``u_sequencer.u_config_gate``   clk            run, report, beam, arc counts,       a register write applied from the FIFO, or
-                                               thresholds, arc load registers       an arc word going out
-``u_sequencer.u_pass_gate``     clk            token clear, pass control, seed,     a clear starting or running, a frame's first
-                                               norm, total, frame number, the four  or last beat taken, ``pass_busy``,
-                                               bases of the candidate sums          ``pass_active``, ``fetch_start``,
-                                                                                    ``pass_end``, or ``bases_due`` (seed, norm or
-                                                                                    beam changed at the last edge)
-``u_history.u_clock_gate``      clk            memory pin registers, read data,     a write, a read or an owed zero of word 0, a
-                                               the owed zero                        pin register high, the cycle after an access,
-                                                                                    and the cycle after the memory was enabled
-``u_confidence.u_queue_gate``   clk            the 48 queue entries                 a final token from any keyword lane
-``u_confidence.u_test_gate``    clk            pointers, counts, pass snapshot,     a final token, ``pass_end``, a test popping,
-                                               test pipeline                        or a test in any of the three stages
-``u_detection_queue.            clk            pointers and count                   a push, or words in the queue
-u_clock_gate``
-``u_detection_queue.            clk            the eight words                      a push
-u_word_gate``
-``u_dma.u_stage1_gate``         clk            stage 1 data                         ``dma_in_valid``
-``u_dma.u_stage2_gate``         clk            stage 2 data                         stage 1 valid
-``u_ring_node.u_clock_gate``    ring_clk       CTRL, BEAM, ARC_COUNT, THRESH        a ring write to this node
-``u_crossing.u_entry_gate``     ring_clk       the 32 FIFO entries                  a push from the ring or the image
-=============================== ============== ==================================== =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 30 35
+
+   * - Gate (instance)
+     - Clock
+     - Registers
+     - Enable
+   * - ``g_lane[n].u_lane.u_clock_gate``
+     - clk
+     - all of the lane, the memory pin registers included
+     - ``pass_active``, ``clear_active``, an arc load to this lane, ``score_write``, or any memory enable, read or write register high
+   * - ``u_beam.u_clock_gate``
+     - clk
+     - beam loop
+     - ``pass_active``, which rises with ``fetch_start``, in the cycle that resets B and T
+   * - ``u_intake.u_clock_gate``
+     - clk
+     - all of the score intake
+     - a beat taken (``score_valid`` and ``score_ready``), or scores going out
+   * - ``u_sequencer.u_config_gate``
+     - clk
+     - run, report, beam, arc counts, thresholds, arc load registers
+     - a register write applied from the FIFO, or an arc word going out
+   * - ``u_sequencer.u_pass_gate``
+     - clk
+     - token clear, pass control, seed, norm, total, frame number, the four bases of the candidate sums
+     - a clear starting or running, a frame's first or last beat taken, ``pass_busy``, ``pass_active``, ``fetch_start``, ``pass_end``, or ``bases_due`` (seed, norm or beam changed at the last edge)
+   * - ``u_history.u_clock_gate``
+     - clk
+     - memory pin registers, read data, the owed zero
+     - a write, a read or an owed zero of word 0, a pin register high, the cycle after an access, and the cycle after the memory was enabled
+   * - ``u_confidence.u_queue_gate``
+     - clk
+     - the 48 queue entries
+     - a final token from any keyword lane
+   * - ``u_confidence.u_test_gate``
+     - clk
+     - pointers, counts, pass snapshot, test pipeline
+     - a final token, ``pass_end``, a test popping, or a test in any of the three stages
+   * - ``u_detection_queue.u_clock_gate``
+     - clk
+     - pointers and count
+     - a push, or words in the queue
+   * - ``u_detection_queue.u_word_gate``
+     - clk
+     - the eight words
+     - a push
+   * - ``u_dma.u_stage1_gate``
+     - clk
+     - stage 1 data
+     - ``dma_in_valid``
+   * - ``u_dma.u_stage2_gate``
+     - clk
+     - stage 2 data
+     - stage 1 valid
+   * - ``u_ring_node.u_clock_gate``
+     - ring_clk
+     - CTRL, BEAM, ARC_COUNT, THRESH
+     - a ring write to this node
+   * - ``u_crossing.u_entry_gate``
+     - ring_clk
+     - the 32 FIFO entries
+     - a push from the ring or the image
+
+Granularity. The target needed most of the tree stopped between passes, so
+each gate takes a whole unit or the largest group of a unit that shares one
+reason to move, and sits at the root of that group's branch: the branch
+stops with it, not only the registers' clock pins. Finer gates, one for each
+register group that shares an enable (each threshold word, each queue entry,
+each FIFO entry), would save more on the sustained workload but add a gate
+and a branch each, and the registers keep their enable multiplexers either
+way. The queue entries, the FIFO entries and the DMA data have gates of
+their own because they are the largest groups with the rarest enables.
 
 On the free clocks stay the reset synchronizers, every synchronizer of the
 crossing (pointers, status, reset states), the crossing's pointers, image
