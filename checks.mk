@@ -139,3 +139,19 @@ always-on:
 	    echo "always-on: $$revision"; grep '^idle flops' $$out/power.log; \
 	    python3 scripts/always_on.py $$out/power.log $$report --frames tests/cases/workload/meta.hex || exit 1; \
 	done
+
+# ARC PINS IN THE LANE GATES
+# Whenever an arc memory pin register of a lane is high, its gate is open
+# through another term of the enable (the token clear that every arc load
+# starts, or the pass), so the arc terms change no gated edge.
+.PHONY: arc-clear-check
+ARC_CLEAR_DIR := build/arc-clear
+
+arc-clear-check:
+	@mkdir -p $(ARC_CLEAR_DIR)
+	@for file in $(RTL); do test -s $$file || { echo "arc-clear-check: no file $$file"; exit 1; }; done
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RTL) tb/arc_clear_tb.sv > $(ARC_CLEAR_DIR)/files.f
+	$(call check_run,arc_clear_tb,$(ARC_CLEAR_DIR)/files.f,rtl,,$(ARC_CLEAR_DIR)/arc_clear.log,arcclear: every arc pin cycle is covered by another gate term ([0-9]* cycles))
+	@grep '^arcclear: ' $(ARC_CLEAR_DIR)/arc_clear.log | grep -v ', cycle [0-9]*$$'
+
+CI_STEPS += arc-clear-check
