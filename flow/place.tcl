@@ -4,6 +4,7 @@ source $flow_dir/scan.tcl
 source $flow_dir/macros.tcl
 source $flow_dir/regions.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/spares.tcl
 set out_dir $design_dir/place
 file mkdir $out_dir
 
@@ -74,6 +75,9 @@ set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $place_density
 set first_seconds [expr {[clock seconds] - $start}]
 set cells_placed [llength [$block getInsts]]
+
+# SPARE CELLS
+set spare_totals [insert_spares $out_dir/spares.txt]
 
 # SCAN CHAINS
 set start [clock seconds]
@@ -167,6 +171,12 @@ foreach {lane area} {0 SW 1 SE 2 NW 3 NE 4 N} {
   figure $report [format "lane %d: %d cells centred at %.0f %.0f um, %.0f%% in the %s area" \
     $lane [llength $cells] $x $y [expr {100.0 * [area_share $cells $area]}] $area]
 }
+lassign [placed_utilization] cell_area macro_area core_area
+set spare_area [dict get $spare_totals area]
+figure $report [format "spares %d gates, %d flops, %d tie cells, %.0f um2, %.2f%% of cell area; utilization %.4f with them, %.4f without" \
+  [dict get $spare_totals gates] [dict get $spare_totals flops] [dict get $spare_totals ties] $spare_area \
+  [expr {100.0 * $spare_area / $cell_area}] [expr {($cell_area + $macro_area) / $core_area}] \
+  [expr {($cell_area - $spare_area + $macro_area) / $core_area}]]
 figure $report "scan chains (clock length): $chain_lengths"
 figure $report "registers sampling another clock or an asynchronous port: $first_stages, $paired_stages kept with their second stage, none ends a chain"
 figure $report "scan_en largest fanout after buffering $scan_tree"

@@ -408,6 +408,14 @@ proc stitch_scan_chains {chain_file} {
   }
   set followers [dict values $paired]
 
+  # A spare flop may become a synchronizer's first stage, so none ends a
+  # chain, and a cluster's spare flops stay next to each other in one.
+  foreach inst $flops {
+    if {[string match spare_* [$inst getName]]} {
+      lappend loose [$inst getName]
+    }
+  }
+
   # chains per domain, on the scan bits that the constraints give each clock
   set ports [lsort [dict keys $members]]
   if {[lsort $ports] ne {clk ring_clk}} {
@@ -427,9 +435,14 @@ proc stitch_scan_chains {chain_file} {
   set lengths {}
   foreach port $ports {
     set units {}
+    set spare_units [dict create]
     foreach inst [dict get $members $port] {
       set name [$inst getName]
       if {$name in $followers} {
+        continue
+      }
+      if {[regexp {^(spare_.*)_flop\d+$} $name -> cluster]} {
+        dict lappend spare_units $cluster $inst
         continue
       }
       if {[dict exists $paired $name]} {
@@ -437,6 +450,9 @@ proc stitch_scan_chains {chain_file} {
       } else {
         lappend units [list $inst]
       }
+    }
+    dict for {cluster flops} $spare_units {
+      lappend units [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
     }
     set chains [order_chains $units [llength [dict get $indices $port]] $loose]
     foreach chain $chains {

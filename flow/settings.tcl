@@ -133,3 +133,43 @@ set scan_swap {
   sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
+
+# SPARES
+# One gate of each type a cluster, with tie cells of at most eight loads.
+# The beam clusters sit at each lane's prune term and carry the stronger
+# drive, since a patch there lies on the loop's one-cycle path. Each other
+# cluster serves a unit, and its flops take the clock and reset of one of
+# that unit's registers, behind its gate where it has one.
+set spare_gate_types {
+  sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_and2_2 sg13g2_or2_2 sg13g2_nand3_1 sg13g2_nor3_2
+  sg13g2_nor4_1 sg13g2_and3_2 sg13g2_a21o_2 sg13g2_o21ai_1 sg13g2_mux2_2 sg13g2_xnor2_1
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_band_width 40.0
+set spare_spread_max 60.0
+set spare_offset_max 150.0
+set spare_clusters {
+  beam_lane0     loads     u_beam.carry_valid[0]                       0 {}                                  {}
+  beam_lane1     loads     u_beam.carry_valid[1]                       0 {}                                  {}
+  beam_lane2     loads     u_beam.carry_valid[2]                       0 {}                                  {}
+  beam_lane3     loads     u_beam.carry_valid[3]                       0 {}                                  {}
+  beam_lane4     loads     u_beam.carry_valid[4]                       0 {}                                  {}
+  beam           registers {^u_beam\.}                                 2 {^u_beam\.}                         gated
+  confidence     registers {^u_confidence\.}                           2 {^u_confidence\.}                   gated
+  ring_node      registers {^u_ring_node\.}                            2 {^u_ring_node\.control}             gated
+  crossing_core  registers {^u_crossing\.(read_|u_write_pointer_sync)} 4 {^u_crossing\.}                     free:clk
+  crossing_ring  registers {^u_crossing\.(write_|image_)}              2 {^u_crossing\.}                     free:ring_clk
+  sequencer      registers {^u_sequencer\.}                            2 {^u_sequencer\.}                    gated
+  intake         registers {^u_intake\.}                               2 {^u_intake\.}                       gated
+  history        registers {^u_history\.}                              2 {^u_history\.}                      gated
+  detection      registers {^u_detection_queue\.}                      2 {^u_detection_queue\.}              gated
+  dma_in         registers {^u_dma\.stage1_}                           2 {^u_dma\.stage1_}                   gated
+  dma_out        registers {^u_dma\.stage2_}                           2 {^u_dma\.stage2_}                   gated
+  lane0          registers {^g_lane\\?\[0\\?\]\.}                      2 {^g_lane\\?\[0\\?\]\.}              gated
+  lane1          registers {^g_lane\\?\[1\\?\]\.}                      2 {^g_lane\\?\[1\\?\]\.}              gated
+  lane2          registers {^g_lane\\?\[2\\?\]\.}                      2 {^g_lane\\?\[2\\?\]\.}              gated
+  lane3          registers {^g_lane\\?\[3\\?\]\.}                      2 {^g_lane\\?\[3\\?\]\.}              gated
+  lane4          registers {^g_lane\\?\[4\\?\]\.}                      2 {^g_lane\\?\[4\\?\]\.}              gated
+}
