@@ -130,6 +130,7 @@ lassign [iterm_centre [$block findBTerm clk]] port_x port_y
 set area_sinks [dict create]
 set area_macro_pins [dict create]
 set gated_nets [dict create]
+set lane_gated_nets {}
 foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -153,6 +154,9 @@ foreach iterm [$clk_net getITerms] {
   dict lappend area_sinks $area $iterm
   if {[is_clock_gate $inst]} {
     dict set gated_nets [[$inst findITerm GCLK] getNet] $area
+    if {[string match g_lane* [$inst getName]]} {
+      lappend lane_gated_nets [[$inst findITerm GCLK] getNet]
+    }
   }
 }
 foreach iterm [$clk_net getITerms] {
@@ -295,6 +299,12 @@ set tree_seconds [expr {[clock seconds] - $start}]
 # ahead of the earlier areas' tap buffers bring every area to the one that
 # was latest at first; the target stays put, so that a buffer too many in
 # one area does not set off the others.
+# The beam loop is balanced against the lanes' gated registers instead, and
+# leads them by about beam_lead at the slow corner. The lanes' candidate
+# registers sit beside the beam region but take their clock through their
+# own gates, so the two clock paths part at the trunk, and derating on the
+# rest costs their short hops into the beam loop more hold than a balanced
+# tree leaves.
 proc area_means {tap_nets} {
   set means [dict create]
   dict for {net area} $tap_nets {
@@ -325,7 +335,16 @@ proc delay_count {gap step measured} {
   return [expr {$gap > $step / 2.0 ? max(1, int(round($gap / $step))) : 0}]
 }
 
+proc lane_mean {nets} {
+  set registers {}
+  foreach net $nets {
+    lappend registers {*}[clock_sinks $net]
+  }
+  return [mean_latency $registers]
+}
+
 set first_step 0.13
+set beam_lead 0.25
 set last [dict create]
 set delay_steps [dict create]
 for {set round 0} {$round < 8} {incr round} {
@@ -334,16 +353,18 @@ for {set round 0} {$round < 8} {incr round} {
   if {$round == 0} {
     set latest [tcl::mathfunc::max {*}[dict values $means]]
   }
-  puts "area balance, round $round: [dict map {area mean} $means {format %.3f $mean}]"
+  set lanes [lane_mean $lane_gated_nets]
+  puts "area balance, round $round: [dict map {area mean} $means {format %.3f $mean}], lanes [format %.3f $lanes]"
   set inserted 0
   dict for {area mean} $means {
+    set target [expr {$area eq "beam" ? $lanes - $beam_lead : $latest}]
     if {[dict exists $last $area]} {
       lassign [dict get $last $area] before count
       dict set delay_steps $area [expr {max(0.02, ($mean - $before) / $count)}]
       dict unset last $area
     }
     set step [expr {[dict exists $delay_steps $area] ? [dict get $delay_steps $area] : $first_step}]
-    set count [delay_count [expr {$latest - $mean}] $step [dict exists $delay_steps $area]]
+    set count [delay_count [expr {max(0.0, $target - $mean)}] $step [dict exists $delay_steps $area]]
     if {$count} {
       insert_delays [lindex [dict get $branches $area] end] $count clock_${area}_delay
       dict set last $area [list $mean $count]
@@ -406,6 +427,7 @@ read_modes
 estimate_parasitics -placement
 set tree_means [area_means $tap_nets]
 set tree_offsets [macro_offsets $tap_nets $macro_splitters]
+set tree_beam_lead [expr {[lane_mean $lane_gated_nets] - [dict get $tree_means beam]}]
 set steps {}
 lappend steps [format_figures "tree" [stage_figures] [expr {[clock seconds] - $stage_start}]]
 
@@ -484,6 +506,7 @@ dict for {area mean} $tree_means {
   figure $report [format "area %-5s tap at %7.1f %7.1f um, %5d registers and gates, mean latency %.3f ns at slow, memories lead by %s" \
     $area {*}[dict get $taps $area] [llength [dict get $area_sinks $area]] $mean $lead]
 }
+figure $report [format "beam loop leads the lanes' gated registers by %.3f ns at slow (target %.3f ns)" $tree_beam_lead $beam_lead]
 foreach line $steps {
   figure $report $line
 }
