@@ -33,7 +33,7 @@ FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 PLACED := $(BUILD)/place/$(DESIGN).odb
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 CHAINS := $(BUILD)/place/scan_chains.txt
-LATER_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/views.tcl
+LATER_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/views.tcl flow/eco.tcl
 BACKEND_COMMON := flow/backend.tcl $(LAYOUT_HOOKS)
 FLOW_COMMON := $(filter-out $(LATER_STAGES) $(BACKEND_COMMON),$(wildcard flow/*.tcl flow/*.mk))
 CTS_DB := $(BUILD)/cts/$(DESIGN).odb
@@ -296,8 +296,9 @@ $(ECO_NETLIST): $(ECO_BUILD)/stamps/eco-synth.sha
 	@sed -n '/^Group/,/^without/p' $(ECO_SYNTH_DIR)/report.txt
 
 # ECO LAYOUT
-# The ECO is a stage on the routed base: the patch script finds the gates to
-# add, and the ECO stage places and routes them with the base locked.
+# The ECO is a metal-only stage on the routed base: the patch script maps
+# the netlist patch onto the base's spare cells, and the ECO stage rewires
+# and routes them with every cell in its place.
 ECO_SIGNOFF := signoff/$(ECO).toml
 ECO_PATCH := $(ECO_BUILD)/eco/patch.tcl
 ECO_FINAL_DIR := $(ECO_BUILD)/final
@@ -308,9 +309,10 @@ ECO_VIEWS_DIR := $(ECO_BUILD)/views
 ECO_VIEWS := $(addprefix $(ECO_VIEWS_DIR)/$(DESIGN),$(VIEW_FILES))
 ECO_CHAINS := $(ECO_FINAL_DIR)/scan_chains.txt
 ECO_LIBERTY := $(LIBERTY)
+ECO_NETLIST_PATCH := eco/netlist_patch.py
 
 $(ECO_BUILD)/stamps/eco-patch.sha: $(FINAL) $(ECO_NETLIST) FORCE
-	$(call stamp,,$(FINAL_DIR)/$(DESIGN).v $(FINAL_DEF) $(ECO_NETLIST) scripts/eco_cones.py)
+	$(call stamp,,$(FINAL_DIR)/$(DESIGN).v $(FINAL_DEF) $(ECO_NETLIST) $(ECO_NETLIST_PATCH) scripts/eco_spares.py scripts/eco_cones.py)
 
 $(ECO_BUILD)/stamps/eco.sha: $(ECO_PATCH) FORCE
 	$(call stamp,,$(ECO_PATCH) $(FINAL) $(CHAINS) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.tcl scripts/clock_report.tcl \
@@ -324,8 +326,8 @@ eco-patch: $(ECO_PATCH)
 $(ECO_PATCH): $(ECO_BUILD)/stamps/eco-patch.sha
 	@echo "eco patch: $@"
 	@mkdir -p $(@D)
-	@python3 scripts/eco_cones.py $(FINAL_DIR)/$(DESIGN).v $(ECO_NETLIST) --def $(FINAL_DEF) $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	    --tcl $@.new --report $(@D)/patch.json > $(@D)/patch.log 2>&1 || { tail -5 $(@D)/patch.log; exit 1; }
+	@python3 scripts/eco_spares.py $(FINAL_DIR)/$(DESIGN).v $(ECO_NETLIST) --def $(FINAL_DEF) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --patch $(ECO_NETLIST_PATCH) --tcl $@.new --report $(@D)/patch.json > $(@D)/patch.log 2>&1 || { tail -5 $(@D)/patch.log; exit 1; }
 	@cat $(@D)/patch.log
 	@mv -f $@.new $@
 
@@ -383,7 +385,7 @@ SIGNOFF_STEPS := \
     "floorplan, scan and fill, routed ECO|python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --chains $(ECO_CHAINS) $(ECO_FINAL_DEF)" \
     "clock at the port registers, base|python3 scripts/clock_figures.py $(CLOCK_LINES)" \
     "clock at the port registers, ECO|python3 scripts/clock_figures.py $(ECO_CLOCK_LINES)" \
-    "ECO cells, macros and DMA registers|python3 scripts/eco_check.py $(FINAL_DEF) $(ECO_FINAL_DEF) --frozen '^u_dma\\.'"
+    "ECO cells, macros and DMA registers|python3 scripts/eco_check.py $(FINAL_DEF) $(ECO_FINAL_DEF) --budget 0 --frozen '^u_dma\\.'"
 
 signoff:
 	@mkdir -p build/signoff

@@ -82,17 +82,20 @@ CI_STEPS += eco-check-inputs
 
 # PRUNE TERM AND BEAM LOOP PATHS
 # The worst setup (slow) and hold (fast) path through each base net that the
-# ECO drives from a new gate, and into the beam loop's registers (best,
-# threshold, accumulators), on the routed base and on the ECO, with the views'
-# SPEF of that corner. Run after make views.
+# ECO hands to a spare, and into the beam loop's registers (best, threshold,
+# accumulators), on the routed base and on the ECO, with the views' SPEF of
+# that corner; on the ECO also through the output of every spare it uses.
+# Run after make views and make eco-views.
 .PHONY: eco-paths
 ECO_PATHS_DIR := $(ECO_BUILD)/paths
 BEAM_LOOP_ENDS := u_beam.best_score*/D u_beam.threshold*/D u_beam.group_score*/D
 eco-paths:
 	@mkdir -p $(ECO_PATHS_DIR)
-	@nets=$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["gates_inserted"]))' $(ECO_BUILD)/eco/patch.json) \
-	    && test -n "$$nets" || { echo "eco-paths: no inserted gates in $(ECO_BUILD)/eco/patch.json"; exit 1; }; \
+	@replaced=$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["replaced"]))' $(ECO_BUILD)/eco/patch.json) \
+	    && test -n "$$replaced" || { echo "eco-paths: no replaced nets in $(ECO_BUILD)/eco/patch.json"; exit 1; }; \
+	spares=$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["new_nets"]))' $(ECO_BUILD)/eco/patch.json); \
 	for revision in $(BUILD) $(ECO_BUILD); do \
+	    nets="$$replaced"; [ $$revision = $(ECO_BUILD) ] && nets="$$replaced $$spares"; \
 	    for corner in slow fast; do \
 	        log=$(ECO_PATHS_DIR)/$$(basename $$revision)_$$corner.log; \
 	        PATH_CORNER=$$corner PATH_DB=$$revision/final/$(DESIGN).odb PATH_SPEF=$$revision/views/$(DESIGN)_$$corner.spef \
@@ -104,12 +107,13 @@ eco-paths:
 	done
 
 # PICTURE OF THE ECO'S CELLS
-# The routed ECO with every cell that the base lacks marked in red, over the
-# macros and a shade of the base's cells.
+# The routed ECO with the spares in yellow and every cell that the base lacks
+# or that the patch uses in red, over the macros and a shade of the base's
+# cells.
 .PHONY: eco-picture
 eco-picture:
 	@python3 scripts/eco_picture.py $(FINAL_DEF) $(ECO_FINAL_DEF) $(addprefix --lef ,$(MACRO_LEF)) \
-	    --out $(ECO_FINAL_DIR)/eco_cells.png
+	    --patch $(ECO_BUILD)/eco/patch.json --out $(ECO_FINAL_DIR)/eco_cells.png
 
 # ALWAYS-ON POWER
 # An estimate at one frame every 10 ms for each routed revision: the idle
@@ -155,3 +159,18 @@ arc-clear-check:
 	@grep '^arcclear: ' $(ARC_CLEAR_DIR)/arc_clear.log | grep -v ', cycle [0-9]*$$'
 
 CI_STEPS += arc-clear-check
+
+# SPARE CELL LIST
+# Written into doc/ for the integration notes, from the routed base and the
+# ECO's patch report.
+.PHONY: spare-list
+spare-list:
+	@python3 scripts/spare_list.py $(FINAL_DIR)/$(DESIGN).v $(FINAL_DEF) $(addprefix --liberty ,$(LIBERTY)) \
+	    --patch $(ECO_BUILD)/eco/patch.json --csv doc/spare_cells.csv --summary doc/spare_cells.rst
+
+# LAYERS OF THE STEPPING
+# The metal and via layers whose wiring differs between the routed base and
+# the routed ECO.
+.PHONY: eco-layers
+eco-layers:
+	@python3 scripts/eco_layers.py $(FINAL_DEF) $(ECO_FINAL_DEF)

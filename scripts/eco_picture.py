@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Draws where the ECO's cells went: the die, the macros, the base's standard
-cells as a density shade, and every cell that the ECO's DEF has and the
-base's lacks as a red mark. Writes a PNG with no library beyond the standard
-one."""
+cells as a density shade, every spare cell as a yellow mark, and every cell
+that the ECO's DEF has and the base's lacks, or that its patch report uses,
+as a red mark. Writes a PNG with no library beyond the standard one."""
 import argparse
+import json
 import re
 import struct
 import sys
@@ -59,6 +60,7 @@ def main():
     parser.add_argument("base", help="routed base DEF")
     parser.add_argument("eco", help="routed ECO DEF")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the macros' sizes")
+    parser.add_argument("--patch", help="patch report whose used spares are marked")
     parser.add_argument("--out", required=True)
     parser.add_argument("--scale", type=float, default=0.4, help="pixels per um")
     args = parser.parse_args()
@@ -103,13 +105,20 @@ def main():
     fill(0, 0, 0, height - 1, (200, 200, 200))
     fill(width - 1, 0, width - 1, height - 1, (200, 200, 200))
     # the ECO's cells
+    for name in eco:
+        if name.startswith("spare_"):
+            _, x, y = eco[name]
+            px, py = pixel(x, y)
+            fill(px - 1, py - 1, px + 1, py + 1, (230, 200, 40))
     added = [name for name, (master, _, _) in eco.items() if name not in base and not FILL.match(master)]
+    if args.patch:
+        added += [use["spare"] for use in json.loads(Path(args.patch).read_text())["used"]]
     for name in added:
         _, x, y = eco[name]
         px, py = pixel(x, y)
         fill(px - 2, py - 2, px + 2, py + 2, (240, 40, 40))
     write_png(args.out, width, height, pixels)
-    print(f"eco picture: {len(added)} added cells marked on {width} by {height} pixels in {args.out}")
+    print(f"eco picture: {len(added)} added or used cells marked on {width} by {height} pixels in {args.out}")
 
 
 if __name__ == "__main__":

@@ -11,24 +11,33 @@ build = "build/kws_decoder-eco"
 extra_rules = false
 
 # ECO CROSSING
+# The ECO's registers are spare flops of the base: CTRL[2] is
+# spare_ring_node_flop0 and the synchronizer's first stage
+# spare_crossing_core_flop2, as the patch report maps them.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.control[2]"]
-to = ["u_exempt_sync.first_stage"]
+from = ["spare_ring_node_flop0"]
+to = ["spare_crossing_core_flop2"]
 reason = "CTRL[2] is a level held in the ring node, taken into clk by a two-flop synchronizer and used only from pass start"
 
 # FROZEN AGAINST THE ROUTED BASE
-# The ECO keeps the base's ports, pin shapes and order, outline and clock
-# tree. The new registers join existing leaves, so they are new sinks of the
-# tree and are excepted by name.
+# The ECO is a metal-only change: the same cells in the same places, fill
+# included, with the base's ports, pin shapes and order, outline and clock
+# tree. Its new registers are spare flops that already sit on leaves of
+# their clocks.
 [frozen]
 start = "build/kws_decoder/final/kws_decoder.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_beam.exempt_pass$_DFFE_PP0P_", "u_exempt_sync.first_stage$_DFF_PP0_", "u_exempt_sync.second_stage$_DFF_PP0_", "u_ring_node.control[2]$_DFFE_PP0P_"]
-reason = "the four registers of the exemption are new sinks on existing clock leaves, as the ECO plan places them"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # ECO TARGETS
 [[goal]]
-figure = "eco_cells_added_or_moved"
-value = "cells_added + cells_moved"
-max = 250
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
