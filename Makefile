@@ -312,7 +312,7 @@ ECO_LIBERTY := $(LIBERTY)
 ECO_NETLIST_PATCH := eco/netlist_patch.py
 
 $(ECO_BUILD)/stamps/eco-patch.sha: $(FINAL) $(ECO_NETLIST) FORCE
-	$(call stamp,,$(FINAL_DIR)/$(DESIGN).v $(FINAL_DEF) $(ECO_NETLIST) $(ECO_NETLIST_PATCH) scripts/eco_spares.py scripts/eco_cones.py)
+	$(call stamp,,$(FINAL_DIR)/$(DESIGN).v $(FINAL_DEF) $(ECO_NETLIST) $(ECO_NETLIST_PATCH) scripts/eco_spares.py scripts/netlist_sim.py)
 
 $(ECO_BUILD)/stamps/eco.sha: $(ECO_PATCH) FORCE
 	$(call stamp,,$(ECO_PATCH) $(FINAL) $(CHAINS) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.tcl scripts/clock_report.tcl \

@@ -9,7 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-import eco_cones as cones  # noqa: E402
+import netlist_sim as sim  # noqa: E402
 
 SEEDS = (11, 12, 13)            # for the searches
 CHECK_SEEDS = (21, 22, 23)      # for the check against the new netlist
@@ -33,7 +33,7 @@ class Sig:
         return Sig(a ^ b for a, b in zip(self.words, other.words))
 
     def __invert__(self):
-        return Sig(a ^ cones.MASK for a in self.words)
+        return Sig(a ^ sim.MASK for a in self.words)
 
     def __eq__(self, other):
         return self.words == other.words
@@ -50,14 +50,14 @@ def nothing():
 
 
 def all_zero(bits):
-    result = Sig([cones.MASK] * len(SEEDS))
+    result = Sig([sim.MASK] * len(SEEDS))
     for bit in bits:
         result = result & ~bit
     return result
 
 
 def equals(bits, value):
-    result = Sig([cones.MASK] * len(SEEDS))
+    result = Sig([sim.MASK] * len(SEEDS))
     for index, bit in enumerate(bits):
         result = result & (bit if (value >> index) & 1 else ~bit)
     return result
@@ -68,7 +68,7 @@ def at_least_signed(left, right):
     words = []
     for seed in range(len(SEEDS)):
         word = 0
-        for pattern in range(cones.WIDTH):
+        for pattern in range(sim.WIDTH):
             def number(bits):
                 value = sum(((bit.words[seed] >> pattern) & 1) << index for index, bit in enumerate(bits))
                 return value - (1 << len(bits)) if value >> (len(bits) - 1) else value
@@ -88,9 +88,9 @@ class View:
         self.values = values
 
     def sig(self, net):
-        value = cones.constant(net)
+        value = sim.constant(net)
         if value is not None:
-            return Sig([cones.MASK if value else 0] * len(SEEDS))
+            return Sig([sim.MASK if value else 0] * len(SEEDS))
         return Sig(values[net] for values in self.values)
 
     def reg(self, name):
@@ -127,18 +127,18 @@ class Eco:
     at_least_signed = staticmethod(at_least_signed)
 
     def __init__(self, netlist_path, def_path, liberty_paths, reach):
-        self.liberty = cones.read_liberty(liberty_paths)
+        self.liberty = sim.read_liberty(liberty_paths)
         self.functions = {}
         for master, cell in self.liberty.items():
             for pin, facts in cell["pins"].items():
                 if facts["direction"] == "output" and facts["function"] and cell["kind"] == "logic":
-                    self.functions[(master, pin)] = cones.compile_function(facts["function"])
-        self.netlist = cones.Netlist(netlist_path, self.liberty)
-        self.pristine = cones.Netlist.__new__(cones.Netlist)
+                    self.functions[(master, pin)] = sim.compile_function(facts["function"])
+        self.netlist = sim.Netlist(netlist_path, self.liberty)
+        self.pristine = sim.Netlist.__new__(sim.Netlist)
         self.pristine.__dict__.update(self.netlist.__dict__)
         self.pristine.instances = {name: {"master": inst["master"], "pins": dict(inst["pins"])}
                                    for name, inst in self.netlist.instances.items()}
-        self.positions = cones.read_positions(def_path)
+        self.positions = sim.read_positions(def_path)
         self.reach = reach
         self.registers = {}
         for name in self.netlist.instances:
@@ -159,13 +159,13 @@ class Eco:
     def forced(self, bias, seed):
         forced = {}
         for name, value in (bias or {}).items():
-            forced[self.registers[name]] = cones.MASK if value else 0
+            forced[self.registers[name]] = sim.MASK if value else 0
         return forced
 
     def view(self, bias=None):
         key = tuple(sorted((bias or {}).items()))
         if key not in self.views:
-            self.views[key] = View(self, [cones.simulate(self.pristine, self.functions, seed, forced=self.forced(bias, seed))
+            self.views[key] = View(self, [sim.simulate(self.pristine, self.functions, seed, forced=self.forced(bias, seed))
                                           for seed in SEEDS])
         return self.views[key]
 
@@ -213,7 +213,7 @@ class Eco:
                 self.biases.append(bias)
         for form, function in forms:
             wanted = [function(view) for view in views]
-            if not any(4 * len(SEEDS) <= value.ones() <= (cones.WIDTH - 4) * len(SEEDS) for value in wanted):
+            if not any(4 * len(SEEDS) <= value.ones() <= (sim.WIDTH - 4) * len(SEEDS) for value in wanted):
                 raise SystemExit(f"eco: {label} ({form}) is nearly constant in every view")
             roots = self.roots(views, wanted)
             if len(roots) > 1:
@@ -342,15 +342,15 @@ class Eco:
 
 # CHECK AGAINST THE NEW NETLIST
 def compare(eco, new_path):
-    new = cones.Netlist(new_path, eco.liberty)
+    new = sim.Netlist(new_path, eco.liberty)
     mapped = {}
     for name, spare in eco.flops.items():
         instance = [inst for inst in new.instances if inst.split("$")[0] == name]
         if len(instance) != 1:
             raise SystemExit(f"eco: the new netlist has no register {name}")
         mapped[spare] = instance[0]
-    new_points = cones.endpoints(new)
-    base_points = cones.endpoints(eco.netlist)
+    new_points = sim.endpoints(new)
+    base_points = sim.endpoints(eco.netlist)
     for spare, instance in mapped.items():
         base_points[f"{instance}/D"] = eco.netlist.instances[spare]["pins"]["D"]
         base_points[f"{instance}/RESET_B"] = eco.netlist.instances[spare]["pins"]["RESET_B"]
@@ -360,12 +360,12 @@ def compare(eco, new_path):
     differ = []
     runs = [(bias, seed) for bias in [None] + eco.biases for seed in CHECK_SEEDS]
     for bias, seed in runs:
-        forced = {spare: cones.source_value(seed, f"{instance}:Q") for spare, instance in mapped.items()}
+        forced = {spare: sim.source_value(seed, f"{instance}:Q") for spare, instance in mapped.items()}
         forced.update(eco.forced(bias, seed))
-        patched = cones.simulate(eco.netlist, eco.functions, seed, forced=forced)
-        reference = cones.simulate(new, eco.functions, seed, forced=eco.forced(bias, seed))
+        patched = sim.simulate(eco.netlist, eco.functions, seed, forced=forced)
+        reference = sim.simulate(new, eco.functions, seed, forced=eco.forced(bias, seed))
         differ += [point for point in new_points
-                   if cones.value_of(patched, base_points[point]) != cones.value_of(reference, new_points[point])]
+                   if sim.value_of(patched, base_points[point]) != sim.value_of(reference, new_points[point])]
     return len(new_points), len(eco.biases) + 1, sorted(set(differ))
 
 
@@ -391,7 +391,7 @@ def main():
     loads = defaultdict(int)
     for inst in eco.netlist.instances.values():
         for pin, net in inst["pins"].items():
-            if eco.netlist.direction(inst["master"], pin) == "input" and cones.constant(net) is None:
+            if eco.netlist.direction(inst["master"], pin) == "input" and sim.constant(net) is None:
                 loads[net] += 1
     touched = {net for line in eco.commands if line.startswith("spare_pin") for net in [line.split("{")[-1].rstrip("}")]}
     over = sorted(net for net in touched if loads[net] > 8)
@@ -415,7 +415,7 @@ def main():
     for spare, label, distance in eco.used:
         print(f"eco: {label:40s} on {spare:28s} {distance:6.1f} um from its guide")
     print(f"eco: {len(eco.used)} spares used ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}); "
-          f"{points} endpoints of the new netlist match in {views} views of {len(CHECK_SEEDS)} x {cones.WIDTH} fresh random states")
+          f"{points} endpoints of the new netlist match in {views} views of {len(CHECK_SEEDS)} x {sim.WIDTH} fresh random states")
 
 
 if __name__ == "__main__":

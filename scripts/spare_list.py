@@ -9,7 +9,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-import eco_cones as cones  # noqa: E402
+import netlist_sim as sim  # noqa: E402
 
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 
@@ -41,8 +41,8 @@ def main():
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
 
-    netlist = cones.Netlist(args.netlist, cones.read_liberty(args.liberty))
-    positions = cones.read_positions(args.def_path)
+    netlist = sim.Netlist(args.netlist, sim.read_liberty(args.liberty))
+    positions = sim.read_positions(args.def_path)
     uses = {use["spare"]: use["use"] for use in json.loads(Path(args.patch).read_text())["used"]}
     spares = sorted(name for name in netlist.instances if name.startswith("spare_") and "_tie" not in name)
     if not spares:
