@@ -290,7 +290,11 @@ foreach {nets kind} [list $gated_nets full $gated_nets spare ring spare tap spar
     continue
   }
   set size [expr {$kind eq "spare" ? $spare_leaf_sinks : $leaf_sinks}]
-  clock_tree_synthesis -clk_nets $names -sink_clustering_size $size -max_skew $clock_max_skew
+  # The tree builder chose between buffer and inverter leaves from tree to
+  # tree, and a buffer leaf draws about 2.6 times an inverter leaf's power,
+  # so the leaves are inverters.
+  clock_tree_synthesis -clk_nets $names -sink_clustering_size $size -max_skew $clock_max_skew \
+    -sink_clustering_buffer sg13g2_inv_16
 }
 set tree_seconds [expr {[clock seconds] - $start}]
 
