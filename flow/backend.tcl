@@ -42,6 +42,7 @@ set route_hold_margin 0.15
 # ROUTING
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
+set antenna_routed_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SESSION

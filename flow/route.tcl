@@ -92,6 +92,16 @@ save_step antenna
 # DETAILED ROUTE
 set start [clock seconds]
 detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+
+# The sign-off counts a net's lower layers into the cumulative ratio where
+# this tool's check leaves some out (a macro address net passed here at 190
+# and failed there at 201), so a second round repairs the routed nets within
+# a margin of the limit, with bridges where it can, and the router then
+# cleans up after it.
+repair_antennas $antenna_cell -ratio_margin $antenna_routed_margin
+detailed_placement
+global_connect
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 set route_seconds [expr {[clock seconds] - $start}]
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 save_step $design
@@ -121,7 +131,7 @@ foreach line $steps {
   figure $report $line
 }
 figure $report "global route overflow $overflow tracks against the adjusted capacity, all within free tracks"
-figure $report "antenna faults $global_antennas on global routes, $antennas after detailed routing"
+figure $report "antenna faults $global_antennas on global routes, $antennas after detailed routing and its second repair"
 figure $report "router DRC markers $drc_markers"
 figure $report [format "run time %d s, threads %d" [expr {[clock seconds] - $stage_start}] $threads]
 close $report
