@@ -148,6 +148,7 @@ class Eco:
                      and self.netlist.kind(name) in ("flop", "logic") and "_tie" not in name}
         self.views = {}
         self.biases = []
+        self.copies = {}        # net: every net found to carry its value
         self.commands = []
         self.moves = []
         self.new_nets = []
@@ -194,6 +195,8 @@ class Eco:
         matches = [net for net in first if first[net] == wanted[0].words[0]
                    and all(view.sig(net) == value for view, value in zip(views, wanted))]
         found = set(matches)
+        for net in matches:
+            self.copies[net] = matches
         roots = []
         for net in matches:
             driver = self.netlist.driver.get(net)
@@ -254,6 +257,20 @@ class Eco:
         self.commands.append(f"eco_net {{{name}}}")
         return name
 
+    def load_count(self, net):
+        return sum(1 for inst in self.netlist.instances.values() for pin, pin_net in inst["pins"].items()
+                   if pin_net == net and self.netlist.direction(inst["master"], pin) == "input")
+
+    def with_room(self, net):
+        """The net, or a copy of its value that a buffer drives, with a load to spare under the limit of 8."""
+        if self.load_count(net) < 8:
+            return net
+        for copy in self.copies.get(net, []):
+            if copy != net and self.load_count(copy) < 8:
+                self.commands.append(f"# {net} has 8 loads; its copy {copy} takes the new one")
+                return copy
+        raise SystemExit(f"eco: net {net} has 8 loads and no copy of its value with room")
+
     def connect(self, inst, pin, net):
         self.netlist.instances[inst]["pins"][pin] = net
         self.commands.append(f"spare_pin {{{inst}}} {pin} {{{net}}}")
@@ -290,7 +307,7 @@ class Eco:
                         if load_net == replaces and load_pin == load[1]:
                             self.netlist.instances[load[0]]["pins"][load_pin] = net
         for pin, source in pins.items():
-            self.connect(spare, pin, source)
+            self.connect(spare, pin, self.with_room(source))
         self.connect(spare, output, net)
         self.used.append((spare, label, distance))
         return net
