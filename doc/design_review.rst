@@ -416,3 +416,119 @@ the fix is the text that closes it.
      - The flag (``image_pending``) is on the free clock in the crossing;
        listed among the free registers.
      - ``+test=core_reset``, ``+test=resets``
+
+Spare-cell review
+-----------------
+
+The spare-cell plan (the specification's spare cells and the metal-only ECO)
+was read against the requirements by a reviewer who had no part in it, while
+the first base with spares was being laid out. The reviewer also ran the
+patch script on copies against that base. The cases included a spare flop
+clocked between passes, a floating spare input, chain lengths in the scan
+shift test, a spare far from the loop, spare outputs in the logic check, a
+type with no free spare in reach, new flops joining leaves and chains in
+metal, and the dead base logic that release 1.1's ECO removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A cluster's cells went to the first row segment east of its site, so
+       106 of 410 spare cells stood 83 to 1,455 um away, the crossing's
+       clusters in the east, and the patch found no a21o or ``clk`` flop in
+       reach.
+     - serious
+     - Row segments are ranked by their distance from the site, and the
+       place stage fails when a cluster's centroid lies over 150 um from its
+       site (a site on a macro tier moves to the nearest rows) or a cell over
+       60 um from that centroid. The spare report gives both for each
+       cluster.
+     - place stage (``spares.txt``), run 24
+   * - S2
+     - Guide points averaged far drivers, so the exemption's mux2 and the
+       lanes' NAND gates had no spare within the loop's 120 um reach.
+     - serious
+     - A gate that takes over a net is guided by that net's loads, a gate
+       that feeds a flop by that flop, and the lanes' NAND gates by the
+       prune term that they hold. The spare table lists two a21o.
+     - ``make eco-patch``, run 24
+   * - S3
+     - The ECO's crossing entry named ``u_ring_node.control[2]`` and
+       ``u_exempt_sync.first_stage``, which a metal-only ECO never creates,
+       so the crossings check would fail.
+     - serious
+     - The entry names the spare flops that carry the two registers, as the
+       patch report maps them.
+     - crossings in the ECO's sign-off, run 24
+   * - S4
+     - Nets found by random-state signatures are not proved, and the
+       patch's own check reused the searches' states, so a near-miss net
+       (a write to address 0 of any node) could pass both.
+     - medium
+     - The check runs under fresh states, in every biased view, and the
+       write decode is searched with the node and kind bits held. The proof
+       is the sign-off equivalence of the routed ECO netlist against the
+       patched RTL's netlist and the RTL, which a wrong net fails.
+     - ``equiv`` and ``rtl`` in the ECO's sign-off, run 24
+   * - S5
+     - New long nets end on single small spare inputs, and a metal-only ECO
+       can add no diode.
+     - medium
+     - None needed here: the ECO stage and the sign-off find no antenna
+       fault. A later patch that meets one must hop layers; the base has no
+       spare diode (listed open).
+     - ECO stage antenna check and ``antenna`` in the ECO's sign-off, run 24
+   * - S6
+     - Only two spare flops were on the free ``clk`` and the exemption takes
+       both. Units with two gates have spare flops behind one only, and a
+       flop moved to another leaf changes the frozen clock tree.
+     - medium
+     - The crossing's ``clk`` side now has four. A flop for another gate is
+       moved to a leaf of that gate in metal, which the frozen clock tree
+       check names; that ECO then lists the flop under its ``except``.
+     - spare report, run 24
+   * - S7
+     - The ECO stage reported timing but failed on nothing, and a spare
+       cannot be resized afterwards.
+     - medium
+     - The stage fails on negative setup or hold at either corner after
+       routing, and ``make eco-paths`` reports the paths through the spares
+       and into the beam loop's registers.
+     - ECO stage, ``make eco-paths``, run 24
+   * - S8
+     - The metal-only claim rests on the DEF's cells, not on the masks.
+     - medium
+     - Not taken. The sign-off's ``base_layers`` item (the same cells in
+       the same places, fill included) is the check of a metal-only change,
+       and the project writes no check of its own for it.
+     - ``frozen`` in the ECO's sign-off, run 24
+   * - S9
+     - 410 cells in the base serve no function.
+     - medium
+     - The spares are the release's purpose: the stepping reuses every
+       front-end mask. Their cost is stated in the specification.
+     - spare report, run 24
+   * - S10
+     - Lane and DMA spares took a reference register without a reset, so
+       their ``RESET_B`` was tied high and ``Q`` unknown until a gate opened.
+     - minor
+     - The reference register must have a reset.
+     - four-state reset check on the routed base, run 24
+   * - S11
+     - The two ``clk`` spares were not next to each other in their chain.
+     - minor
+     - A cluster's spare flops stay next to each other in one chain. Their
+       leaf is the tree builder's, and their hold is timed.
+     - chain list, scan shift on the routed ECO, run 24
+   * - S12
+     - The beam region's spares are not members of its placement group.
+     - minor
+     - Not changed: they are FIRM, and the region's fill counts every cell
+       whose centre lies in it, spares included.
+     - floorplan check, run 24

@@ -315,6 +315,131 @@ spare.
   runs east-west beside the beam region and crosses the lanes' north-south
   buses.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells, so that the end-detection exemption and any
+later fix can be made in the metal and via layers alone, with every front-end
+mask of the base reused. The spares are placed in clusters. A cluster holds
+one gate of each type below, the tie cells for their inputs and, outside the
+beam region, two spare scan flip-flops.
+
+============================= ======================================================
+Cell                          Why this type and drive
+============================= ======================================================
+``sg13g2_inv_2``              polarity of any net, and the second half of an AND or
+                              OR made from a NAND or NOR
+``sg13g2_nand2_2``,           the two-input terms. The beam loop's prune term is
+``sg13g2_and2_2``,            held by an AND on the one-cycle loop, so the two-input
+``sg13g2_nor2_2``,            gates carry drive 2
+``sg13g2_or2_2``
+``sg13g2_nand3_1``,           three- and four-input terms and address decodes
+``sg13g2_and3_2``,
+``sg13g2_nor3_2``,
+``sg13g2_nor4_1``
+``sg13g2_a21o_2``,            an OR into an existing net and a term held low, each
+``sg13g2_o21ai_1``            in one cell
+``sg13g2_mux2_2``             a register's load enable
+``sg13g2_xnor2_1``            compares and parity
+``sg13g2_sdfrbpq_1``          a new register, the design's own scan flop with reset
+``sg13g2_tielo``              holds the spare inputs low, at most eight each
+============================= ======================================================
+
+The exemption's own patch, mapped onto these types, needs 16 gates and four
+flip-flops:
+
+============================================ ==========================================
+Change                                       Spares
+============================================ ==========================================
+``CTRL[2]`` and its write                    a flop on the register-file gate, a mux2
+                                             selected by the existing write of CTRL
+``CTRL[2]`` on a ring read of CTRL           an and2 (read taken, address is CTRL) and
+                                             an a21o into the word register's next value
+``CTRL[2]`` in the register image            a nor4 and a nor3 (image address is CTRL),
+                                             an and3, and an a21o into the image side of
+                                             the FIFO entry's bit 2, held off by a ring
+                                             push
+``u_exempt_sync``                            two flops on the free ``clk``
+``exempt_pass``                              a flop on the beam loop's gate and a mux2
+                                             selected by the pass start
+each of lanes 1 to 4                         a nand2 (nand3 where the base net is "not
+                                             surviving") and an and2 that holds the
+                                             base's "not above T" low for a final arc
+============================================ ==========================================
+
+Beyond that, every unit gets a share for changes not yet known: one cluster
+each for the score intake, the sequencer, the history store, the confidence
+unit, the detection queue, the ring node, both sides of the crossing, both
+DMA stages and each of the five lanes' logic, and the beam region one more
+with flops. The beam region also gets one cluster without flops at each
+lane's prune term, which is where a fix to the prune rule lands. The
+crossing's ``clk`` side has four flops, two more than the exemption's
+synchronizer takes. That is 21 clusters, 273 gates, 34 flip-flops and 105
+tie cells.
+
+Sites. The place stage inserts the clusters after the first global
+placement, at the centroid of what each one serves, and holds them there:
+
+- the five prune-term clusters at the centroid of the loads of each lane's
+  ``carry_valid`` register inside the beam region, where the survive, take
+  and win terms are built;
+- the beam cluster at the centroid of the beam loop's registers;
+- the confidence, ring node, sequencer, intake, history, detection, DMA and
+  lane clusters at the centroid of their unit's registers;
+- the crossing's two clusters at the centroid of its ``clk`` side (read
+  pointer and write pointer synchronizer) and of its ``ring_clk`` side
+  (write pointer and register image).
+
+Each cell of a cluster goes on a legal site of the row segments nearest its
+site, with a gap of its own width after it, in a band 40 um wide. A site
+that falls on a macro tier (the intake's and lane 3's) moves to the nearest
+rows, about 100 um away. The place stage fails if a cluster's centroid lies
+over 150 um from its site or a cell over 60 um from that centroid. The cells
+are FIRM, so the later placement steps legalize the logic around them and never
+move them, and the gates and tie cells are marked do-not-touch so that repair
+neither sizes nor removes them.
+
+Inputs and outputs. Every gate input and every spare flop's ``D`` is tied
+low through the cluster's own tie cells. Outputs are left unconnected. A
+tied gate has a constant output that nothing reads, and signoff takes such
+spares without an entry.
+
+Clock and scan. A spare flop's ``CLK`` and ``RESET_B`` go to the nets of a
+reference register of its unit that has a reset, behind the unit's clock
+gate where there is one. The gate opens only when its unit works, so these spares cost nothing
+in idle. The crossing's ``clk`` side spares are on the free ``clk`` and its
+``ring_clk`` side on the free ``ring_clk``, since a synchronizer made from
+them must see every edge. The spares are stitched into the scan chains of
+their clock like every other flop, and are tested by every scan shift run. A
+spare never ends a chain, because it may later become a synchronizer's first
+stage. A cluster's flops stay next to each other in their chain, so two of
+them can become a synchronizer's stages. The six free-clock spares are the
+only always-on cost of the flops.
+
+ECO mapping. The ECO's netlist patch is written gate by gate in spare types.
+The patch script finds each base net that the patch reads or replaces by its
+values over random register states. A rare decode (a ring address) is also
+searched with some register bits held, and a net must match in every such
+view. The script then checks the patched base against the new netlist under
+fresh random states, and the ECO's equivalence check proves the result. For
+each new gate it takes the nearest free spare of that type to a guide point:
+the loads of the net that the gate takes over, the flop that it feeds, or
+else the centroid of its drivers. The reach is 120 um for the beam loop's
+gates (about 0.15 ns of wire on the loop) and 300 um elsewhere. For each new
+register it takes the nearest free spare flop whose clock comes from the same
+gate or port as the register named in the patch, and moves its ``RESET_B``
+to the right reset where that differs. When no spare of a type is in reach
+the script stops and names the gate. The patch is then rewritten in the
+types that remain near the site (an and2 as a nand2 and an inv, an or2 as a
+nor2 and an inv, a mux2 as two nand2 and an o21ai), or a flop of another
+clock is moved to a nearby leaf of the right clock, which the frozen clock
+tree check then names as a changed sink.
+
+Cost. The spares take 6,236 um2, 0.78% of the cell area, and raise the
+utilization from 51.13% to 51.27% of the core (place stage, run 24). Their
+leakage at the typical corner is about 79 nW by the kit's Liberty. The always-on and
+workload figures of release 1.2 are in the project README.
+
 Pins and power
 ~~~~~~~~~~~~~~
 
@@ -339,8 +464,8 @@ splits to the four quadrants, the north centre and the beam region. The macros
 are clocked about 0.4 ns ahead of the registers around them. ``ring_clk`` stays
 in the south centre with its few hundred registers. The leaves of the beam
 loop's gate, of the ``ring_clk`` gates and of every free area tree keep no
-more than seven sinks, so that the ECO's new flip-flops can join them under
-the kit's fanout limit of eight.
+more than seven sinks, so that a spare flop can be moved onto a leaf of
+another clock in metal under the kit's fanout limit of eight.
 
 Clocks and resets
 -----------------
@@ -587,35 +712,38 @@ ring reset alone                  the bit clears at once, and the pass that star
 Implementation
 ~~~~~~~~~~~~~~
 
-The ECO is a scripted stage on the routed base database, not a new layout.
+The ECO is a metal-only change, made by a scripted stage on the routed base
+database. No cell is added, removed, moved or resized, fill included, so the
+stepping reuses every front-end mask of the base.
 
-- The patched RTL is synthesized with the base script. The registers whose
-  next state differs from the base netlist are found by comparing the two
-  netlists, and only the gates of their fan-in cones that the base does not
-  already compute are copied into the database. A gate counts as already
-  computed when a net of the base has the same values over random cycles of
-  both netlists, and the equivalence check against the new netlist proves the
-  result at the end.
-- The new registers are ``u_ring_node.control[2]``, the two stages of
-  ``u_exempt_sync`` and ``u_beam.exempt_pass``, each a scan flip-flop of the
-  kit. ``control[2]`` joins a leaf of the ring node's gated register-file
-  clock beside the other CTRL bits, the synchronizer a free ``clk`` leaf
-  near the ring node (it must see every edge) and ``exempt_pass`` a leaf of
-  the beam loop's gated clock. No leaf goes above eight sinks and no
-  clock buffer is added.
-- Each new register is stitched into a chain of its own clock, between two
-  existing flip-flops, so no chain ends on the synchronizer's first stage.
-- New cells are placed from the saved placement with every base cell locked,
-  following the guided incremental placement of the reference chapter
-  (Chapter 7, Experimental Results): the saved placement guides the new
-  cells, which go to free sites beside their fan-in, and nothing else moves.
-  Fill cells are removed only where a new cell goes.
+- The patched RTL is synthesized with the base script. That netlist is the
+  reference of the ECO's function, and the equivalence check proves the
+  routed ECO netlist against it.
+- The netlist patch (``eco/netlist_patch.py``) is written by hand from the RTL
+  patch, gate by gate in spare types, as the table of the spare cells gives.
+  It reads and replaces base nets, which the patch script finds by their
+  values over random register states. A replaced net keeps its driver, and
+  its loads move to the spare that now drives them. No base logic becomes
+  dead, so none is removed. Before it writes anything, the script checks
+  every register input, gate enable and output of the patched base against
+  the new netlist under 12,288 random states.
+- The new registers are the spare flops that the script picks: one on the
+  register file's gate in the ring node for ``control[2]``, two on the free
+  ``clk`` at the crossing for ``u_exempt_sync``, and one on the beam loop's
+  gate for ``exempt_pass``. Each already sits on a leaf of its clock and in a
+  scan chain of that clock, so the ECO changes neither the clock tree nor the
+  chains. The synchronizer's spares take the core reset in metal.
 - The changed nets have their wires removed, global routing runs
-  incrementally, and detailed routing follows. Timing is repaired only on the
-  new cells and nets. The budget is 250 cells added or moved in all.
-- The clock tree, the macros and the DMA pipeline's flip-flops keep their
-  cells, masters and places, which the ECO's own sign-off configuration
-  checks against the base database.
+  incrementally, and detailed routing follows. There is no timing repair,
+  since a spare's drive cannot change in metal. This takes the guided
+  methodology of the reference chapter on incremental placement (Chapter 7,
+  Experimental Results, section 7.2.4, where only the changed part of a
+  design is processed and the rest keeps its saved placement) to its limit:
+  the saved placement is kept whole, and only the changed nets' routing is
+  redone.
+- The ECO's sign-off configuration holds the ECO to the routed base: the same
+  cells in the same places (fill too), ports, pin shapes and order, outline
+  and the clock tree, with no cell added, moved or resized.
 
 Verification
 ~~~~~~~~~~~~
