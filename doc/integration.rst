@@ -5,8 +5,9 @@ Integration notes
 (core 2,977.44 by 1,489.32 um) and is delivered as GDS, an abstract LEF, a
 netlist, Liberty and SPEF for each corner, and SDC. These notes give what the
 chip needs to place it, connect it and time it. Every figure is from the
-release 1.1 layout of run 18 unless another source is named; release 1.0's
-figures were from run 5 (commit 81fea78).
+release 1.2 layout of run 24 unless another source is named; release 1.1's
+were from run 18 and release 1.0's from run 5 (commit 81fea78). Release 1.2
+kept the outline, the pins and the supply straps of release 1.1.
 
 Coordinates are in um from the south-west corner of the block in its
 delivered orientation (R0).
@@ -110,13 +111,14 @@ fill has to be drawn on the merged GDS, not from the abstract.
 
 Timing was closed without fill capacitance. The SPEF of the views and of
 sign-off has none, and we have not timed the block with fill. The margin left
-for it (run 18) is:
+for it (run 24) is:
 
-- setup +1.074 ns at the slow corner (func mode), about 12% of the 8.695 ns
-  period, on the history word (seed plus total) into the history memory's
-  data register; release 1.0 had +0.776 ns on a token read
-- hold +0.090 ns at the fast corner, on a token memory data input of lane 2;
-  release 1.0 had +0.073 ns on an arc memory input of lane 3
+- setup +0.910 ns at the slow corner (func mode), about 10% of the 8.695 ns
+  period, on the ``score_valid`` input into the enable of the sequencer's
+  pass gate; release 1.1 had +1.074 ns on the history word and release 1.0
+  +0.776 ns on a token read
+- hold +0.107 ns at the fast corner, on a token memory data input of lane 1;
+  release 1.1 had +0.090 ns and release 1.0 +0.073 ns, both on memory inputs
 
 The hold margin is small. The macros are clocked about 0.4 ns ahead of their
 registers, and fill on the clock and macro input nets can move that, so the
@@ -154,8 +156,8 @@ reference as the block. Shift mode has no written view. It is
 ``constraints/shift.sdc``, which needs the sign-off installation's SDC helper
 for its mean-arrival reference.
 
-The views' own sessions report setup +0.632 ns (slow) and hold +0.034 ns
-(fast), against +1.074 ns and +0.090 ns in sign-off (run 18). The difference
+The views' own sessions report setup +0.727 ns (slow) and hold +0.017 ns
+(fast), against +0.910 ns and +0.107 ns in sign-off (run 24). The difference
 is the driving cell and sign-off's own extraction, and the sign-off figures
 are the ones that bind.
 
@@ -165,18 +167,23 @@ Clock arrival
 Every budget counts from the mean clock arrival at the block's port
 registers, as the chip's budgets do. The chip's tree must therefore balance
 its own leaves against those registers, which means taking the ``clk`` and
-``ring_clk`` pins as sinks with the block's mean insertion delay (run 18; release 1.0's was
-0.2 ns shorter on ``clk`` and 0.4 ns on ``ring_clk``, before the gates):
+``ring_clk`` pins as sinks with the block's mean insertion delay (run 24;
+release 1.1's was within 0.01 ns on ``clk`` and 0.26 ns shorter on
+``ring_clk``; release 1.0's 0.2 ns shorter on ``clk`` and 0.4 ns on
+``ring_clk``, before the gates):
 
 ========== ======= ======= =======
 Clock      Slow    Typical Fast
 ========== ======= ======= =======
-clk        2.277   1.468   1.011
-ring_clk   1.262   0.805   0.543
+clk        2.281   1.471   1.014
+ring_clk   1.525   0.982   0.670
 ========== ======= ======= =======
 
-Delays are in ns. At the slow corner the ``clk`` skew is 0.249 ns and the
-port registers lie within 0.127 ns of the mean.
+Delays are in ns, as the sign-off command measures them. At the slow corner
+the ``clk`` skew is 0.386 ns and the port registers lie within 0.219 ns of
+the mean by its measure. The project's clock report, which measures each
+port register against the mean of all the block's registers, gives
+0.076 ns.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -239,8 +246,8 @@ The chip runs the decoder with one frame every 10 ms, so it is idle for
 almost all of the time. The average power at that rate is an estimate, built
 from the sign-off power check's workload run and from the project's idle run
 (``make always-on``, after ``make signoff``). Neither is a run of the
-sign-off command at that frame rate. The figures below are run 18's (the
-release 1.1 layouts); release 1.0's are beside them.
+sign-off command at that frame rate. The figures below are run 24's (the
+release 1.2 layouts); release 1.1's are beside them.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
@@ -255,22 +262,22 @@ cycles (147.6 us). The longest interval between frame starts is 292 cycles
 
 ==================== ========== ========== =========== ===========
 Group                Workload   Workload   Idle        Idle
-                     1.1        1.0        1.1         1.0
+                     1.2        1.1        1.2         1.1
 ==================== ========== ========== =========== ===========
-Clock network        15.289     21.004     2.243       11.947
-Sequential           15.689     31.367     0.334       20.514
-Combinational        2.700      3.055      0.004       0.004
-Macros               16.776     16.777     0.003       0.003
-Total                50.455     72.203     2.585       32.469
+Clock network        15.208     15.289     2.554       2.243
+Sequential           15.818     15.689     0.356       0.334
+Combinational        2.732      2.700      0.005       0.004
+Macros               16.776     16.776     0.003       0.003
+Total                50.534     50.455     2.917       2.585
 ==================== ========== ========== =========== ===========
 
 Figures are in mW, base revision. The workload columns are the sign-off
-check's (run 18 and run 13); release 1.1 spends 27,994.7 nJ over the run,
+check's (run 24 and run 18); release 1.2 spends 28,038.4 nJ over the run,
 with 0.015 mW of leakage. The idle columns are ``make always-on`` on run
-18's and run 13's routed bases. The ECO revision gives 50.479 mW on the
-workload and 2.597 mW idle. The workload power fell by a third because the
-confidence queue, the sequencer's registers, the detection queue and the
-DMA stages are now clocked only when they take data.
+24's and run 18's routed bases. The ECO revision gives 50.536 mW on the
+workload and 2.918 mW idle. Release 1.0 gave 72.2 mW on the workload and
+32.5 mW idle; release 1.1 cut both by clocking each unit only when it takes
+data.
 
 Idle
 ~~~~
@@ -290,9 +297,10 @@ tables (2.46 against 5.02 uW for one ``sg13g2_sdfrbpq_1`` on the free clock,
 where the tables give about 0.043 pJ a cycle, 4.9 uW at 115 MHz).
 
 Eighteen clock gates (``sg13g2_slgcp_1``; the specification's clocking
-section lists them) stop every unit between passes. In idle 131 of the 7,975
-flops see a clock edge (133 of 7,979 in the ECO revision), against 5,300 in
-release 1.0:
+section lists them) stop every unit between passes. In idle 137 of the
+8,009 flops see a clock edge in release 1.2, in the base and the ECO alike:
+release 1.1's 131 and the six spare flops on the free clocks of the
+crossing. Release 1.0 clocked 5,300. By unit, release 1.1 and 1.0:
 
 =========================================== ========== ==========
 Unit                                        Clocked    Clocked
@@ -312,11 +320,13 @@ five lanes                                  0          155
 beam loop                                   0          0
 =========================================== ========== ==========
 
-What is left is the free clock tree: 2.24 of the 2.59 mW. The trunk, the
-area branches and their delay buffers (75 cells) draw 1.36 mW, of which the
-memories' branches, which stay on the free clock, about 0.6 mW; the tree
-builder's cells below the taps draw 0.85 mW, and the 18 gates 0.03 mW
-(an instance report of the same idle run). The macros draw 0.003 mW, their
+What is left is the free clock tree: 2.55 of the 2.92 mW in release 1.2.
+The trunk, the area branches and their delay buffers (77 cells) draw
+1.39 mW, of which the memories' branches, which stay on the free clock,
+about 0.6 mW; the tree builder's cells below the taps draw 1.14 mW, and the
+18 gates 0.03 mW (an instance report of the same idle run). In release 1.1
+the tree builder's cells drew 0.85 mW; its inverter leaves of release 1.2
+come with a deeper tree above them. The macros draw 0.003 mW, their
 leakage, since the kit's memory Liberty gives no clock power with every
 enable off. The DMA figure is for a still bus, so the chip's own DMA traffic
 adds to it.
@@ -342,13 +352,14 @@ Average at one frame every 10 ms
 
 The energy of one frame is bounded from above by giving all of the
 workload's energy above the idle floor to its 60 frames (``make always-on``,
-``scripts/always_on.py``, run 18's sign-off reports):
+``scripts/always_on.py``, run 24's sign-off reports):
 
-- the energy above idle is 27,994.7 nJ - 2.585 mW x 554.8 us = 26,561 nJ
-- a frame then costs at most 26,561 nJ / 60 = 443 nJ, because the graph load
+- the energy above idle is 28,038.4 nJ - 2.917 mW x 554.8 us = 26,420 nJ
+- a frame then costs at most 26,420 nJ / 60 = 440 nJ, because the graph load
   also spends energy above idle that we could not separate
-- the average is 2.585 mW + 443 nJ / 10 ms = 2.585 + 0.044 mW, about
-  2.63 mW (the ECO revision: 2.64 mW); release 1.0 gave 32.5 mW
+- the average is 2.917 mW + 440 nJ / 10 ms = 2.917 + 0.044 mW, about
+  2.96 mW in both revisions; release 1.1 gave 2.63 mW and release 1.0
+  32.5 mW
 
 The assumptions are these:
 
@@ -364,7 +375,7 @@ The assumptions are these:
 - leakage is the typical corner's 0.015 mW. We have not computed it at
   125 C
 
-A chip budget can take 2.64 mW for the block at one frame every 10 ms. It is
+A chip budget can take 2.96 mW for the block at one frame every 10 ms. It is
 a typical-corner figure for a still DMA bus, so the chip adds its own margin
 for the corner, for leakage at 125 C and for its DMA traffic. Gating the
 memories' clock branches would take off about another 0.6 mW.
@@ -372,22 +383,25 @@ memories' clock branches would take off about another 0.6 mW.
 Test
 ----
 
-Every register is on one of eight scan chains, and the ``ring_clk``
+Every register, spares included, is on one of eight scan chains, and the ``ring_clk``
 registers are on chains 6 and 7. ``scan_mode`` must be high in every test
 mode, where it bypasses the reset synchronizers so that the resets are
 controlled from their pins. ``scan_en`` opens every clock gate, and each
 ``scan_out`` is held low while ``scan_en`` is low. Shift runs at 20 MHz on
 both clocks. The layout writes the chain order (``scan_chains.txt`` in the
 placement folder), and ``make scan-sim`` passed a pattern through all eight
-chains of the routed netlist (run 18; every clock gate is open while ``scan_en`` is high). The SRAMs' BIST ports are tied off, so
+chains of the routed netlist (run 24; every clock gate is open while
+``scan_en`` is high). The chains hold the 34 spare flops as well, each next
+to its cluster's others and none at a chain's end. The SRAMs' BIST ports are tied off, so
 the macros are tested only through their functional ports.
 
 The ECO revision
 ----------------
 
-The next stepping adds the end-detection exemption (``CTRL[2]``). It is built
-by a scripted stage on the routed base database, so the chip sees the same
-block with the following changes:
+The next stepping adds the end-detection exemption (``CTRL[2]``). From
+release 1.2 it is a metal-only change: the ECO rewires spare cells that the
+base already carries, so the stepping reuses every front-end mask of the base
+and the chip sees the same block with the following changes:
 
 ============ =========================================================================
 Area         Change from the base revision
@@ -398,28 +412,67 @@ Registers    ``CTRL[2]`` (``end_exempt``) at 0x000, reset 0 with the ring half,
              read back, and sent in the register image. With it clear the block
              behaves as the base, cycle for cycle. A write counts from the next
              pass start
-Flops        four new scan flops: ``u_ring_node.control[2]`` on a ``ring_clk``
-             chain behind the ring node's gate, the two stages of ``u_exempt_sync`` and ``u_beam.exempt_pass``
-             on ``clk`` chains. Chain lengths and the chain order change
+Flops        four spare scan flops take the new registers: ``u_ring_node.control[2]``
+             on ``spare_ring_node_flop0`` (ring node's register file gate), the two
+             stages of ``u_exempt_sync`` on ``spare_crossing_core_flop2`` and
+             ``flop0`` (free ``clk``), and ``u_beam.exempt_pass`` on
+             ``spare_beam_flop0`` (beam loop's gate). They were already on their
+             clocks and chains, so chain lengths and order are the base's
 Timing       one new crossing from ``ring_clk`` to ``clk`` through the two-flop
              synchronizer. The constraints and port budgets are the base
              revision's, and the beam loop's prune term gains the exemption
-Layout       at most 250 cells added or moved, placed beside their fan-in with
-             every base cell locked. The clock tree, the macros and the DMA flops
-             keep their cells and places. Fill cells go only where a new cell
-             goes, and only the changed nets are routed again
+Layout       no cell added, removed, moved or resized, fill included. Only the
+             nets that the patch touches are routed again
 Views        new GDS, netlist, Liberty, SPEF and SDC, which the chip must take.
-             The LEF keeps its outline, pins and straps
+             The LEF is the base's
 ============ =========================================================================
 
-In release 1.1 the ECO revision passed sign-off in run 18, rebuilt by the
-same stage on the release 1.1 base. Its setup slack is +0.536 ns at the slow
-corner against the base's +1.074 ns: the worst path now runs through seven of
-the ECO's gates in lane 4's group comparison into ``u_beam.group_start``,
-which the stage leaves at the sizes synthesis gave them. Hold is the base's
-+0.090 ns at the fast corner, the static drop 0.106% on each rail, and the
-workload power 50.5 mW. It adds 169 cells (4 flops, 14 fanout buffers, 151
-logic cells), moves and resizes none, and removes 72 base cells whose logic
-the change made dead, for 46,740 placed cells. In release 1.0 (run 12,
-commit 20171b9) it added 149 cells and had the base's slack to the
-picosecond (+0.776 ns, hold +0.073 ns).
+In release 1.2 the ECO revision passed sign-off in run 24 with the base's
+timing to the picosecond: setup +0.910 ns at the slow corner and hold
++0.107 ns at the fast corner. Each keyword lane's prune term now passes one
+spare ``sg13g2_and2_2``, which leaves it +1.228 to +1.878 ns. The static
+drop is 0.066% on each rail and the workload power 50.536 mW. In release 1.1
+the ECO added 169 cells and had +0.536 ns of setup.
+
+Layers of the stepping
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-layers`` compares the wiring of the routed base and ECO
+databases' DEFs, net by net and layer by layer. The stepping changes
+Metal2 to Metal5 and Via1 to Via4. Metal1, TopVia1, TopMetal1 and every
+front-end layer stay the base's, since no cell changes and the new wires
+reach the spares' pins through Via1 (run 24):
+
+========= ============= ======= =====  ============
+Layer     Base shapes   Removed Added  Nets changed
+========= ============= ======= =====  ============
+Metal1    598           0       0      0
+Via1      171,558       61      77     62
+Metal2    231,164       195     231    64
+Via2      162,730       122     191    63
+Metal3    134,927       120     245    63
+Via3      45,558        15      100    36
+Metal4    38,504        13      166    36
+Via4      39,353        6       74     20
+Metal5    34,299        5       65     20
+TopVia1   14,124        0       0      0
+TopMetal1 79            0       0      0
+========= ============= ======= =====  ============
+
+The ECO stage touched 62 nets: 16 new ones, and 46 base nets whose wires it
+removed and routed again (the patch's nets and the spares' tie nets). The
+router moved the wires of two neighbouring nets as well. A shape is a wire
+segment or a via of the DEF.
+
+Spare cells
+~~~~~~~~~~~
+
+The base carries 21 clusters of spare cells for later metal-only changes,
+placed as the specification's floorplan section plans them. Each cluster
+holds one gate of each of 13 types with inputs tied low through its own tie
+cells, and most hold two spare scan flops on the clock and reset of a
+register of their unit. ``doc/spare_cells.rst`` lists them by type and
+cluster with their use, and ``doc/spare_cells.csv`` every cell with its
+place, clock and reset. Both are written by ``make spare-list`` from the
+routed base and the ECO's patch report. A later change takes the free
+spares nearest its site, as ``eco/netlist_patch.py`` does for the exemption.
