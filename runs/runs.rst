@@ -74,15 +74,27 @@ Records
   fb117fa (release 1.1), both revisions, DEFs byte-identical to run 18's
 - run20-deck.txt, run21-eco-deck.txt: the kit's whole DRC deck on release
   1.1's base and ECO GDS
+- run22-setup-trace.rst: release 1.1's setup gain over release 1.0 traced
+  to the size of one token read-data buffer
+- run23-beam-hold.rst: the beam region's hold buffers, caused by the lanes'
+  and the beam loop's clock paths parting at the trunk, and the beam loop's
+  lead that removes them
+- run24-spares.rst, run24-eco-paths.txt, run24-eco-layers.txt: release 1.2,
+  the base with spare cells and the ECO as a metal-only change, both signed
+  off and recorded; the paths through the spares and the changed layers
+- run25-release.txt: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh
+  clone of commit 2a0389d (release 1.2), both revisions
+- run26-deck.txt, run27-eco-deck.txt: the kit's whole DRC deck on release
+  1.2's base and ECO GDS
 - loop-closure.rst: how the beam loop met the clock in each revision
-- eco-cells.png: the ECO's 169 cells of release 1.1 in red over the macros
-  (blue) and a shade of the base's cells, drawn by ``make eco-picture``
-  (``scripts/eco_picture.py``) from run 18's DEFs. About fifteen stand in and
-  beside the beam region at the centre (the prune term and ``exempt_pass``), the rest
-  by the ring node and the configuration crossing in the south (release
-  1.0's 149 cells of run 12 lay the same way)
+- eco-cells.png: release 1.2's ECO over the macros (blue) and a shade of the
+  base's cells: every spare cell in yellow and the 20 spares that the ECO
+  uses in red, drawn by ``make eco-picture`` (``scripts/eco_picture.py``)
+  from run 24's DEFs. Ten stand in the beam region at the centre (the four
+  lanes' prune terms and ``exempt_pass``), the rest by the ring node and the
+  configuration crossing in the south
 - signoff.csv: the main figures of both revisions, written by the sign-off
-  command's ``--record`` in run 18 (release 1.0's were runs 5, 8 and 12),
-  against which later runs are compared
-- layout.png: the routed base of run 18 (release 1.1), drawn by
-  ``scripts/layout_picture.tcl`` with ``PICTURE_RESOLUTION=3.75``
+  command's ``--record`` in run 24 (release 1.1's were run 18's, release
+  1.0's runs 5, 8 and 12), against which later runs are compared
+- layout.png: the routed base of run 24 (release 1.2), drawn by
+  ``scripts/layout_picture.tcl`` at its default resolution
