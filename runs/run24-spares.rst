@@ -45,19 +45,35 @@ held), mapped the gates onto the nearest free spares and checked all 19,476
 register inputs, gate enables and outputs of the patched base against the
 new netlist under 3 views of 12,288 fresh random states. It used 20 spares:
 
-================================ ====================================== ===========
-Use                              Spare                                  From guide
-================================ ====================================== ===========
-``u_ring_node.control[2]``       ``spare_ring_node_flop0``              76 um
-``u_exempt_sync`` stages         ``spare_crossing_core_flop2``, ``flop0`` 25, 29 um
-``u_beam.exempt_pass``           ``spare_beam_flop0``                   205 um
-CTRL write, exemption load       ``mux2_2`` of ring node and beam        27 um each
-ring read of CTRL                ``and2_2``, ``a21o_2`` of ring node     62 to 78 um
-image side of entry bit 2        ``nor4_1``, ``a21o_2`` of crossing ring; 7 to 159 um
-                                 ``nor3_2``, ``and3_2`` of ring node
-lanes 1 to 4 prune terms         ``nand2_2`` (``nand3_1`` in lane 4) and 19 to 86 um
-                                 ``and2_2`` of the beam clusters
-================================ ====================================== ===========
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Spares
+     - From guide
+   * - ``u_ring_node.control[2]``
+     - ``spare_ring_node_flop0``
+     - 76 um
+   * - ``u_exempt_sync`` stages
+     - ``spare_crossing_core_flop2`` and ``flop0``
+     - 25 and 29 um
+   * - ``u_beam.exempt_pass``
+     - ``spare_beam_flop0``
+     - 205 um
+   * - CTRL write, exemption load
+     - the ring node's and the beam's ``mux2_2``
+     - 27 um each
+   * - ring read of CTRL
+     - the ring node's ``and2_2`` and ``a21o_2``
+     - 62 to 78 um
+   * - image side of entry bit 2
+     - the crossing ring side's ``nor4_1`` and ``a21o_2``, the ring node's
+       ``nor3_2`` and ``and3_2``
+     - 7 to 159 um
+   * - lanes 1 to 4 prune terms
+     - a ``nand2_2`` (``nand3_1`` in lane 4) and an ``and2_2`` of the beam
+       clusters
+     - 19 to 86 um
 
 The base nets for lanes 1 to 3 carry "not above T", and lane 4's "not
 surviving". The image side of the FIFO entry's bit 2 was found as "image data
