@@ -56,7 +56,7 @@ new netlist under 3 views of 12,288 fresh random states. It used 20 spares:
      - 76 um
    * - ``u_exempt_sync`` stages
      - ``spare_crossing_core_flop2`` and ``flop0``
-     - 25 and 29 um
+     - 27 and 31 um
    * - ``u_beam.exempt_pass``
      - ``spare_beam_flop0``
      - 205 um
@@ -69,7 +69,7 @@ new netlist under 3 views of 12,288 fresh random states. It used 20 spares:
    * - image side of entry bit 2
      - the crossing ring side's ``nor4_1`` and ``a21o_2``, the ring node's
        ``nor3_2`` and ``and3_2``
-     - 7 to 159 um
+     - 8 to 155 um
    * - lanes 1 to 4 prune terms
      - a ``nand2_2`` (``nand3_1`` in lane 4) and an ``and2_2`` of the beam
        clusters
