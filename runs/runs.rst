@@ -79,7 +79,8 @@ Records
 - run23-beam-hold.rst: the beam region's hold buffers, caused by the lanes'
   and the beam loop's clock paths parting at the trunk, and the beam loop's
   lead that removes them
-- run24-spares.rst, run24-eco-paths.txt, run24-eco-layers.txt: release 1.2,
+- run24-spares.rst, run24-signoff.txt, run24-eco-patch.txt,
+  run24-eco-paths.txt, run24-eco-layers.txt: release 1.2,
   the base with spare cells and the ECO as a metal-only change, both signed
   off and recorded; the paths through the spares and the changed layers
 - run25-release.txt: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh
