@@ -379,6 +379,8 @@ SIGNOFF_STEPS := \
     "sign-off of the ECO|signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
     "scan shift, routed base|$(SUB_MAKE) scan-sim NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_DIR=build/scan-sim/base" \
     "scan shift, routed ECO|$(SUB_MAKE) scan-sim NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v CHAINS=$(ECO_CHAINS) SCAN_DIR=build/scan-sim/eco" \
+    "clock gates, routed base|$(SUB_MAKE) gate-netlist-check NETLIST=$(FINAL_DIR)/$(DESIGN).v" \
+    "clock gates, routed ECO|$(SUB_MAKE) gate-netlist-check NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v" \
     "unknowns after reset, routed base|$(SUB_MAKE) xcheck NETLIST=$(FINAL_DIR)/$(DESIGN).v XCHECK_DIR=build/xcheck/base" \
     "unknowns after reset, routed ECO|$(SUB_MAKE) xcheck NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v XCHECK_DIR=build/xcheck/eco" \
     "floorplan, scan and fill, routed base|python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --chains $(CHAINS) $(FINAL_DEF)" \

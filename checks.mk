@@ -15,9 +15,9 @@ SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.
 define check_run
 	@start=$$(date +%s); \
 	$(call sim_check,$(1),$(2),$(3)) $(4) > $(5) 2>&1; status=$$?; \
-	grep -E '^(scan|xcheck|gate): ' $(5); \
+	grep -E '^(scan|xcheck|gate|gatenet): ' $(5); \
 	if [ $$status -ne 0 ] || ! grep -qx '$(6)' $(5); then \
-	    grep -v -E '^(scan|xcheck|gate): ' $(5) | tail -10; echo "$@: failed, see $(5)"; exit 1; \
+	    grep -v -E '^(scan|xcheck|gate|gatenet): ' $(5) | tail -10; echo "$@: failed, see $(5)"; exit 1; \
 	fi; \
 	echo "$@: passed in $$(( $$(date +%s) - start )) s"
 endef
@@ -174,3 +174,20 @@ spare-list:
 .PHONY: eco-layers
 eco-layers:
 	@python3 scripts/eco_layers.py $(FINAL_DEF) $(ECO_FINAL_DEF)
+
+# CLOCK GATES ON A GATE NETLIST
+# The gating table checked at the pins of every clock gate cell of a flat
+# netlist (the routed base by default). The cell list comes from the netlist
+# itself, so a gate that is missing, renamed or extra fails the bench. A
+# netlist named after the design takes the name of its revision's folder.
+.PHONY: gate-netlist-check
+GATE_NETLIST := $(or $(CHECK_NETLIST),$(FINAL_DIR)/$(DESIGN).v)
+GATE_NETLIST_DIR := build/gate-netlist/$(basename $(notdir $(patsubst %/final/$(DESIGN).v,%.v,$(GATE_NETLIST))))
+
+gate-netlist-check:
+	@mkdir -p $(GATE_NETLIST_DIR)
+	@test -s $(GATE_NETLIST) || { echo "gate-netlist-check: no netlist $(GATE_NETLIST)"; exit 1; }
+	@echo "gate-netlist-check: $(GATE_NETLIST)"
+	@python3 scripts/gate_list.py $(GATE_NETLIST) --top $(DESIGN) > $(GATE_NETLIST_DIR)/gate_cells.svh
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(GATE_NETLIST) +incdir+$(GATE_NETLIST_DIR) tb/gate_netlist_tb.sv > $(GATE_NETLIST_DIR)/files.f
+	$(call check_run,gate_netlist_tb,$(GATE_NETLIST_DIR)/files.f,gates,,$(GATE_NETLIST_DIR)/gate_netlist.log,gatenet: every gate passed)
