@@ -33,7 +33,8 @@ FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 PLACED := $(BUILD)/place/$(DESIGN).odb
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 CHAINS := $(BUILD)/place/scan_chains.txt
-LATER_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/views.tcl flow/eco.tcl
+LATER_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/views.tcl flow/eco.tcl flow/fill.tcl
+FILL_INPUTS := flow/fill.tcl flow/fill_rules.json scripts/fill_gds.py
 BACKEND_COMMON := flow/backend.tcl $(LAYOUT_HOOKS)
 FLOW_COMMON := $(filter-out $(LATER_STAGES) $(BACKEND_COMMON),$(wildcard flow/*.tcl flow/*.mk))
 CTS_DB := $(BUILD)/cts/$(DESIGN).odb
@@ -74,7 +75,7 @@ $(STAMPS)/route.sha: $(CTS_DB) FORCE
 	$(call stamp,,$(CTS_DB) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/route.tcl scripts/clock_report.tcl)
 
 $(STAMPS)/final.sha: $(ROUTED) FORCE
-	$(call stamp,,$(ROUTED) $(SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/finish.tcl scripts/merge_gds.py \
+	$(call stamp,,$(ROUTED) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/finish.tcl $(FILL_INPUTS) scripts/merge_gds.py \
 	    scripts/power_sources.py scripts/layout_picture.tcl $(SIGNOFF_COMMON))
 
 $(STAMPS)/views.sha: $(FINAL) FORCE
@@ -171,6 +172,7 @@ $(FINAL) $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.sha
 	$(call layout,finish)
 	@python3 scripts/merge_gds.py $(FINAL_DEF) --technology $(KLAYOUT_TECH)/sg13g2.lyt --layer-map $(KLAYOUT_TECH)/sg13g2.map \
 	    $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEF)) $(addprefix --gds ,$(LAYOUT_GDS)) --out $(FINAL_GDS)
+	@python3 scripts/fill_gds.py $(FINAL_GDS) --report $(FINAL_DIR)/front_end_fill.json
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$(FINAL_DIR)/$(DESIGN).png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
@@ -315,7 +317,7 @@ $(ECO_BUILD)/stamps/eco-patch.sha: $(FINAL) $(ECO_NETLIST) FORCE
 	$(call stamp,,$(FINAL_DIR)/$(DESIGN).v $(FINAL_DEF) $(ECO_NETLIST) $(ECO_NETLIST_PATCH) scripts/eco_spares.py scripts/netlist_sim.py)
 
 $(ECO_BUILD)/stamps/eco.sha: $(ECO_PATCH) FORCE
-	$(call stamp,,$(ECO_PATCH) $(FINAL) $(CHAINS) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.tcl scripts/clock_report.tcl \
+	$(call stamp,,$(ECO_PATCH) $(FINAL) $(CHAINS) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.tcl $(FILL_INPUTS) scripts/clock_report.tcl \
 	    scripts/merge_gds.py scripts/power_sources.py scripts/layout_picture.tcl $(SIGNOFF_COMMON))
 
 $(ECO_BUILD)/stamps/eco-views.sha: $(ECO_FINAL) FORCE
@@ -343,6 +345,7 @@ $(ECO_FINAL) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_CHAINS) &: $(ECO_BUILD)/sta
 	@sed -n '/^base /,$$p' $(ECO_FINAL_DIR)/eco.txt
 	@python3 scripts/merge_gds.py $(ECO_FINAL_DEF) --technology $(KLAYOUT_TECH)/sg13g2.lyt --layer-map $(KLAYOUT_TECH)/sg13g2.map \
 	    $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEF)) $(addprefix --gds ,$(LAYOUT_GDS)) --out $(ECO_FINAL_GDS)
+	@python3 scripts/fill_gds.py $(ECO_FINAL_GDS) --report $(ECO_FINAL_DIR)/front_end_fill.json
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE=$(ECO_FINAL_DIR)/$(DESIGN).png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }

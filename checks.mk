@@ -169,11 +169,24 @@ spare-list:
 	    --patch $(ECO_BUILD)/eco/patch.json --csv doc/spare_cells.csv --summary doc/spare_cells.rst
 
 # LAYERS OF THE STEPPING
-# The metal and via layers whose wiring differs between the routed base and
-# the routed ECO.
+# The GDS layers whose shapes differ between the routed base and the routed
+# ECO, fill included.
 .PHONY: eco-layers
 eco-layers:
-	@python3 scripts/eco_layers.py $(FINAL_DEF) $(ECO_FINAL_DEF)
+	@python3 scripts/eco_layers.py $(FINAL_GDS) $(ECO_FINAL_GDS)
+
+# DENSITY FIGURES
+# Each layer's global density and its lowest and highest window on both
+# filled GDS files. The rules themselves are judged by the sign-off
+# command's density run (signoff/kws_decoder-density.toml).
+.PHONY: density
+density:
+	@for gds in $(FINAL_GDS) $(ECO_FINAL_GDS); do \
+	    test -s $$gds || { echo "density: no GDS $$gds"; exit 1; }; \
+	    python3 scripts/density_report.py $$gds --jobs 4 --json $$(dirname $$gds)/density.json \
+	        > $$(dirname $$gds)/density.txt || exit 1; \
+	    cat $$(dirname $$gds)/density.txt; \
+	done
 
 # CLOCK GATES ON A GATE NETLIST
 # The gating table checked at the pins of every clock gate cell of a flat

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/backend.tcl
+source $flow_dir/fill.tcl
 set base_dir $env(BASE_DIR)
 set out_dir $design_dir/final
 file mkdir $out_dir
@@ -15,6 +16,14 @@ wire_estimates
 set block [ord::get_db_block]
 set steps {}
 lappend steps [format_figures "base" [stage_figures] 0]
+
+# FILL ON THE ROUTING LAYERS
+# So that the new wires meet no fill, the base's fill on the layers
+# that the change may rewire is taken out first and drawn again after
+# routing, with the same rules and keep-outs. Metal1 and TopMetal1 keep the
+# base's fill, and the front-end fill of the GDS is the base's.
+set eco_fill_layers {Metal2 Metal3 Metal4 Metal5}
+set fill_removed [remove_metal_fill $eco_fill_layers]
 
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -126,8 +135,17 @@ set start [clock seconds]
 detailed_route -output_drc $out_dir/drc_route.rpt -verbose 1
 set route_seconds [expr {[clock seconds] - $start}]
 write_db $out_dir/routed.odb
+set start [clock seconds]
+set fill_figures [add_metal_fill [fill_rules_subset $fill_rules_file $eco_fill_layers $out_dir/fill_rules.json]]
+set fill_drawn 0
+foreach layer $eco_fill_layers {
+  incr fill_drawn [lindex [dict get $fill_figures $layer] 0]
+}
+lappend steps [format "fill on %s: %d shapes taken out before routing, %d drawn after, %d s" [join $eco_fill_layers ", "] \
+  $fill_removed $fill_drawn [expr {[clock seconds] - $start}]]
 
 # TIMING AND CHECKS
+# The extraction counts the fill.
 read_corner_parasitics $out_dir/$design
 set routed_figures [stage_figures]
 lappend steps [format_figures "detailed route" $routed_figures $route_seconds]

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/backend.tcl
+source $flow_dir/fill.tcl
 set out_dir $design_dir/final
 file mkdir $out_dir
 set stage_start [clock seconds]
@@ -9,7 +10,7 @@ set stage_start [clock seconds]
 read_kit
 read_db $design_dir/route/$design.odb
 set ::clock_tree_built 1
-read_constraints $env(SDC)
+read_modes
 wire_estimates
 set block [ord::get_db_block]
 
@@ -18,8 +19,29 @@ set block [ord::get_db_block]
 filler_placement $fill_cells
 global_connect
 
+# METAL FILL
+# Timing is read from the extraction before and after the metal fill, which
+# this extraction counts, and the stage fails on negative slack with it.
+read_corner_parasitics $out_dir/${design}_unfilled
+set unfilled [stage_figures]
+foreach corner {slow fast} {
+  file delete $out_dir/${design}_unfilled_$corner.spef
+}
+set fill_start [clock seconds]
+set fill_figures [add_metal_fill $fill_rules_file]
+read_corner_parasitics $out_dir/$design
+set filled [stage_figures]
+set fill_seconds [expr {[clock seconds] - $fill_start}]
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -digits 3 > $out_dir/setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 3 > $out_dir/hold_fast.rpt
+
 # FINAL CHECKS
 set failures {}
+foreach figure {setup_slow setup_fast hold_slow hold_fast hold_shift} {
+  if {[dict get $filled $figure] ne "none" && [dict get $filled $figure] < 0} {
+    lappend failures "$figure slack [dict get $filled $figure] ns with the fill"
+  }
+}
 if {[catch {check_placement -verbose -report_file_name $out_dir/placement_faults.rpt} message]} {
   lappend failures "illegal placement: $message"
 }
@@ -84,6 +106,12 @@ foreach inst [$block getInsts] {
   }
 }
 set report [open $out_dir/final.txt w]
+figure $report [format_figures "without fill" $unfilled 0]
+figure $report [format_figures "with fill" $filled $fill_seconds]
+foreach layer [lsort [dict keys $fill_figures]] {
+  lassign [dict get $fill_figures $layer] count fill_area
+  figure $report [format "fill %-10s %7d shapes %10.0f um2" $layer $count $fill_area]
+}
 figure $report [format "cells %d, area %.0f um2, fill cells %d, antenna faults %d, router DRC markers %d, run time %d s" \
   $cells $area $fill_count $antennas $drc_markers [expr {[clock seconds] - $stage_start}]]
 close $report

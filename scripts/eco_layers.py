@@ -1,78 +1,88 @@
 #!/usr/bin/env python3
-"""Lists the metal and via layers whose wiring the ECO changed, from the routed base and ECO DEFs."""
+"""Lists the GDS layers that differ between the routed base and the routed ECO, fill included.
+
+Both GDS files are read whole. The cells and memories placed in the top
+cell are compared by name and placement. Every other shape of the top cell,
+the vias of the routing inside it, and the fill drawn there are compared layer
+by layer and datatype by datatype, as the exclusive or of the two.
+"""
 import argparse
-import re
 import sys
-from collections import Counter, defaultdict
-from pathlib import Path
+from collections import Counter
 
-LAYER = re.compile(r"^(Metal\d|TopMetal\d|Via\d|TopVia\d|Cont|GatPoly)$")
-POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+import klayout.db as db
 
-
-def via_layers(path):
-    """Cut layer of each via of the DEF's VIAS section, by its layers."""
-    text = Path(path).read_text()
-    cuts = {}
-    if "\nVIAS " in text:
-        section = text[text.index("\nVIAS "):text.index("\nEND VIAS")]
-        for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);", section, re.S | re.M):
-            layers = re.findall(r"\b(Via\d|TopVia\d|Cont)\b", body)
-            if layers:
-                cuts[name] = layers[0]
-    return cuts
+NAMES = {1: "Activ", 5: "GatPoly", 6: "Cont", 8: "Metal1", 10: "Metal2", 19: "Via1", 29: "Via2", 30: "Metal3",
+         49: "Via3", 50: "Metal4", 63: "Text", 66: "Via4", 67: "Metal5", 125: "TopVia1", 126: "TopMetal1",
+         133: "TopVia2", 134: "TopMetal2", 189: "prBoundary"}
+PURPOSES = {0: "drawing", 2: "pin", 4: "boundary", 22: "fill", 25: "label"}
 
 
-def shapes(path, via_cuts):
-    text = Path(path).read_text()
-    result = defaultdict(Counter)
-    for section in ("NETS", "SPECIALNETS"):
-        start = text.find(f"\n{section} ")
-        if start < 0:
-            continue
-        end = text.index(f"\nEND {section}", start)
-        for entry in re.findall(r"^\s*-\s+(.*?);", text[start:end], re.S | re.M):
-            name = entry.split()[0]
-            for part in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW\b", entry)[1:]:
-                words = part.split()
-                if not words:
-                    continue
-                layer = words[0]
-                points = POINT.findall(part)
-                tail = POINT.sub(" ", part).split()
-                via = next((word for word in tail[1:] if not re.fullmatch(r"-?\d+|\+|SHAPE|\w*STRIPE|RING|FOLLOWPIN|COREWIRE|BLOCKWIRE|IOWIRE|PADRING|\(|\)|MASK|\*|RECT", word)), None)
-                if via and via not in ("SHAPE",):
-                    cut = via_cuts.get(via) or re.sub(r"_.*", "", via)
-                    result[cut][(name, via, tuple(points[-1]) if points else ())] += 1
-                if len(points) >= 2:
-                    result[layer][(name, tuple(map(tuple, points)))] += 1
-                elif len(points) == 1 and not via:
-                    result[layer][(name, tuple(points[0]))] += 1
+def read(path):
+    layout = db.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        sys.exit(f"eco layers: {path} has {len(tops)} top cells")
+    return layout, tops[0]
+
+
+def placements(layout, top):
+    """The cells placed in the top cell, less the routing's vias."""
+    result = Counter()
+    for instance in top.each_inst():
+        name = layout.cell(instance.cell_index).name
+        if not name.startswith("VIA_"):
+            result[(name, str(instance.cell_inst.trans))] += 1
     return result
 
 
+def top_shapes(layout, top, index):
+    """Shapes of the top cell on one layer, with the vias placed in it."""
+    iterator = top.begin_shapes_rec(index)
+    iterator.unselect_all_cells()
+    iterator.select_cells(top.name)
+    iterator.select_cells("VIA_*")
+    return db.Region(iterator)
+
+
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("base", help="routed base DEF")
-    parser.add_argument("eco", help="routed ECO DEF")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("base", help="routed base GDS")
+    parser.add_argument("eco", help="routed ECO GDS")
     args = parser.parse_args()
 
-    cuts = via_layers(args.base)
-    cuts.update(via_layers(args.eco))
-    base = shapes(args.base, cuts)
-    eco = shapes(args.eco, cuts)
-    if not base or not eco:
-        sys.exit("eco layers: no wiring read")
-    print(f"{'layer':12s} {'base shapes':>12s} {'removed':>9s} {'added':>9s}  nets changed")
+    base, base_top = read(args.base)
+    eco, eco_top = read(args.eco)
+    if abs(base.dbu - eco.dbu) > 1e-12:
+        sys.exit("eco layers: the two files have different database units")
+    dbu = base.dbu
+
+    moved = placements(base, base_top) - placements(eco, eco_top)
+    added = placements(eco, eco_top) - placements(base, base_top)
+    print(f"cells placed in the top cell: {sum(placements(base, base_top).values())} in the base, "
+          f"{sum(moved.values())} not in the ECO, {sum(added.values())} new or moved in the ECO")
+
+    pairs = sorted({(info.layer, info.datatype) for info in base.layer_infos()} |
+                   {(info.layer, info.datatype) for info in eco.layer_infos()})
+    print(f"{'layer':24s} {'base shapes':>12s} {'eco shapes':>12s} {'xor shapes':>11s} {'xor um2':>12s}")
     changed = []
-    for layer in sorted(name for name in set(base) | set(eco) if LAYER.match(name)):
-        removed = base[layer] - eco[layer]
-        added = eco[layer] - base[layer]
-        nets = {key[0] for key in removed} | {key[0] for key in added}
-        print(f"{layer:12s} {sum(base[layer].values()):12d} {sum(removed.values()):9d} {sum(added.values()):9d}  {len(nets)}")
-        if removed or added:
-            changed.append(layer)
-    print(f"eco layers: wiring changed on {', '.join(changed) if changed else 'no layer'}")
+    for layer, datatype in pairs:
+        name = f"{NAMES.get(layer, layer)} {PURPOSES.get(datatype, datatype)}"
+        index_base = base.find_layer(layer, datatype)
+        index_eco = eco.find_layer(layer, datatype)
+        region_base = top_shapes(base, base_top, index_base) if index_base is not None else db.Region()
+        region_eco = top_shapes(eco, eco_top, index_eco) if index_eco is not None else db.Region()
+        if region_base.is_empty() and region_eco.is_empty():
+            continue
+        difference = region_base ^ region_eco
+        print(f"{name:24s} {region_base.count():12d} {region_eco.count():12d} {difference.count():11d} "
+              f"{difference.area() * dbu * dbu:12.1f}")
+        if not difference.is_empty():
+            changed.append(name)
+    if moved or added:
+        changed.insert(0, "placed cells")
+    print(f"eco layers: changed on {', '.join(changed) if changed else 'no layer'}")
 
 
 if __name__ == "__main__":

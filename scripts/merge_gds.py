@@ -34,6 +34,20 @@ def layer_numbers(layer_map):
     return numbers
 
 
+def flatten_fill(layout, top):
+    """The DEF's fill shapes, which the reader puts in a cell of their own, go into the top cell itself."""
+    shapes = 0
+    for instance in list(top.each_inst()):
+        cell = layout.cell(instance.cell_index)
+        if cell.name.endswith("_DEF_FILL"):
+            shapes += sum(1 for layer in layout.layer_indexes() for _ in cell.each_shape(layer))
+            instance.flatten()
+    for cell in list(layout.each_cell()):
+        if cell.name.endswith("_DEF_FILL") and cell.cell_index() != top.cell_index():
+            layout.delete_cell(cell.cell_index())
+    return shapes
+
+
 def merge_cells(layout, top, gds_files):
     keep = {top.cell_index()}
     for cell in layout.each_cell():
@@ -84,6 +98,7 @@ def main():
     if len(tops) != 1:
         sys.exit(f"error: the DEF gave {len(tops)} top cells")
     top = tops[0]
+    fill = flatten_fill(layout, top)
     empty = merge_cells(layout, top, args.gds)
     if empty:
         sys.exit(f"error: no layout for {len(empty)} cells, such as {', '.join(empty[:5])}")
@@ -95,7 +110,7 @@ def main():
     layout.write(args.out, options)
     instances = sum(1 for _ in top.each_inst())
     print(f"{args.out}: top {top.name}, {instances} instances of {len(list(top.called_cells()))} cells, "
-          f"{added} pin shapes given drawn metal")
+          f"{added} pin shapes given drawn metal, {fill} fill shapes")
 
 
 if __name__ == "__main__":
