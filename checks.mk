@@ -188,6 +188,24 @@ density:
 	    cat $$(dirname $$gds)/density.txt; \
 	done
 
+# FILL IN THE EXTRACTION
+# One net's capacitance with and without fill shapes beside it, by the
+# flow's extraction and by OpenROAD's, which the sign-off command runs.
+.PHONY: fill-extraction
+FILL_EXTRACTION_DIR := build/fill-extraction
+
+fill-extraction:
+	@mkdir -p $(FILL_EXTRACTION_DIR)/flow $(FILL_EXTRACTION_DIR)/openroad
+	@python3 scripts/fill_extraction.py $(FINAL_DEF) --out $(FILL_EXTRACTION_DIR)/rects.txt
+	@FILL_DEF=$(FINAL_DEF) FILL_RECTS=$(FILL_EXTRACTION_DIR)/rects.txt FILL_OUT=$(FILL_EXTRACTION_DIR)/flow \
+	    $(PNR) scripts/fill_extraction.tcl > $(FILL_EXTRACTION_DIR)/flow/extraction.log 2>&1 \
+	    || { tail -20 $(FILL_EXTRACTION_DIR)/flow/extraction.log; exit 1; }
+	@FILL_DEF=$(FINAL_DEF) FILL_RECTS=$(FILL_EXTRACTION_DIR)/rects.txt FILL_OUT=$(FILL_EXTRACTION_DIR)/openroad \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/fill_extraction.tcl > $(FILL_EXTRACTION_DIR)/openroad/extraction.log 2>&1 \
+	    || { tail -20 $(FILL_EXTRACTION_DIR)/openroad/extraction.log; exit 1; }
+	@python3 scripts/fill_extraction.py --rects $(FILL_EXTRACTION_DIR)/rects.txt \
+	    --compare $(FILL_EXTRACTION_DIR)/flow $(FILL_EXTRACTION_DIR)/openroad
+
 # CLOCK GATES ON A GATE NETLIST
 # The gating table checked at the pins of every clock gate cell of a flat
 # netlist (the routed base by default). The cell list comes from the netlist
