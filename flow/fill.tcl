@@ -8,8 +8,8 @@
 #     buffers, inverters and clock gates to the register and memory clock
 #     pins: no fill within fill_clock_space of a clock wire or via landing
 #     on its own layer, nor within fill_clock_cover of its footprint on the
-#     thin metal layers next to it (a via counts on its upper layer, as the
-#     lower one is a cell's pin);
+#     metal layers next to it, TopMetal1 over Metal5 too (a via counts on
+#     its upper layer, as the lower one is a cell's pin);
 #   - the signal pins of the block: none within fill_pin_space of a pin, on its layer and
 #     the layers next to it;
 #   - the memories: none on Metal1 to Metal4 within fill_macro_space of their
@@ -87,11 +87,13 @@ proc fill_clock_nets {block} {
   return [dict values $nets]
 }
 
-# The thin metal layers below and above a thin routing layer. TopMetal1 lies
-# over 2 um of oxide above Metal5, and is left out.
+# The metal layers below and above a routing layer
 proc fill_neighbours {layer} {
-  set names {Metal1 Metal2 Metal3 Metal4 Metal5}
+  set names {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
   set index [lsearch $names [$layer getName]]
+  if {$index < 0} {
+    return {}
+  }
   set tech [ord::get_db_tech]
   set result {}
   foreach other [list [expr {$index - 1}] [expr {$index + 1}]] {
@@ -102,11 +104,11 @@ proc fill_neighbours {layer} {
   return $result
 }
 
-# Keep-out boxes, in database units, as a list of {layer x0 y0 x1 y1}: the
-# shape grown by the margin.
-proc fill_box {layer box margin} {
+# Keep-out boxes, in database units, as a list of {category layer x0 y0 x1
+# y1}: the shape grown by the margin.
+proc fill_box {category layer box margin} {
   set grow [ord::microns_to_dbu $margin]
-  return [list [$layer getName] [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+  return [list $category [$layer getName] [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
             [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
 }
 
@@ -136,9 +138,9 @@ proc fill_keepouts {block} {
         if {[$layer getType] ne "ROUTING"} {
           continue
         }
-        lappend boxes [fill_box $layer $shape $fill_clock_space]
+        lappend boxes [fill_box clock $layer $shape $fill_clock_space]
         foreach other [fill_neighbours $layer] {
-          lappend boxes [fill_box $other $shape $fill_clock_cover]
+          lappend boxes [fill_box clock $other $shape $fill_clock_cover]
         }
       }
     }
@@ -151,9 +153,9 @@ proc fill_keepouts {block} {
       foreach box [$bpin getBoxes] {
         set layer [$box getTechLayer]
         dict incr counts pins
-        lappend boxes [fill_box $layer $box $fill_pin_space]
+        lappend boxes [fill_box pins $layer $box $fill_pin_space]
         foreach other [fill_neighbours $layer] {
-          lappend boxes [fill_box $other $box $fill_pin_space]
+          lappend boxes [fill_box pins $other $box $fill_pin_space]
         }
       }
     }
@@ -163,12 +165,12 @@ proc fill_keepouts {block} {
     if {[$master isBlock]} {
       dict incr counts macros
       foreach name {Metal1 Metal2 Metal3 Metal4} {
-        lappend boxes [fill_box [$tech findLayer $name] [$inst getBBox] $fill_macro_space]
+        lappend boxes [fill_box memories [$tech findLayer $name] [$inst getBBox] $fill_macro_space]
       }
     } elseif {[string match ${spare_prefix}* [$inst getName]]} {
       dict incr counts spare_cells
       foreach name {Metal1 Metal2} {
-        lappend boxes [fill_box [$tech findLayer $name] [$inst getBBox] $fill_spare_space]
+        lappend boxes [fill_box spares [$tech findLayer $name] [$inst getBBox] $fill_spare_space]
       }
     }
   }
@@ -187,24 +189,31 @@ proc add_metal_fill {rules} {
   lassign [box_microns [$block getDieArea]] x0 y0 x1 y1
   density_fill -rules $rules -area [list $x0 $y0 $x1 $y1]
   set removed [remove_fill_over $block $boxes]
-  puts "fill shapes removed from the keep-outs: $removed"
+  set die_area [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] * [ord::dbu_to_microns [[$block getDieArea] dy]]}]
+  foreach key [lsort [dict keys $removed]] {
+    lassign [split $key ,] category layer
+    puts [format "fill removed for the %s keep-out on %s: %.0f um2, %.2f%% of the die" \
+      $category $layer [dict get $removed $key] [expr {100.0 * [dict get $removed $key] / $die_area}]]
+  }
   return [fill_figures $block]
 }
 
 # Keep-out boxes are binned by layer on a grid, and each fill shape is
-# tested against the boxes of the bins that it touches.
+# tested against the boxes of the bins that it touches. A removed shape is
+# counted against the first keep-out that it meets; the result is the area
+# removed for each keep-out and layer, in um2.
 proc remove_fill_over {block boxes} {
   set bin [ord::microns_to_dbu 20.0]
   set bins [dict create]
   foreach box $boxes {
-    lassign $box layer x0 y0 x1 y1
+    lassign $box category layer x0 y0 x1 y1
     for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
       for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-        dict lappend bins $layer,$i,$j [list $x0 $y0 $x1 $y1]
+        dict lappend bins $layer,$i,$j [list $category $x0 $y0 $x1 $y1]
       }
     }
   }
-  set removed 0
+  set removed [dict create]
   foreach fill [$block getFills] {
     set layer [[$fill getTechLayer] getName]
     set rect [$fill getRect]
@@ -212,24 +221,25 @@ proc remove_fill_over {block boxes} {
     set fy0 [$rect yMin]
     set fx1 [$rect xMax]
     set fy1 [$rect yMax]
-    set hit 0
-    for {set i [expr {$fx0 / $bin}]} {$i <= $fx1 / $bin && !$hit} {incr i} {
-      for {set j [expr {$fy0 / $bin}]} {$j <= $fy1 / $bin && !$hit} {incr j} {
+    set hit ""
+    for {set i [expr {$fx0 / $bin}]} {$i <= $fx1 / $bin && $hit eq ""} {incr i} {
+      for {set j [expr {$fy0 / $bin}]} {$j <= $fy1 / $bin && $hit eq ""} {incr j} {
         if {![dict exists $bins $layer,$i,$j]} {
           continue
         }
         foreach box [dict get $bins $layer,$i,$j] {
-          lassign $box x0 y0 x1 y1
+          lassign $box category x0 y0 x1 y1
           if {$fx0 < $x1 && $fx1 > $x0 && $fy0 < $y1 && $fy1 > $y0} {
-            set hit 1
+            set hit $category
             break
           }
         }
       }
     }
-    if {$hit} {
+    if {$hit ne ""} {
+      set area [expr {[ord::dbu_to_microns [$rect dx]] * [ord::dbu_to_microns [$rect dy]]}]
+      dict set removed $hit,$layer [expr {([dict exists $removed $hit,$layer] ? [dict get $removed $hit,$layer] : 0.0) + $area}]
       odb::dbFill_destroy $fill
-      incr removed
     }
   }
   return $removed
