@@ -119,7 +119,9 @@ eco-picture:
 # An estimate at one frame every 10 ms for each routed revision: the idle
 # run's activity through the typical corner's power report, and the
 # workload energy of the sign-off run of the same revision (make signoff
-# first). The power report runs in OpenROAD: the place-and-route tool's
+# first) with the fill's power of make fill-effect added, since the views'
+# SPEF counts fill and the sign-off extraction does not. The power report
+# runs in OpenROAD: the place-and-route tool's
 # report_power gave each flop's clock pin half the internal power that its
 # Liberty tables hold.
 .PHONY: always-on
@@ -141,7 +143,9 @@ always-on:
 	    grep -q '^Annotated' $$out/power.log || { echo "always-on: no activity was annotated for $$revision"; exit 1; }; \
 	    rm -f $$out/idle.vcd; \
 	    echo "always-on: $$revision"; grep '^idle flops' $$out/power.log; \
-	    python3 scripts/always_on.py $$out/power.log $$report --frames tests/cases/workload/meta.hex || exit 1; \
+	    fill=build/fill-effect/$$revision/fill_power.json; \
+	    test -s $$fill || { echo "always-on: no fill power $$fill (run make fill-effect)"; exit 1; }; \
+	    python3 scripts/always_on.py $$out/power.log $$report --frames tests/cases/workload/meta.hex --fill-power $$fill || exit 1; \
 	done
 
 # ARC PINS IN THE LANE GATES
@@ -188,6 +192,23 @@ density:
 	    cat $$(dirname $$gds)/density.txt; \
 	done
 
+# DENSITY RULES
+# The sign-off command's run with the kit's density rules on each filled
+# GDS, apart from make signoff, since each takes about half an hour. The
+# global TopMetal2 rule (TM2.c) is the chip's and stands in signoff/pending,
+# so a run passes with no check failed.
+.PHONY: density-rules
+density-rules:
+	@mkdir -p build/signoff
+	@for revision in $(DESIGN) $(ECO); do \
+	    log=build/signoff/density-$$revision.log; \
+	    signoff run signoff/$(DESIGN)-density.toml -D build=build/$$revision --only drc \
+	        --out build/signoff/density-$$revision -j 4 > $$log 2>&1; \
+	    grep -E '^[A-Z]+ +drc|^ +(fail|open|pending)|^SIGNOFF' $$log; \
+	    grep -q '^SIGNOFF ' $$log || { echo "density-rules: the run of $$revision gave no verdict"; exit 1; }; \
+	    if grep -q '^FAIL' $$log; then echo "density-rules: $$revision failed"; exit 1; fi; \
+	done
+
 # FILL IN THE EXTRACTION
 # One net's capacitance with and without fill shapes beside it, by the
 # flow's extraction and by OpenROAD's, which the sign-off command runs.
@@ -205,6 +226,43 @@ fill-extraction:
 	    || { tail -20 $(FILL_EXTRACTION_DIR)/openroad/extraction.log; exit 1; }
 	@python3 scripts/fill_extraction.py --rects $(FILL_EXTRACTION_DIR)/rects.txt \
 	    --compare $(FILL_EXTRACTION_DIR)/flow $(FILL_EXTRACTION_DIR)/openroad
+
+# FILL AND THE SIGN-OFF FIGURES
+# The sign-off extraction does not count fill (run 28). For each revision
+# the timer lists every endpoint's slack with the flow's parasitics of the
+# filled layout and of the same layout with its metal fill taken out, and
+# the change is applied to the sign-off command's own slack. The added
+# capacitance times the workload's activity gives the fill's power.
+.PHONY: fill-effect
+FILL_EFFECT_DIR := build/fill-effect
+
+fill-effect:
+	@for revision in $(DESIGN) $(ECO); do \
+	    dir=build/$$revision/final; out=$(FILL_EFFECT_DIR)/$$revision; mkdir -p $$out; \
+	    report=build/signoff/$$revision/report.json; \
+	    test -s $$report || { echo "fill-effect: no sign-off report $$report"; exit 1; }; \
+	    FILL_DB=$$dir/$(DESIGN).odb FILL_OUT=$$out SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	        $(PNR) scripts/unfilled_parasitics.tcl > $$out/unfilled.log 2>&1 || { tail -10 $$out/unfilled.log; exit 1; }; \
+	    grep '^fill shapes taken out' $$out/unfilled.log; \
+	    for mode in func shift; do for corner in slow fast; do \
+	        sdc=constraints/$$mode.sdc; \
+	        FILL_CORNER=$$corner FILL_DEF=$$dir/$(DESIGN).def FILL_SDC=$$sdc FILL_SPEF=$$dir/$(DESIGN)_$$corner.spef \
+	            FILL_OUT=$$out/$${mode}_$${corner}_filled LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	            openroad -no_splash -threads 1 -exit scripts/fill_timing.tcl > $$out/$${mode}_$${corner}_filled.log 2>&1 & \
+	        FILL_CORNER=$$corner FILL_DEF=$$dir/$(DESIGN).def FILL_SDC=$$sdc FILL_SPEF=$$out/unfilled_$$corner.spef \
+	            FILL_OUT=$$out/$${mode}_$${corner}_unfilled LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	            openroad -no_splash -threads 1 -exit scripts/fill_timing.tcl > $$out/$${mode}_$${corner}_unfilled.log 2>&1 & \
+	    done; done; wait; \
+	    for log in $$out/*_filled.log $$out/*_unfilled.log; do \
+	        grep -q '^worst setup' $$log || { tail -10 $$log; echo "fill-effect: $$log did not finish"; exit 1; }; \
+	    done; \
+	    echo "fill-effect: $$revision"; \
+	    python3 scripts/fill_effect.py $$out --report $$report --json $$out/fill_effect.json || exit 1; \
+	    activity=build/signoff/$$revision/activity/activity.tcl; \
+	    test -s $$activity || { echo "fill-effect: no workload activity $$activity"; exit 1; }; \
+	    python3 scripts/fill_power.py $$dir/$(DESIGN)_slow.spef $$out/unfilled_slow.spef --activity $$activity \
+	        --report $$report --json $$out/fill_power.json || exit 1; \
+	done
 
 # CLOCK GATES ON A GATE NETLIST
 # The gating table checked at the pins of every clock gate cell of a flat

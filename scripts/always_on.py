@@ -18,6 +18,7 @@ def main():
     parser.add_argument("report", help="the sign-off command's report.json of the same revision")
     parser.add_argument("--frames", required=True, help="meta.hex of the workload case, whose second word is its frame count")
     parser.add_argument("--frame-ms", type=float, default=10.0)
+    parser.add_argument("--fill-power", help="make fill-effect's fill_power.json, whose power the fill adds to the workload")
     args = parser.parse_args()
 
     match = TOTAL.search(Path(args.power_log).read_text())
@@ -30,6 +31,13 @@ def main():
         if key not in figures:
             sys.exit(f"always-on: {args.report} has no figure {key}")
     energy_nj, workload_ns = figures["workload_energy_nj"], figures["workload_ns"]
+    # The sign-off extraction leaves the fill out of the workload's energy.
+    if args.fill_power:
+        fill_mw = json.loads(Path(args.fill_power).read_text()).get("fill_mw")
+        if fill_mw is None:
+            sys.exit(f"always-on: {args.fill_power} has no figure fill_mw")
+        energy_nj += fill_mw * workload_ns * 1e-3
+        print(f"always-on: the fill adds {fill_mw:.3f} mW to the workload, {fill_mw * workload_ns * 1e-3:.1f} nJ")
     words = Path(args.frames).read_text().split()
     frames = int(words[1], 16)
     if frames <= 0:

@@ -4,7 +4,10 @@
 Both GDS files are read whole. The cells and memories placed in the top
 cell are compared by name and placement. Every other shape of the top cell,
 the vias of the routing inside it, and the fill drawn there are compared layer
-by layer and datatype by datatype, as the exclusive or of the two.
+by layer and datatype by datatype, as the exclusive or of the two. Where
+those differ, the mask is compared too: the layer merged with the cells'
+own shapes, around each difference. A via's landing inside a cell's pin
+changes the top cell's shapes but not the mask.
 """
 import argparse
 import sys
@@ -46,6 +49,23 @@ def top_shapes(layout, top, index):
     return db.Region(iterator)
 
 
+def mask_difference(base, base_top, eco, eco_top, layer, datatype, difference):
+    """The exclusive or of the merged layer, cells included, near each top-cell difference."""
+    halo = int(round(1.0 / base.dbu))
+    windows = difference.sized(halo).merged()
+    result = db.Region()
+    for layout, top, sign in ((base, base_top, 0), (eco, eco_top, 1)):
+        index = layout.find_layer(layer, datatype)
+        shapes = db.Region()
+        if index is not None:
+            for window in windows.each():
+                iterator = top.begin_shapes_rec_touching(index, window.bbox())
+                shapes += db.Region(iterator)
+        shapes = shapes.merged() & windows
+        result = shapes if sign == 0 else result ^ shapes
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="routed base GDS")
@@ -65,7 +85,7 @@ def main():
 
     pairs = sorted({(info.layer, info.datatype) for info in base.layer_infos()} |
                    {(info.layer, info.datatype) for info in eco.layer_infos()})
-    print(f"{'layer':24s} {'base shapes':>12s} {'eco shapes':>12s} {'xor shapes':>11s} {'xor um2':>12s}")
+    print(f"{'layer':24s} {'base shapes':>12s} {'eco shapes':>12s} {'xor shapes':>11s} {'xor um2':>12s} {'mask um2':>12s}")
     changed = []
     for layer, datatype in pairs:
         name = f"{NAMES.get(layer, layer)} {PURPOSES.get(datatype, datatype)}"
@@ -76,13 +96,15 @@ def main():
         if region_base.is_empty() and region_eco.is_empty():
             continue
         difference = region_base ^ region_eco
+        mask = mask_difference(base, base_top, eco, eco_top, layer, datatype, difference) \
+            if not difference.is_empty() else db.Region()
         print(f"{name:24s} {region_base.count():12d} {region_eco.count():12d} {difference.count():11d} "
-              f"{difference.area() * dbu * dbu:12.1f}")
-        if not difference.is_empty():
+              f"{difference.area() * dbu * dbu:12.1f} {mask.area() * dbu * dbu:12.1f}")
+        if not mask.is_empty():
             changed.append(name)
     if moved or added:
         changed.insert(0, "placed cells")
-    print(f"eco layers: changed on {', '.join(changed) if changed else 'no layer'}")
+    print(f"eco layers: the mask changes on {', '.join(changed) if changed else 'no layer'}")
 
 
 if __name__ == "__main__":

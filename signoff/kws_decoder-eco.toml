@@ -21,13 +21,15 @@ to = ["spare_crossing_core_flop2"]
 reason = "CTRL[2] is a level held in the ring node, taken into clk by a two-flop synchronizer and used only from pass start"
 
 # FROZEN AGAINST THE ROUTED BASE
-# The ECO is a metal-only change: the same cells in the same places, fill
-# included, with the base's ports, pin shapes and order, outline and clock
-# tree. Its new registers are spare flops that already sit on leaves of
-# their clocks.
+# The ECO is a metal-only change: the same cells in the same places, with
+# the base's ports, pin shapes and order, outline and clock tree. Its new
+# registers are spare flops that already sit on leaves of their clocks. The
+# ECO reroutes and refills Metal2 to Metal5 only, so TopVia1 and TopMetal1
+# keep the base's wires, vias and fill.
 [frozen]
 start = "build/kws_decoder/final/kws_decoder.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1"]
 
 # ECO TARGETS
 [[goal]]
