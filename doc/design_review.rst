@@ -532,3 +532,106 @@ metal, and the dead base logic that release 1.1's ECO removed.
      - Not changed: they are FIRM, and the region's fill counts every cell
        whose centre lies in it, spares included.
      - floorplan check, run 24
+
+Fill review (release 1.3)
+-------------------------
+
+The fill plan (the specification's fill section, with the fill and ECO
+stages that implement it) was read against the requirements by a reviewer
+who had no part in it, on the first filled base. The reviewer also measured
+that layout: the clock wire under each fill layer, the free clock tree's
+capacitance and idle power with and without fill, every endpoint's slack in
+both extractions, sliding density windows at a 25 um step, and the spacing
+of fill to every other shape in three of ten columns of the die. The cases
+were fill in a memory's obstruction, on a pin or against a wire, fill
+coupling on the beam loop at the slow corner and into the memories at the
+fast corner, fill beside the clock nets and the always-on figure, windows
+beside the memories and in the densest routing, the ECO's wires through the
+fill and the layers that the stepping changes, and the DRC run time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The clock keep-out left TopMetal1 out over Metal5 clock wires, on a
+       wrong oxide figure (0.85 um from Metal5 to TopMetal1, against 0.54 um
+       from Metal4 to Metal5). 6.65 mm of the free tree's 21.7 mm of Metal5
+       ran under TopMetal1 fill, which added 0.150 pF (3.5%) to the free
+       clock nets and 0.024 mW to the idle power, 60% of the always-on
+       room.
+     - medium
+     - TopMetal1 fill keeps 1.0 um off the footprint of every Metal5 clock
+       wire, like the other layers next to a clock wire. It costs about 1.8
+       points of TopMetal1 density, which stays far over its 25% minimum.
+     - ``make always-on`` and ``make density``, run 29
+   * - L2
+     - The plan gave the beam loop's setup loss as the worst path's 0.032
+       ns, but the loop's own registers lose more (``u_beam.threshold[16]``
+       0.858 to 0.786 ns in the flow's extraction), and the largest loss at
+       any endpoint is 0.288 ns on a lane's arc data input.
+     - minor
+     - The plan quotes the loop's own figures, and ``make fill-effect``
+       bounds every sign-off slack by the largest loss at any endpoint.
+     - ``make fill-effect``, run 29
+   * - L3
+     - "Fill beside a data net only adds delay to it" is false: 129 of 789
+       memory inputs lose hold slack at the fast corner (up to 3 ps, on a
+       history data input), through the added capacitance of the nets that
+       launch and clock them.
+     - minor
+     - The argument is dropped. The plan gives the thinnest hold with and
+       without fill, and the bound covers each endpoint's hold loss.
+     - ``make fill-effect``, run 29
+   * - L4
+     - Metal1 was named as a layer that the stepping changes, but every new
+       Via1 lands inside a cell's pin metal, so the merged Metal1 mask is
+       the same in both revisions. The layer compare read only the top
+       cell's shapes.
+     - medium
+     - ``make eco-layers`` also compares each layer merged with the cells'
+       own shapes around every difference, and names a layer only where
+       that mask differs.
+     - ``make eco-layers``, run 29
+   * - L5
+     - Nothing in ``make signoff`` judges density. The density report
+       exits 0 whatever it prints, and the sign-off command's density run
+       failed on TM2.c with no pending row.
+     - medium
+     - The judge is the sign-off command's density run on both GDS files
+       (``make density-rules``), kept apart from ``make signoff`` for its
+       half hour a revision, with TM2.c in the pending list as the chip's
+       rule and its reason. The density report stays a report of figures.
+     - ``make density-rules``, run 30
+   * - L6
+     - The kit's fill-shape rules (widths, fill-to-fill spaces, space to
+       TRANS) are in its extra rules, which no routine or release run of a
+       design this size takes, so they had not run on a filled layout.
+     - minor
+     - The whole deck with the extra rules runs on both filled GDS files.
+     - ``make deck``, runs 31 and 32
+   * - L7
+     - Runs 29 and 30 were cited before they existed, the keep-out costs
+       could not be traced to a log, the ECO report counted all six layers'
+       fill as Metal2 to Metal5's, the plan did not list the 3 um Activ
+       bars, and no 3 um GatPoly square was drawn.
+     - minor
+     - The final stage prints each keep-out's cost by layer, the ECO report
+       counts its own layers, and the plan lists the shapes that are drawn.
+       The run records name what each figure comes from.
+     - final stage log and ``eco.txt``, run 29
+
+The reviewer found no fill in a memory's obstruction, on a pin or within the
+rule's space of a wire. The density run's back-end and front-end decks on
+the filled base gave no marker but TM2.c. The closest same-layer fill to a
+clock wire was 1.505 um. No sliding window was under its minimum (lowest
+25.50% on Metal2 and Metal3) or over its maximum (highest 58.67% on Metal2),
+the Activ margin is 0.39 points in both revisions, and the refill of the ECO
+differs from the base only within the changed area. The density
+configuration's DRC took 33 minutes on the filled die, well inside its
+time-out.

@@ -91,38 +91,30 @@ need a new drop run.
 Fill
 ----
 
-The block carries standard-cell fill in its rows (162,917 plain fill cells,
-no decap) but no Activ or metal fill. A trial of the kit's density rules on
-the same layout (run 7) failed 13 rules:
+The block carries its own fill on every layer that it owns, drawn after
+routing (doc/spec.rst, Fill):
 
-============================= ============================================ ===========
-Rule                          Limit                                        Markers
-============================= ============================================ ===========
-AFil.g                        global Activ density at least 35%            1
-M1.j to M5.j                  global Metal1 to Metal5 density at least 35% 1 each
-M1Fil.h                       Metal1 and fill, any 800 by 800 um, 25%      10
-M2Fil.h to M5Fil.h            the same for Metal2 to Metal5                21 each
-TM1.c, TM2.c                  global TopMetal1 and TopMetal2 density, 25%  1 each
-============================= ============================================ ===========
+- Activ and GatPoly fill in the GDS alone, as shapes of the top cell, in the
+  strips between the core and the die edge and the gaps beside the memories,
+  at least 1.2 um from every cell;
+- Metal1 to Metal5 and TopMetal1 fill in the database, so the DEF carries it
+  as fill and the GDS has it on each metal's fill datatype (22);
+- no fill on TopMetal2, which is the chip grid's layer;
+- standard-cell fill in the rows (plain fill cells, no decap), as before.
 
-The chip fill must therefore cover the block's area on Activ, Metal1 to
-Metal5, TopMetal1 and TopMetal2. Because the LEF blocks the lower layers, the
-fill has to be drawn on the merged GDS, not from the abstract.
+With it the block passes every density rule of the layers that it owns
+(runs 29 and 30). TopMetal2 carries nothing of the block, so the global
+TopMetal2 rule (TM2.c, at least 25%) fails on the block alone and is the
+chip's to meet with its grid and fill. The chip fill must leave the block's
+area alone on every other layer. Clock nets, signal pins and the memories'
+edges have keep-outs in which the block draws no fill, and the chip must not
+fill them either.
 
-Timing was closed without fill capacitance. The SPEF of the views and of
-sign-off has none, and we have not timed the block with fill. The margin left
-for it (run 24) is:
-
-- setup +0.910 ns at the slow corner (func mode), about 10% of the 8.695 ns
-  period, on the ``score_valid`` input into the enable of the sequencer's
-  pass gate; release 1.1 had +1.074 ns on the history word and release 1.0
-  +0.776 ns on a token read
-- hold +0.107 ns at the fast corner, on a token memory data input of lane 1;
-  release 1.1 had +0.090 ns and release 1.0 +0.073 ns, both on memory inputs
-
-The hold margin is small. The macros are clocked about 0.4 ns ahead of their
-registers, and fill on the clock and macro input nets can move that, so the
-chip's timing with fill extracted must show hold at the fast corner again.
+The SPEF of the views includes the metal fill, since the flow's extraction
+counts fill shapes in the database. The sign-off command's extraction does
+not (run 28), so its slack and power figures are those of the block without
+fill, and ``make fill-effect`` bounds the fill's effect on them (run 29).
+A chip-level timing run that reads the views' SPEF sees the fill.
 
 Timing views
 ------------

@@ -456,6 +456,142 @@ alternating, one pair every 150 um, and feed the drop analysis only where they
 cross our TopMetal1 straps. The static drop limit is 3% on each rail. Signals
 route on Metal1 to Metal5 only.
 
+Fill
+~~~~
+
+The block meets the kit's density rules on every layer that it owns, with
+its own fill. The fill is drawn by the final stage after routing, so it
+never steers placement or routing, and the ECO stage draws it again on the
+layers that it rewires.
+
+================ ============================= ======================================
+Layer            Fill shapes                   Space to other shapes
+================ ============================= ======================================
+Activ            bars 5 and 3 um wide (20 um   1.2 um to any cell's outline, so at
+                 long), 5, 3 and 1.5 um        least 1.0 um to NWell and 1.1 um to
+                 squares                       Cont and GatPoly; 0.6 um between
+                                               shapes; 1.0 um inside the die edge
+GatPoly          3 and 1.5 um squares where    as Activ, and 1.2 um to Activ fill;
+                 Activ fill does not fit (only 1.0 um between shapes
+                 1.5 um ones fit here)
+Metal1           5 x 2, 3 x 2, 2 x 1.5 and     0.6 um to any metal and between
+                 1 x 1 um, between the rails   shapes; 2 um inside the die edge
+Metal2 to Metal4 5, 3, 2 and 1 um squares      0.6 um to any metal, 0.5 um between
+                                               shapes; 2 um inside the die edge
+Metal5           5, 3, 2 and 1 um squares      1.0 um to any metal, 0.6 um between
+                                               shapes
+TopMetal1        10 x 5 and 5 x 5 um           3 um to any metal and between
+                                               shapes; 5 um inside the die edge
+TopMetal2        none                          the chip grid's layer
+================ ============================= ======================================
+
+Each space is at least the kit's rule (0.42 um for metal fill to metal and
+between fill shapes, 3 um on TopMetal1, 0.42 um between Activ fill shapes,
+1.1 um from GatPoly fill to Activ, GatPoly and Cont). The metal spaces are
+the smallest that bring the centre's windows over 25% on Metal2 to Metal4,
+where the routing is densest. Metal5 keeps 1.0 um, as it reaches its
+density with room to spare.
+
+Keep-outs. After the fill is drawn, every metal fill shape that meets a
+keep-out is removed. The keep-outs are found by query on the routed
+database:
+
+- the clock trees of ``clk`` and ``ring_clk``, traced from the ports through
+  buffers, inverters and clock gates: no fill within 1.5 um of a clock wire
+  or via on its own layer, nor within 1.0 um of its footprint on the metal
+  layers above and below, TopMetal1 over Metal5 included. The idle power is
+  mostly the free clock tree, and the always-on estimate has 0.04 mW of
+  room. Fill over the free tree's Metal5 on TopMetal1 alone added 0.150 pF
+  to it and 0.024 mW to the idle power in a first trial. The same keep-out
+  holds the macros' clock nets, whose arrival sets the hold margin at the
+  memory inputs;
+- the signal pins: none within 5 um, on the pin's layer and the layers next
+  to it;
+- the memories: none on Metal1 to Metal4 within 2 um of their outline, where
+  their pins and obstructions are;
+- the spare cells: none on Metal1 and Metal2 within 1 um, so that a
+  metal-only change reaches their pins without new Metal1 round them.
+
+The memory data and address inputs where hold is thinnest (+0.107 ns at the
+fast corner in the sign-off of release 1.2, on a token memory input) are not
+kept out. In the flow's extraction the thinnest hold rises with the fill,
+from +0.017 to +0.049 ns, since the data nets gain more delay than the
+clocks, which the keep-out holds. Some memory inputs still lose a few ps
+(129 of 789, at most 3 ps), so ``make fill-effect`` takes each endpoint's
+loss into the bound on the sign-off hold. The beam loop's nets are not kept
+out either. Its registers lose up to 0.072 ns of setup in the flow's
+extraction (``u_beam.threshold[16]``, 0.858 to 0.786 ns), against about
+0.9 ns of sign-off margin, and the bound takes the largest loss at any
+endpoint. What each keep-out costs, as fill removed (percent of the die,
+run 29):
+
+================== ====== ====== ====== ====== ======
+Keep-out           Metal1 Metal2 Metal3 Metal4 Metal5
+================== ====== ====== ====== ====== ======
+clock trees        0.63   2.82   2.56   6.35   1.41
+memories           0.98   0.92   0.96   1.21   n/a
+signal pins        0.03   0.06   0.05   0.03   n/a
+spare cells        0.05   0.07   n/a    n/a    n/a
+================== ====== ====== ====== ====== ======
+
+Density reached (``make density``, run 29; windows of 800 by 800 um at a
+step of 400 um, 21 on this die):
+
+========== ======== ============ ============ ============== ============
+Layer      Global   Of it, fill  Lowest       Highest        Limits
+                                 window       window
+========== ======== ============ ============ ============== ============
+Activ      35.39%   1.72%        32.34%       36.99%         35-55%,
+                                                             25-65%
+GatPoly    24.85%   0.04%        22.99%       30.22%         15% min
+Metal1     43.73%   17.94%       41.64%       49.01%         35-60%,
+                                                             25-75%
+Metal2     42.69%   26.71%       26.16%       57.69%         as Metal1
+Metal3     41.14%   21.20%       26.34%       50.84%         as Metal1
+Metal4     42.01%   22.89%       27.60%       52.83%         as Metal1
+Metal5     46.28%   30.03%       33.26%       50.48%         as Metal1
+TopMetal1  40.93%   30.54%       40.53%       41.37%         25-70%
+TopMetal2  0.00%    none         0.00%        0.00%          the chip's
+========== ======== ============ ============ ============== ============
+
+Activ is the tightest. Only 4.4% of the die is free of cells (the strips
+between the core and the die edge and three gaps beside the memories), and
+fill may not cover a cell, so the fill adds 1.7 points and the layer ends
+0.4 points over its minimum. GatPoly meets its minimum without fill.
+
+Where the fill lives. The metal fill is held in the database as fill, so
+the DEF carries it, the GDS streams it to each metal's fill datatype, and
+the sign-off command's routing trace checks it for shorts. Activ and GatPoly
+have no routing layer, so their fill is drawn in the GDS alone, as shapes of
+the top cell. The flow's extraction counts the metal fill and the sign-off
+command's does not (run 28). The final stage's timing, the ECO stage's
+timing and every SPEF of the views therefore include the fill, and the
+sign-off slack and power figures do not. ``make fill-effect`` bounds the
+fill's effect on those figures: it times every endpoint with the flow's
+parasitics of each routed revision with and without its fill, applies the
+change to the sign-off slack, and adds the fill's capacitance times the
+workload's activity to the sign-off power.
+
+The ECO. The Activ and GatPoly fill of both revisions is the same, since it
+follows the cells, which do not move. The ECO stage takes the base's fill on
+Metal2 to Metal5 out before it routes, so the new wires meet no fill, and
+draws those layers again with the same rules and keep-outs once routing is
+done. The fill then differs from the base only near the changed wires.
+Metal1 and TopMetal1 keep the base's fill. The stepping's changed masks are
+therefore Metal2 to Metal5 and Via1 to Via4, with the fill of Metal2 to
+Metal5. A new Via1 brings Metal1 of its own, but it lies inside the spare
+cell's pin, so the Metal1 mask does not change (``make eco-layers``
+compares each layer merged with the cells, run 29). The frozen check's
+``base_layers`` holds the cells and their places, not the metal fill (a trial
+with one fill shape removed passed it), so the refill is allowed.
+
+Antenna diodes. The base takes no spare antenna diodes. A metal-only change
+can fix an antenna fault on a new net by a jumper to a higher layer next to
+the gate, and the ECO stage fails on any antenna fault, so a fault would be
+seen before sign-off. The release 1.2 ECO had none, with new nets of at most
+a few hundred um. Adding diodes to the clusters would place the base again
+for a need that has not been shown, so the item stays open.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
