@@ -192,6 +192,13 @@ density:
 	    cat $$(dirname $$gds)/density.txt; \
 	done
 
+# FILL PICTURE
+# The filled base from its GDS, for the README (runs/layout.png).
+.PHONY: fill-picture
+fill-picture:
+	@test -s $(FINAL_GDS) || { echo "fill-picture: no GDS $(FINAL_GDS)"; exit 1; }
+	@QT_QPA_PLATFORM=offscreen python3 scripts/fill_picture.py $(FINAL_GDS) --out $(FINAL_DIR)/$(DESIGN)_fill.png
+
 # DENSITY RULES
 # The sign-off command's run with the kit's density rules on each filled
 # GDS, apart from make signoff, since each takes about half an hour. The

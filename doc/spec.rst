@@ -525,14 +525,18 @@ extraction (``u_beam.threshold[16]``, 0.858 to 0.786 ns), against about
 endpoint. What each keep-out costs, as fill removed (percent of the die,
 run 29):
 
-================== ====== ====== ====== ====== ======
-Keep-out           Metal1 Metal2 Metal3 Metal4 Metal5
-================== ====== ====== ====== ====== ======
-clock trees        0.63   2.82   2.56   6.35   1.41
-memories           0.98   0.92   0.96   1.21   n/a
-signal pins        0.03   0.06   0.05   0.03   n/a
-spare cells        0.05   0.07   n/a    n/a    n/a
-================== ====== ====== ====== ====== ======
+================== ====== ====== ====== ====== ====== =========
+Keep-out           Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+================== ====== ====== ====== ====== ====== =========
+clock trees        0.63   2.82   2.56   6.35   1.41   5.38
+memories           0.98   0.92   0.96   1.21   n/a    n/a
+signal pins        0.03   0.06   0.05   0.03   n/a    n/a
+spare cells        0.05   0.07   n/a    n/a    n/a    n/a
+================== ====== ====== ====== ====== ====== =========
+
+A fill shape that meets a keep-out is removed whole, so the cost is larger
+than the keep-out's own area, most of all for the 10 by 5 um shapes of
+TopMetal1.
 
 Density reached (``make density``, run 29; windows of 800 by 800 um at a
 step of 400 um, 21 on this die):
@@ -550,11 +554,11 @@ Metal2     42.69%   26.71%       26.16%       57.69%         as Metal1
 Metal3     41.14%   21.20%       26.34%       50.84%         as Metal1
 Metal4     42.01%   22.89%       27.60%       52.83%         as Metal1
 Metal5     46.28%   30.03%       33.26%       50.48%         as Metal1
-TopMetal1  40.93%   30.54%       40.53%       41.37%         25-70%
+TopMetal1  35.55%   25.16%       30.15%       38.60%         25-70%
 TopMetal2  0.00%    none         0.00%        0.00%          the chip's
 ========== ======== ============ ============ ============== ============
 
-Activ is the tightest. Only 4.4% of the die is free of cells (the strips
+Activ is the tightest. Only about 4% of the die is free of cells (the strips
 between the core and the die edge and three gaps beside the memories), and
 fill may not cover a cell, so the fill adds 1.7 points and the layer ends
 0.4 points over its minimum. GatPoly meets its minimum without fill.
