@@ -116,6 +116,22 @@ not (run 28), so its slack and power figures are those of the block without
 fill, and ``make fill-effect`` bounds the fill's effect on them (run 29).
 A chip-level timing run that reads the views' SPEF sees the fill.
 
+The margins with the fill (run 29) are:
+
+- setup at the slow corner: +0.910 ns in sign-off, +0.881 ns with the
+  fill's change of the worst path, and at least +0.618 ns if every endpoint
+  lost as much as the worst-hit one (a lane's arc data input, -0.292 ns)
+- hold at the fast corner: +0.107 ns in sign-off, +0.137 ns with the fill,
+  at least +0.107 ns. In the flow's own extraction, which the views' SPEF
+  comes from, the thinnest hold is +0.047 ns with the fill and +0.017 ns
+  without, on a token memory data input
+- workload power 50.71 mW with the fill's capacitance, 0.36% over the
+  sign-off figure, and always-on 2.96 mW
+
+The memories are clocked about 0.4 ns ahead of their registers, so the
+chip's own timing with the views' SPEF must show hold at the fast corner
+again.
+
 Timing views
 ------------
 
@@ -352,6 +368,11 @@ workload's energy above the idle floor to its 60 frames (``make always-on``,
 - the average is 2.917 mW + 440 nJ / 10 ms = 2.917 + 0.044 mW, about
   2.96 mW in both revisions; release 1.1 gave 2.63 mW and release 1.0
   32.5 mW
+
+With the fill (run 29) the idle power reads the views' SPEF, which includes
+it, and the workload's energy gains the fill's 0.179 mW over its 554.8 us
+(99.4 nJ). Idle is then 2.918 mW, a frame at most 442 nJ, and the average
+still 2.96 mW in both revisions.
 
 The assumptions are these:
 
