@@ -482,8 +482,12 @@ metal, and the dead base logic that release 1.1's ECO removed.
      - medium
      - None needed here: the ECO stage and the sign-off find no antenna
        fault. A later patch that meets one must hop layers; the base has no
-       spare diode (listed open).
-     - ECO stage antenna check and ``antenna`` in the ECO's sign-off, run 24
+       spare diode (listed open). Release 1.3 changes the front end for its
+       Activ fill and was weighed again; the fill plan keeps the base
+       without diodes, since adding them would place the base again for a
+       need not shown.
+     - ECO stage antenna check and ``antenna`` in the ECO's sign-off, runs
+       24 and 29
    * - S6
      - Only two spare flops were on the free ``clk`` and the exemption takes
        both. Units with two gates have spare flops behind one only, and a
