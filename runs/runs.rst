@@ -30,6 +30,17 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 19  fb117fa                sign-off  +1.07 (4)  0       +0.09    0        0     0.90         make signoff, fresh clone, run19-signoff.txt
 20  fb117fa                whole DRC n/a        n/a     n/a      n/a      0     0.90         kit's whole deck clean, base, run20-deck.txt
 21  fb117fa                whole DRC n/a        n/a     n/a      n/a      0     0.90         kit's whole deck clean, ECO, run21-eco-deck.txt
+22  f677bbd, fb117fa       sign-off  +1.07 (4)  0       +0.09    n/a      n/a   0.90         release 1.1's setup gain traced, run 22
+23  70df4e2                route     +1.07 (4)  0       +0.09    0        0     0.90         beam loop's clock lead, run 23
+24  565c02c                sign-off  +0.91 (4)  0       +0.11    0        0     0.90         release 1.2, spares and metal ECO, run 24
+25  2a0389d                release   +0.91 (4)  0       +0.11    0        0     0.90         release 1.2, fresh clone, run25-release.txt
+26  2a0389d                whole DRC n/a        n/a     n/a      n/a      0     0.90         kit's whole deck clean, base, run26-deck.txt
+27  2a0389d                whole DRC n/a        n/a     n/a      n/a      0     0.90         kit's whole deck clean, ECO, run27-eco-deck.txt
+28  224fb75                extract   n/a        n/a     n/a      n/a      n/a   0.90         only the flow's extraction sees fill, run 28
+29  8ea8533                release   +0.91 (4)  0       +0.11    0        0     0.90         release 1.3 with fill, run 29
+30  8ea8533                density   n/a        n/a     n/a      n/a      0     0.90         density rules pass but TM2.c, run30-density.txt
+31  8ea8533                whole DRC n/a        n/a     n/a      n/a      run   0.90         whole deck on the filled base, running
+32  8ea8533                whole DRC n/a        n/a     n/a      n/a      run   0.90         whole deck on the filled ECO, running
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -87,6 +98,18 @@ Records
   clone of commit 2a0389d (release 1.2), both revisions
 - run26-deck.txt, run27-eco-deck.txt: the kit's whole DRC deck on release
   1.2's base and ECO GDS
+- run28-fill-extraction.rst: one net extracted with and without fill by
+  the flow's extraction and by the sign-off command's
+- run29-release.rst, run29-release.txt: release 1.3, ``make signoff
+  SIGNOFF_FLAGS=--release`` from a fresh clone of commit 8ea8533 with the
+  fill, and the fill's figures (density, keep-outs, its effect on sign-off
+  slack and power, the always-on estimate, the layers of the stepping)
+- run29-gate-netlist.rst: the clock-gate testbench on the routed netlists,
+  and the broken copies that it fails
+- run30-density.txt: the sign-off command's density rules on both filled
+  GDS files
+- run31-deck.txt, run32-eco-deck.txt: the kit's whole DRC deck on release
+  1.3's filled base and ECO GDS
 - loop-closure.rst: how the beam loop met the clock in each revision
 - eco-cells.png: release 1.2's ECO over the macros (blue) and a shade of the
   base's cells: every spare cell in yellow and the 20 spares that the ECO
@@ -97,5 +120,8 @@ Records
 - signoff.csv: the main figures of both revisions, written by the sign-off
   command's ``--record`` in run 24 (release 1.1's were run 18's, release
   1.0's runs 5, 8 and 12), against which later runs are compared
-- layout.png: the routed base of run 24 (release 1.2), drawn by
-  ``scripts/layout_picture.tcl`` at its default resolution
+- layout.png: the filled base of run 29 (release 1.3) from its GDS, drawn
+  by ``make fill-picture`` (``scripts/fill_picture.py``): Metal3 fill in
+  blue, whose gaps show the memories, the clock tree's keep-out and the
+  densest routing, Activ fill round the core in yellow, and the TopMetal1
+  straps

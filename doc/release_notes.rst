@@ -1,0 +1,690 @@
+Release notes
+=============
+
+These notes keep the history of ``kws_decoder`` by release. Each section
+gives the release's commit, its figures against its targets for the base and
+the ECO revision with the runs behind them, where the margins moved from the
+release before and why, and the commands that rebuild it.
+
+In every table the always-on figure, utilization, beam region fill, hold
+buffer count, outline, pin sides and the port registers' latency come from
+the project's own checks (``make always-on``, and the floorplan and clock
+checks that ``make signoff`` runs on the routed DEF and the clock report).
+Every other figure is the sign-off command's. The port budgets are its
+``sdc`` check and its ``slack`` check.
+
+Release 1.3
+-----------
+
+Release 1.3 fills the block. Activ and GatPoly fill are drawn in the GDS,
+and Metal1 to Metal5 and TopMetal1 fill in the database, by the final stage
+after routing (doc/spec.rst, Fill). TopMetal2 is the chip's and gets none.
+The ECO revision stays a metal-only change on the filled base: its stage
+takes the base's fill on Metal2 to Metal5 out, routes, and fills those
+layers again. Release 1.3 also runs a clock-gate testbench on both routed
+netlists in ``make signoff``. The function, the cells and the routing are
+those of release 1.2, and both DEFs differ from release 1.2's only by the
+fill.
+
+Release 1.3 is commit 8ea8533. ``make signoff SIGNOFF_FLAGS=--release`` from
+a fresh clone with an empty build folder and an empty HOME passed every step
+for both revisions in 3,951 s (run 29): SIGNOFF PASS on the base (29
+checks) and on the ECO (30 checks), with the ECO's frozen check
+holding ``base_layers``, ports, pins, pin order, outline, clock tree, and the
+TopVia1 and TopMetal1 layers to the routed, filled base, and
+``cells_added``, ``cells_moved`` and ``cells_resized`` at 0. The DEFs were
+byte-identical to the working tree's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Base
+     - ECO
+     - Run
+   * - Setup slack, ``clk`` at 8.695 ns, slow corner, func
+     - not negative
+     - +0.910 ns; with fill +0.881 ns, at least +0.618 ns
+     - the same
+     - 29
+   * - Hold slack, fast corner, both modes
+     - not negative
+     - +0.107 ns; with fill +0.137 ns, at least +0.107 ns
+     - the same
+     - 29
+   * - Shift mode, setup and hold
+     - not negative
+     - +2.536 and +0.107 ns; with fill at least +2.244 and +0.107 ns
+     - the same
+     - 29
+   * - Always-on at one frame every 10 ms, fill counted
+     - at most 3.0 mW
+     - 2.96 mW
+     - 2.96 mW
+     - 29
+   * - Workload power, typical corner
+     - within 1% of 50.53 mW
+     - 50.534 mW, 50.713 mW with fill
+     - 50.536 mW, 50.716 mW with fill
+     - 29
+   * - Frame interval, finish
+     - 300 and 280 cycles
+     - 292 and 272 cycles
+     - the same
+     - 29
+   * - Density rules of the owned layers
+     - every rule passes; TM2.c is the chip's
+     - pass, TM2.c pending
+     - pass, TM2.c pending
+     - 30
+   * - Clock-gate bench on the routed netlist
+     - all 18 gates
+     - passed
+     - passed
+     - 29
+   * - ECO cells added, moved, resized
+     - 0
+     - 
+     - 0, 0, 0
+     - 29
+   * - Changed masks of the stepping
+     - metal and vias only
+     - 
+     - Metal2 to Metal5 with fill, Via1 to Via4
+     - 29
+   * - DRC, LVS, antenna; whole deck
+     - none
+     - 0, match, 0; deck: extra rules still running at this commit (run 31)
+     - 0, match, 0; deck: extra rules still running at this commit (run 32)
+     - 29, 31, 32
+   * - Static IR drop
+     - 3%
+     - 0.066%
+     - 0.066%
+     - 29
+   * - Port registers from the mean latency
+     - 0.3 ns
+     - 0.162, 0.042 ns
+     - 0.162, 0.042 ns
+     - 29
+   * - Coverage; mutants all and control
+     - 90%; 85% and 70%
+     - 100%, 98.7%; 29 of 30, 15 of 20
+     - the same
+     - 29
+
+Where the figures come from. The sign-off command's extraction does not
+count fill (run 28), so its slack and power are those of the layout without
+fill, the same as release 1.2's to the last digit. ``make fill-effect``
+times every endpoint with the flow's parasitics with and without the fill
+in OpenROAD's timer and applies the change to the sign-off slack. The
+"moved" figure applies the change of the worst slack, and the bound the
+largest loss at any endpoint. The fill's power is its capacitance times the
+sign-off workload's activity at each net's driver. The always-on estimate
+reads the views' SPEF, which includes the fill, and adds the fill's power to
+the workload's frames.
+
+Where margins moved. With the fill counted, setup at the slow corner falls
+by 0.029 ns at the worst path and hold at the fast corner rises by
+0.030 ns: the fill adds delay to data nets, and the clock trees keep
+it at 1.5 um on their own layer and 1.0 um above and below. The largest
+setup loss at one endpoint is 0.292 ns, on a lane's arc data input that
+has over 2.9 ns of slack. The always-on figure stays at 2.96 mW (idle
+2.918 mW against 2.917 mW), since the clock keep-out holds the free tree.
+The workload's power rises by 0.36% with the fill.
+
+Rebuilding release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+In a fresh clone of commit 8ea8533 with an empty build folder::
+
+  make signoff SIGNOFF_FLAGS=--release
+  make fill-effect always-on density eco-layers fill-picture
+  make density-rules
+  make deck
+
+
+Release 1.2
+-----------
+
+Release 1.2 carries spare cells in the base and builds the ECO revision as a
+metal-only change on them. No cell is added, removed, moved or resized, fill
+included, so the next stepping reuses every front-end mask of the base.
+Every target of release 1.1 is kept in both revisions (run 24).
+
+Both release 1.2 layouts gave SIGNOFF PASS in run 24, the base on 29 checks
+and the ECO on 30. The ECO's frozen check holds it to the routed base
+(``base_layers``, ports, pins, pin order, outline, clock tree), with
+``cells_added``, ``cells_moved`` and ``cells_resized`` at 0. The project's
+own checks passed on both routed netlists. The kit's whole DRC deck (extra
+rules on, 862 rules) found no marker on either GDS (runs 26 and 27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Base
+     - ECO
+     - Run
+   * - Setup slack, ``clk`` at 8.695 ns, slow corner, both modes
+     - not negative
+     - +0.910 ns
+     - +0.910 ns
+     - 24
+   * - Hold slack, fast corner, both modes
+     - not negative
+     - +0.107 ns
+     - +0.107 ns
+     - 24
+   * - Shift mode at 50 ns, setup and hold
+     - not negative
+     - +2.536 ns, +0.107 ns
+     - +2.536 ns, +0.107 ns
+     - 24
+   * - Always-on average at one frame every 10 ms, typical corner
+     - at most 3.0 mW
+     - 2.96 mW
+     - 2.96 mW
+     - 24
+   * - Power on the sustained workload, typical corner
+     - within 1% of release 1.1's 50.5 mW
+     - 50.53 mW
+     - 50.54 mW
+     - 24
+   * - Longest interval between frame starts
+     - 300 cycles
+     - 292 cycles
+     - 292 cycles
+     - 24
+   * - Longest finish after a frame's last beat
+     - 280 cycles
+     - 272 cycles
+     - 272 cycles
+     - 24
+   * - Synthesized standard cells, no buffers or ties
+     - about 31,000
+     - 31,552
+     - 31,565 (the patched RTL's netlist, against which the layout is proved)
+     - 24
+   * - Cells placed and routed
+     -
+     - 47,069, of them 410 spares
+     - 47,069
+     - 24
+   * - Spare cells
+     -
+     - 273 gates, 34 flops, 105 ties; 6,236 um2, 0.78% of cell area
+     - 20 in use (16 gates, 4 flops)
+     - 24
+   * - ECO cells added, moved, resized
+     - 0 (release 1.1: 250 added or moved at most)
+     -
+     - 0, 0, 0
+     - 24
+   * - Die area (goal)
+     - at most 4,600,000 um2
+     - 4,532,371 um2
+     - the base's
+     - 24
+   * - Outline
+     - rectangle of about 2:1, long side east-west
+     - core 2,977.44 by 1,489.32 um, 2.00:1
+     - the base's
+     - 24
+   * - Pin sides
+     - scores north, DMA in west and out east, ring and detections south
+     - all 418 pins on their sides and in their gaps
+     - the base's
+     - 24
+   * - Port budgets, each side
+     - scores 3.5 ns, detections 4.3 ns, DMA 4.8 ns, ring 20 ns
+     - set in both modes' SDC and met
+     - the same
+     - 24
+   * - Scan cells and macros over the core
+     - 50% at the floorplan
+     - 50.0% at the floorplan, 51.3% placed with spares (51.1% without),
+       53.6% routed
+     - 53.6% routed
+     - 24
+   * - Beam region fill
+     - 55% at placement, 65% at most after
+     - 57.2% placed (55.8% without spares), 58.5% routed
+     - 58.5% routed
+     - 24
+   * - Hold buffers in the beam region, after routing
+     -
+     - 26
+     - the base's
+     - 24
+   * - Port registers from the mean ``clk`` latency, slow and fast corner
+     - 0.3 ns
+     - 0.162 ns, 0.042 ns
+     - 0.162 ns, 0.042 ns
+     - 24
+   * - Static IR drop on each rail
+     - 3%
+     - 0.066%
+     - 0.066%
+     - 24
+   * - DRC markers, LVS, antenna faults
+     - none
+     - 0, match, 0; whole deck 0 (run 26)
+     - 0, match, 0; whole deck 0 (run 27)
+     - 24, 26, 27
+   * - Line and branch coverage
+     - 90%
+     - 100%, 98.7%
+     - 100%, 98.7%
+     - 24
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - 29 of 30, 15 of 20
+     - 29 of 30, 15 of 20
+     - 24
+
+runs/run24-spares.rst tells how release 1.2 was built, and
+runs/loop-closure.rst how the beam loop met the clock in each revision.
+
+Where the margins moved from release 1.1:
+
+- Base setup fell from +1.074 to +0.910 ns. Release 1.1's figure rested on
+  one token read whose read-data buffer the route stage's repair happened to
+  leave at ``sg13g2_buf_2``. Under the kit's own Liberty the two releases
+  were +0.746 and +0.730 ns (run 22). In release 1.2 the worst path is the
+  ``score_valid`` input, after its 3.5 ns budget, into the enable of the
+  sequencer's pass gate, and the route stage's own figure is +0.727 ns
+  against release 1.1's +0.632 ns.
+- Base hold rose from +0.090 to +0.107 ns. The beam loop's clock now leads
+  the lanes' by 0.244 ns at the slow corner, so the lanes' short hops into
+  it no longer bind (run 23), and the hold buffers in the beam region fell
+  from 299 to 26.
+- The ECO's setup and hold are the base's, where release 1.1's ECO lost
+  0.54 ns of setup through seven of its own gates. The exemption now adds
+  one spare ``and2`` on each lane's prune term (and a NAND off the loop),
+  which costs those paths 0.28 to 0.35 ns of their 1.5 to 2.0 ns. The beam
+  loop's registers keep +0.79 ns (``make eco-paths``,
+  runs/run24-eco-paths.txt).
+- The workload power rose by 0.08 mW (0.15%), because the spare flops behind
+  the units' gates clock with their units. The tree builder had first
+  turned most leaves into buffers, which took the workload to 51.4 mW. It
+  now builds inverter leaves (run 24).
+- The always-on estimate rose from 2.63 to 2.96 mW, under the 3.0 mW target
+  with 0.04 mW to spare. The inverter leaves bring a deeper tree above them
+  (556 cells against 360), whose free branches draw 0.29 mW more in idle,
+  and the six spare flops on the free clocks draw 0.02 mW.
+
+Equivalence. The sign-off ``rtl`` check rests two bits of
+``u_confidence.second_bound_low`` (a 16 by 5 bit signed product, bits 12 and
+15) on random cycles in both revisions. Its SAT sweep stops at its conflict
+limit on the middle bits of the product, and points.txt lists them as
+undecided registers. The project's own equivalence job proves the
+synthesized and the placed netlists equal to the RTL with every point proved
+(``make equiv-synth`` and ``make equiv``, exit 0 only on a full proof, in
+CI), and the sign-off ``equiv`` check proves the routed netlist equal to the
+synthesized one. Those bits are therefore proved on the routed netlist
+through the synthesized one. In the ECO revision the sign-off ``equiv``
+check proves the routed netlist, whose new registers are spare flops under
+their own names, equal to the patched RTL's synthesized netlist.
+
+The release holds the same views as release 1.1 for each revision (``make
+views``). The integration notes list the layers that the ECO's stepping
+changes and, in ``doc/spare_cells.rst``, the spares left for later changes.
+A user of the block sees these changes: the spare cells in the base, a
+metal-only ECO revision whose new registers sit on spare flops under their
+spare names (the patch report maps them), the clock insertion delay, the
+always-on power (2.96 mW) and the layout. Release 1.1 was judged without the
+release bars (run 18 recorded its figures, run 19 ran plain ``make
+signoff``), and release 1.2 is judged with them.
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is built from commit 2a0389d. In a fresh clone with an empty
+build folder:
+
+::
+
+   git checkout 2a0389d
+   make signoff SIGNOFF_FLAGS=--release
+   make deck
+
+Run 25 did this (runs/run25-release.txt) and passed every step in 3,940 s,
+with both DEFs byte-identical to run 24's. It gave SIGNOFF PASS at the
+release bars on ``signoff/kws_decoder.toml`` (29 checks) and on
+``signoff/kws_decoder-eco.toml`` (30 checks), and the project's own checks
+passed on both routed netlists. The lock check has nothing to compare in a
+clone (it passed in run 24). The kit's whole DRC deck with its extra rules
+found no marker on the base GDS (run 26, 5,601 s) or on the ECO GDS (run 27,
+5,767 s). Later commits add records and documents only.
+
+Release 1.1
+-----------
+
+Release 1.1 gates the clock of every unit between passes, which brings the
+always-on power at one frame every 10 ms from 32.5 mW to 2.63 mW, and keeps
+every target of release 1.0. Run 18 built both layouts from commits bcd5d0e
+to fb117fa and gave SIGNOFF PASS on the base (29 checks) and the ECO (30
+checks), with the project's own checks passing on both routed netlists. The
+kit's whole DRC deck (extra rules on, 862 rules) found no marker on either
+GDS (runs 20 and 21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Base
+     - ECO
+     - Run
+   * - Setup slack, ``clk`` at 8.695 ns, slow corner, both modes
+     - not negative
+     - +1.074 ns
+     - +0.536 ns
+     - 18
+   * - Hold slack, fast corner, both modes
+     - not negative
+     - +0.090 ns
+     - +0.090 ns
+     - 18
+   * - Shift mode at 50 ns, setup and hold
+     - not negative
+     - +2.431 ns, +0.090 ns
+     - +2.431 ns, +0.090 ns
+     - 18
+   * - Always-on average at one frame every 10 ms, typical corner
+     - at most 3.0 mW
+     - 2.63 mW
+     - 2.64 mW
+     - 18
+   * - Power on the sustained workload, typical corner
+     - not above 72.2 mW
+     - 50.46 mW
+     - 50.48 mW
+     - 18
+   * - Longest interval between frame starts
+     - 300 cycles
+     - 292 cycles
+     - 292 cycles
+     - 18
+   * - Longest finish after a frame's last beat
+     - 280 cycles
+     - 272 cycles
+     - 272 cycles
+     - 18
+   * - Synthesized standard cells, no buffers or ties
+     - about 31,000
+     - 31,552
+     - 31,565
+     - 18
+   * - Cells placed and routed
+     -
+     - 46,643
+     - 46,740
+     - 18
+   * - Spare cells
+     -
+     - none
+     - none
+     - 18
+   * - ECO cells added, moved, resized
+     - at most 250 added or moved
+     -
+     - 169, 0, 0
+     - 18
+   * - Die area (goal)
+     - at most 4,600,000 um2
+     - 4,532,371 um2
+     - the base's
+     - 18
+   * - Outline
+     - rectangle of about 2:1, long side east-west
+     - core 2,977.44 by 1,489.32 um, 2.00:1
+     - the base's
+     - 18
+   * - Pin sides
+     - scores north, DMA in west and out east, ring and detections south
+     - all 418 pins on their sides and in their gaps
+     - the base's
+     - 18
+   * - Port budgets, each side
+     - scores 3.5 ns, detections 4.3 ns, DMA 4.8 ns, ring 20 ns
+     - set in both modes' SDC and met
+     - the same
+     - 18
+   * - Scan cells and macros over the core
+     - 50% at the floorplan
+     - 50.0%, 53.5% routed
+     - 53.6% routed
+     - 18
+   * - Beam region fill
+     - 55% at placement, 65% at most after
+     - 55.8% placed, 60.6% routed
+     - 60.4% routed
+     - 18
+   * - Hold buffers in the beam region, after routing
+     -
+     - 299
+     -
+     - 18
+   * - Port registers from the mean ``clk`` latency, slow and fast corner
+     - 0.3 ns
+     - 0.091 ns, 0.040 ns
+     - 0.091 ns, 0.040 ns
+     - 18
+   * - Static IR drop on each rail
+     - 3%
+     - 0.106%
+     - 0.106%
+     - 18
+   * - DRC markers, LVS, antenna faults
+     - none
+     - 0, match, 0; whole deck 0 (run 20)
+     - 0, match, 0; whole deck 0 (run 21)
+     - 18, 20, 21
+   * - Line and branch coverage
+     - 90%
+     - 100%, 98.7%
+     - 100%, 98.7%
+     - 18
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - 29 of 30, 15 of 20
+     - 29 of 30, 15 of 20
+     - 18
+
+runs/run18-gating.rst tells how release 1.1 was built.
+
+Where the margins moved from release 1.0. Setup rose to +1.074 ns, and the
+worst path is now the history word into its memory's data register. The
+ECO's worst path runs through seven of its own gates in lane 4's group
+comparison (+0.536 ns), where release 1.0's ECO kept the base's slack. Hold
+rose from +0.073 to +0.090 ns. The beam region's routed fill rose from 58.1%
+to 60.6% with the hold buffers between the lanes' gated trees and the beam
+loop's. Run 22 later traced the setup gain to the size of one token
+read-data buffer (see release 1.2).
+
+Equivalence. The sign-off ``rtl`` check rests one bit of
+``u_confidence.second_bound_low`` on random cycles in both revisions, and
+the proof through the synthesized netlist covers it as in release 1.2.
+
+The release holds the same views as release 1.0 for each revision (``make
+views``). A user of the block sees these changes: the always-on power, the
+workload power, the clock insertion delay that the chip's tree must balance
+against (integration notes), ``dma_out_data`` between beats, and the layout.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is built from commit fb117fa. In a fresh clone with an empty
+build folder:
+
+::
+
+   git checkout fb117fa
+   make signoff
+
+Run 19 did this (runs/run19-signoff.txt) and passed every step in 1,730 s,
+with both DEFs byte-identical to run 18's. It gave SIGNOFF PASS on
+``signoff/kws_decoder.toml`` (29 checks) and on
+``signoff/kws_decoder-eco.toml`` (30 checks), and the project's own checks
+passed on both routed netlists. The lock check has nothing to compare in a
+clone (it passed in run 18). The kit's whole DRC deck with its extra rules
+found no marker on the base GDS (run 20, 2,469 s) or on the ECO GDS (run 21,
+2,463 s). Its ECO adds 169 cells by guided placement instead of rewiring
+spares. Later commits add records, documents and an optional resolution for
+the layout picture, and change nothing that the layouts or the sign-off runs
+read.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first release of both revisions. The ECO revision adds
+the end-detection exemption (``CTRL[2]``) as a scripted stage on the routed
+base. Run 13, the release run from commit f677bbd, gave the figures below,
+and run 12 (commit 20171b9) gave the ECO the same figures. The base's layout
+is byte-identical to that of runs 5 and 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Base
+     - ECO
+     - Run
+   * - Setup slack, ``clk`` at 8.695 ns, slow corner, both modes
+     - not negative
+     - +0.776 ns
+     - +0.776 ns
+     - 13
+   * - Hold slack, fast corner, both modes
+     - not negative
+     - +0.073 ns
+     - +0.073 ns
+     - 13
+   * - Shift mode at 50 ns, setup and hold
+     - not negative
+     - +2.295 ns, +0.073 ns
+     - +2.295 ns, +0.073 ns
+     - 13
+   * - Longest interval between frame starts
+     - 300 cycles
+     - 292 cycles
+     - 292 cycles
+     - 13
+   * - Longest finish after a frame's last beat
+     - 280 cycles
+     - 272 cycles
+     - 272 cycles
+     - 13
+   * - Synthesized standard cells, no buffers or ties
+     - about 31,000
+     - 31,440
+     - 31,475
+     - 13
+   * - Cells placed and routed
+     -
+     - 46,087
+     - 46,175
+     - 13
+   * - Die area (goal)
+     - at most 4,600,000 um2
+     - 4,533,820 um2
+     - 4,533,820 um2
+     - 13
+   * - Outline
+     - rectangle of about 2:1, long side east-west
+     - core 2,978.40 by 1,489.32 um, 2.00:1
+     -
+     - 13
+   * - Scan cells and macros over the core
+     - 50% at the floorplan
+     - 50.0% at the floorplan, 52.9% routed
+     - 52.9% routed
+     - 13
+   * - Beam region fill
+     - 55% at placement
+     - 55.8% placed, 58.1% routed
+     - 58.2% routed
+     - 13
+   * - Port registers from the mean ``clk`` latency, slow and fast corner
+     - 0.3 ns
+     - 0.110 ns, 0.043 ns
+     - 0.110 ns, 0.043 ns
+     - 13
+   * - Static IR drop on each rail
+     - 3%
+     - 0.076%
+     - 0.076%
+     - 13
+   * - Power on the sustained workload, typical corner
+     -
+     - 72.2 mW
+     - 72.2 mW
+     - 13
+   * - DRC markers, LVS, antenna faults
+     - none
+     - 0, match, 0; whole deck 0 (run 9)
+     - 0, match, 0; whole deck 0 (run 14)
+     - 13, 9, 14
+   * - Line and branch coverage
+     - 90%
+     - 100%, 100%
+     - 100%, 100%
+     - 13
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 13
+   * - ECO cells added or moved (goal)
+     - at most 250
+     -
+     - 149 added, 0 moved, 0 resized
+     - 13
+
+The pin sides and port budgets were set and met as in release 1.1 (run 13).
+The always-on estimate, made later by ``make always-on`` on run 13's
+layouts, was 32.5 mW (run 15).
+
+The lane count was set at the first synthesis (run 1, commit d1acdae). Two,
+three and four keyword lanes gave 21,488, 25,351 and 29,690 cells, so the
+design has four keyword lanes and a filler lane, five in all, and 16 macros,
+not the three keyword lanes and 13 macros of the plan.
+
+Equivalence. The sign-off ``rtl`` check rests seven bits of
+``u_confidence.second_bound_low`` on random cycles, in both revisions (run
+12), and the proof through the synthesized netlist covers them as in later
+releases. The project's equivalence job run directly on the routed netlist
+ended undecided (exit 2) in release 1.0's work, and is not part of the flow.
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is built from commit f677bbd. In a fresh clone with no build
+folder:
+
+::
+
+   git checkout f677bbd
+   make signoff SIGNOFF_FLAGS=--release
+
+Run 13 did this and rebuilt both revisions, passing every step in 3,095 s.
+``signoff run --release`` gave SIGNOFF PASS on ``signoff/kws_decoder.toml``
+(30 checks) and on ``signoff/kws_decoder-eco.toml`` (31 checks), and the
+project's own checks passed on both routed netlists. Plain ``make signoff``
+(without ``SIGNOFF_FLAGS``) also rebuilds it, without the release bars. The
+kit's whole DRC deck passed on the base's GDS in run 9 and on the ECO's in
+run 14, with no marker. Its RTL has no gates beyond the lanes and the beam
+loop.
+
+For each revision the release consists of the GDS, the abstract LEF, the
+netlist, Liberty and SPEF at the slow, typical and fast corners (each
+written in a session with that corner alone), and the SDC of the ``func``
+and ``shift`` modes, all made by ``make views`` in
+``build/kws_decoder/views`` and ``build/kws_decoder-eco/views``. Later
+commits of release 1.0 added records, documents and report-only make
+targets.
