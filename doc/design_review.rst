@@ -618,8 +618,7 @@ fill and the layers that the stepping changes, and the DRC run time.
        design this size takes, so they had not run on a filled layout.
      - minor
      - The whole deck with the extra rules runs on both filled GDS files.
-     - ``make deck``, runs 31 and 32 (the extra rules had not finished
-       when release 1.3 was landed)
+     - ``make deck``, runs 31 and 32 (0 markers on both)
    * - L7
      - Runs 29 and 30 were cited before they existed, the keep-out costs
        could not be traced to a log, the ECO report counted all six layers'

@@ -33,7 +33,9 @@ checks) and on the ECO (30 checks), with the ECO's frozen check
 holding ``base_layers``, ports, pins, pin order, outline, clock tree, and the
 TopVia1 and TopMetal1 layers to the routed, filled base, and
 ``cells_added``, ``cells_moved`` and ``cells_resized`` at 0. The DEFs were
-byte-identical to the working tree's.
+byte-identical to the working tree's. The kit's whole DRC deck with the
+extra rules found no marker on either filled GDS (runs 31 and 32), and the
+density rules pass on both but for the chip's TM2.c (run 30).
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +97,8 @@ byte-identical to the working tree's.
      - 29
    * - DRC, LVS, antenna; whole deck
      - none
-     - 0, match, 0; deck: extra rules still running at this commit (run 31)
-     - 0, match, 0; deck: extra rules still running at this commit (run 32)
+     - 0, match, 0; whole deck 0 (run 31)
+     - 0, match, 0; whole deck 0 (run 32)
      - 29, 31, 32
    * - Static IR drop
      - 3%

@@ -39,8 +39,8 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 28  224fb75                extract   n/a        n/a     n/a      n/a      n/a   0.90         only the flow's extraction sees fill, run 28
 29  8ea8533                release   +0.91 (4)  0       +0.11    0        0     0.90         release 1.3 with fill, run 29
 30  8ea8533                density   n/a        n/a     n/a      n/a      0     0.90         density rules pass but TM2.c, run30-density.txt
-31  8ea8533                whole DRC n/a        n/a     n/a      n/a      run   0.90         whole deck on the filled base, running
-32  8ea8533                whole DRC n/a        n/a     n/a      n/a      run   0.90         whole deck on the filled ECO, running
+31  8ea8533                whole DRC n/a        n/a     n/a      n/a      0     0.90         kit's whole deck clean, filled base, run31-deck.txt
+32  8ea8533                whole DRC n/a        n/a     n/a      n/a      0     0.90         kit's whole deck clean, filled ECO, run32-eco-deck.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
