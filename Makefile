@@ -18,11 +18,25 @@ LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
            $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
        $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
-SDC := constraints/func.sdc
+# SPEED GRADES
+# One layout serves both grades: it is closed against the faster one's
+# constraints (clk at 7.692 ns, 130 MHz) and signed off against each.
+GRADES := 115 130
+SDC := constraints/func_130.sdc
+SDC_115 := constraints/func.sdc
+SDC_130 := constraints/func_130.sdc
+SDC_FILES := $(SDC) constraints/func_common.sdc
+# Synthesis maps for 115 MHz, as in release 1.3, so the netlist that the
+# ECO's patch reads its nets from stays the same; the layout's repair
+# closes 130 MHz.
+SYNTH_SDC := $(SDC_115)
+SYNTH_SDC_FILES := $(SYNTH_SDC) constraints/func_common.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF := signoff/$(DESIGN).toml
+SIGNOFF_130 := signoff/$(DESIGN)_130.toml
 SIGNOFF_COMMON := signoff/$(DESIGN).common.toml
-SIGNOFF_INPUTS := $(SIGNOFF) $(SIGNOFF_COMMON) signoff/$(DESIGN).limits.toml design.json constraints/func.sdc constraints/shift.sdc
+SIGNOFF_INPUTS := $(SIGNOFF) $(SIGNOFF_130) $(SIGNOFF_COMMON) $(wildcard signoff/$(DESIGN)*.limits.toml signoff/$(DESIGN)*.modes.toml) \
+    design.json $(SDC_115) $(SDC_130) constraints/func_common.sdc $(SHIFT_SDC)
 
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
@@ -45,7 +59,7 @@ FINAL := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 VIEWS_DIR := $(BUILD)/views
-VIEW_FILES := .gds .lef .v _func.sdc _shift.sdc $(foreach corner,slow typ fast,_$(corner).lib _$(corner).spef)
+VIEW_FILES := .gds .lef .v _func.sdc _func_130.sdc _shift.sdc $(foreach corner,slow typ fast,_$(corner).lib _$(corner).spef)
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),$(VIEW_FILES))
 
 all: place
@@ -60,26 +74,26 @@ define stamp
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(DESIGN),design.json $(RTL) $(SDC) $(LIBERTY) $(LEF) tools/synth.tcl scripts/cell_count.py)
+	$(call stamp,$(DESIGN),design.json $(RTL) $(SYNTH_SDC_FILES) $(LIBERTY) $(LEF) tools/synth.tcl scripts/cell_count.py)
 
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl)
 
 $(STAMPS)/place.sha: $(FLOORPLAN) FORCE
-	$(call stamp,,$(FLOORPLAN) $(SDC) $(FLOW_COMMON) flow/place.tcl)
+	$(call stamp,,$(FLOORPLAN) $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl)
 
 $(STAMPS)/cts.sha: $(PLACED) FORCE
-	$(call stamp,,$(PLACED) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/cts.tcl scripts/clock_report.tcl)
+	$(call stamp,,$(PLACED) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/cts.tcl scripts/clock_report.tcl)
 
 $(STAMPS)/route.sha: $(CTS_DB) FORCE
-	$(call stamp,,$(CTS_DB) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/route.tcl scripts/clock_report.tcl)
+	$(call stamp,,$(CTS_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/route.tcl scripts/clock_report.tcl)
 
 $(STAMPS)/final.sha: $(ROUTED) FORCE
-	$(call stamp,,$(ROUTED) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/finish.tcl $(FILL_INPUTS) scripts/merge_gds.py \
+	$(call stamp,,$(ROUTED) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/finish.tcl $(FILL_INPUTS) scripts/merge_gds.py \
 	    scripts/power_sources.py scripts/layout_picture.tcl $(SIGNOFF_COMMON))
 
 $(STAMPS)/views.sha: $(FINAL) FORCE
-	$(call stamp,,$(FINAL) $(FINAL_GDS) $(SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/views.tcl)
+	$(call stamp,,$(FINAL) $(FINAL_GDS) $(SDC_FILES) $(SDC_115) $(FLOW_COMMON) $(BACKEND_COMMON) flow/views.tcl)
 
 $(STAMPS)/equiv-synth.sha: $(NETLIST) FORCE
 	$(call stamp,,$(NETLIST) $(RTL) tools/equiv.sh)
@@ -106,7 +120,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 	@echo "synthesis: $@"
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $(SYNTH_DIR)/stages
-	@DESIGN_TOP=$(DESIGN) RTL_FILES='$(RTL)' LIBERTY='$(LIBERTY)' LEF='$(LEF)' SDC=$(SDC) \
+	@DESIGN_TOP=$(DESIGN) RTL_FILES='$(RTL)' LIBERTY='$(LIBERTY)' LEF='$(LEF)' SDC=$(SYNTH_SDC) \
 	    SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@python3 scripts/cell_count.py $@ $(addprefix --liberty ,$(LIBERTY)) $(addprefix --macro ,$(MACROS)) \
@@ -181,15 +195,19 @@ $(FINAL) $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.sha
 
 # VIEWS
 # The corner-free views come from one session for each mode, each corner's
-# Liberty and parasitics from a session of its own.
+# Liberty and parasitics from a session of its own. The functional
+# constraints come at each grade (_func.sdc at 115 MHz, _func_130.sdc at
+# 130 MHz); the timing models' arcs do not depend on the period, and their
+# sessions read the 130 MHz constraints.
 views: $(VIEWS) $(ECO_VIEWS)
 
 define write_views
 	@echo "views: $(1)"
 	@mkdir -p $(1)
-	@for view in func shift slow typ fast; do \
-	    case $$view in func|shift) mode=$$view; corner= ;; *) mode=func; corner=$$view ;; esac; \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner DESIGN_DIR=$(2) NETLIST=$(3) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	@for view in func func_130 shift slow typ fast; do \
+	    case $$view in func) mode=func; corner=; sdc=$(SDC_115) ;; func_130) mode=func_130; corner=; sdc=$(SDC_130) ;; \
+	        shift) mode=shift; corner=; sdc=$(SHIFT_SDC) ;; *) mode=func; corner=$$view; sdc=$(SDC_130) ;; esac; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$$sdc DESIGN_DIR=$(2) NETLIST=$(3) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	        THREADS=$(THREADS) $(PNR) flow/views.tcl > $(1)/views_$$view.log 2>&1 \
 	        || { tail -30 $(1)/views_$$view.log; exit 1; }; \
 	    if grep -E '^(\[ERROR|ERROR)' $(1)/views_$$view.log; then exit 1; fi; \
@@ -281,7 +299,7 @@ ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
 
 $(ECO_BUILD)/stamps/eco-synth.sha: $(ECO_DESIGN) FORCE
-	$(call stamp,$(DESIGN),$(ECO_DESIGN) $(ECO_RTL) $(SDC) $(LIBERTY) $(LEF) tools/synth.tcl scripts/cell_count.py)
+	$(call stamp,$(DESIGN),$(ECO_DESIGN) $(ECO_RTL) $(SYNTH_SDC_FILES) $(LIBERTY) $(LEF) tools/synth.tcl scripts/cell_count.py)
 
 eco-synth: $(ECO_NETLIST)
 
@@ -289,7 +307,7 @@ $(ECO_NETLIST): $(ECO_BUILD)/stamps/eco-synth.sha
 	@echo "eco synthesis: $@"
 	@mkdir -p $(ECO_SYNTH_DIR)
 	@rm -rf $(ECO_SYNTH_DIR)/stages
-	@DESIGN_TOP=$(DESIGN) RTL_FILES='$(ECO_RTL)' LIBERTY='$(LIBERTY)' LEF='$(LEF)' SDC=$(SDC) \
+	@DESIGN_TOP=$(DESIGN) RTL_FILES='$(ECO_RTL)' LIBERTY='$(LIBERTY)' LEF='$(LEF)' SDC=$(SYNTH_SDC) \
 	    SYNTH_DIR=$(ECO_SYNTH_DIR) THREADS=$(THREADS) $(SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@python3 scripts/cell_count.py $@ $(addprefix --liberty ,$(LIBERTY)) $(addprefix --macro ,$(MACROS)) \
@@ -302,6 +320,7 @@ $(ECO_NETLIST): $(ECO_BUILD)/stamps/eco-synth.sha
 # the netlist patch onto the base's spare cells, and the ECO stage rewires
 # and routes them with every cell in its place.
 ECO_SIGNOFF := signoff/$(ECO).toml
+ECO_SIGNOFF_130 := signoff/$(DESIGN)_130-eco.toml
 ECO_PATCH := $(ECO_BUILD)/eco/patch.tcl
 ECO_FINAL_DIR := $(ECO_BUILD)/final
 ECO_FINAL := $(ECO_FINAL_DIR)/$(DESIGN).odb
@@ -317,11 +336,11 @@ $(ECO_BUILD)/stamps/eco-patch.sha: $(FINAL) $(ECO_NETLIST) FORCE
 	$(call stamp,,$(FINAL_DIR)/$(DESIGN).v $(FINAL_DEF) $(ECO_NETLIST) $(ECO_NETLIST_PATCH) scripts/eco_spares.py scripts/netlist_sim.py)
 
 $(ECO_BUILD)/stamps/eco.sha: $(ECO_PATCH) FORCE
-	$(call stamp,,$(ECO_PATCH) $(FINAL) $(CHAINS) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.tcl $(FILL_INPUTS) scripts/clock_report.tcl \
+	$(call stamp,,$(ECO_PATCH) $(FINAL) $(CHAINS) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.tcl $(FILL_INPUTS) scripts/clock_report.tcl \
 	    scripts/merge_gds.py scripts/power_sources.py scripts/layout_picture.tcl $(SIGNOFF_COMMON))
 
 $(ECO_BUILD)/stamps/eco-views.sha: $(ECO_FINAL) FORCE
-	$(call stamp,,$(ECO_FINAL) $(ECO_FINAL_GDS) $(SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/views.tcl)
+	$(call stamp,,$(ECO_FINAL) $(ECO_FINAL_GDS) $(SDC_FILES) $(SDC_115) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/views.tcl)
 
 eco-patch: $(ECO_PATCH)
 
@@ -380,6 +399,8 @@ SIGNOFF_STEPS := \
     "ECO layout and views|$(SUB_MAKE) eco eco-views" \
     "sign-off of the base|signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
     "sign-off of the ECO|signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
+    "sign-off of the base at 130 MHz|signoff run $(SIGNOFF_130) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
+    "sign-off of the ECO at 130 MHz|signoff run $(ECO_SIGNOFF_130) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
     "scan shift, routed base|$(SUB_MAKE) scan-sim NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_DIR=build/scan-sim/base" \
     "scan shift, routed ECO|$(SUB_MAKE) scan-sim NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v CHAINS=$(ECO_CHAINS) SCAN_DIR=build/scan-sim/eco" \
     "clock gates, routed base|$(SUB_MAKE) gate-netlist-check NETLIST=$(FINAL_DIR)/$(DESIGN).v" \

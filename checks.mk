@@ -116,7 +116,9 @@ eco-picture:
 	    --patch $(ECO_BUILD)/eco/patch.json --out $(ECO_FINAL_DIR)/eco_cells.png
 
 # ALWAYS-ON POWER
-# An estimate at one frame every 10 ms for each routed revision: the idle
+# An estimate at one frame every 10 ms for each routed revision at each
+# grade, against the specification's 3.0 mW at 115 MHz and the same limit
+# scaled to 3.39 mW at 130 MHz: the idle
 # run's activity through the typical corner's power report, and the
 # workload energy of the sign-off run of the same revision (make signoff
 # first) with the fill's power of make fill-effect added, since the views'
@@ -128,25 +130,33 @@ eco-picture:
 ALWAYS_ON_DIR := build/always-on
 always-on:
 	@mkdir -p $(ALWAYS_ON_DIR)
-	@for revision in $(DESIGN) $(ECO); do \
-	    dir=build/$$revision; out=$(ALWAYS_ON_DIR)/$$revision; mkdir -p $$out; \
-	    report=build/signoff/$$revision/report.json; \
+	@sed 's/CLK_PERIOD = 8\.695;/CLK_PERIOD = 7.692;/' tb/idle_tb.sv > $(ALWAYS_ON_DIR)/idle_tb_130.sv
+	@grep -q 'CLK_PERIOD = 7.692;' $(ALWAYS_ON_DIR)/idle_tb_130.sv || { echo "always-on: the idle bench's period was not found"; exit 1; }
+	@for revision in $(DESIGN) $(ECO); do for grade in $(GRADES); do \
+	    dir=build/$$revision; \
+	    if [ $$grade = 130 ]; then \
+	        name=$${revision/$(DESIGN)/$(DESIGN)_130}; bench=$(ALWAYS_ON_DIR)/idle_tb_130.sv; sdc=$(SDC_130); fill_json=fill_power_130.json; limit=3.39; \
+	    else \
+	        name=$$revision; bench=tb/idle_tb.sv; sdc=$(SDC_115); fill_json=fill_power.json; limit=3.0; \
+	    fi; \
+	    out=$(ALWAYS_ON_DIR)/$$name; mkdir -p $$out; \
+	    report=build/signoff/$$name/report.json; \
 	    test -s $$report || { echo "always-on: no sign-off report $$report (run make signoff)"; exit 1; }; \
 	    test -s $$dir/final/$(DESIGN).v || { echo "always-on: no routed netlist in $$dir/final"; exit 1; }; \
-	    printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $$dir/final/$(DESIGN).v tb/idle_tb.sv > $$out/files.f; \
+	    printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $$dir/final/$(DESIGN).v $$bench > $$out/files.f; \
 	    $(call sim_idle,$$out/files.f) +vcd=$$out/idle.vcd > $$out/idle.log 2>&1 \
-	        && grep -qx 'idle: window dumped' $$out/idle.log || { tail -10 $$out/idle.log; echo "always-on: idle run of $$revision failed"; exit 1; }; \
+	        && grep -qx 'idle: window dumped' $$out/idle.log || { tail -10 $$out/idle.log; echo "always-on: idle run of $$name failed"; exit 1; }; \
 	    grep '^idle: window to' $$out/idle.log; \
 	    QT_QPA_PLATFORM=offscreen POWER_DEF=$$dir/final/$(DESIGN).def POWER_SPEF=$$dir/views/$(DESIGN)_typ.spef POWER_SCOPE=idle_tb/dut \
-	        POWER_VCD=$$out/idle.vcd SDC=$(SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	        POWER_VCD=$$out/idle.vcd SDC=$$sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	        openroad -no_splash -exit scripts/idle_power.tcl > $$out/power.log 2>&1 || { tail -10 $$out/power.log; exit 1; }; \
-	    grep -q '^Annotated' $$out/power.log || { echo "always-on: no activity was annotated for $$revision"; exit 1; }; \
+	    grep -q '^Annotated' $$out/power.log || { echo "always-on: no activity was annotated for $$name"; exit 1; }; \
 	    rm -f $$out/idle.vcd; \
-	    echo "always-on: $$revision"; grep '^idle flops' $$out/power.log; \
-	    fill=build/fill-effect/$$revision/fill_power.json; \
+	    echo "always-on: $$name"; grep '^idle flops' $$out/power.log; \
+	    fill=build/fill-effect/$$revision/$$fill_json; \
 	    test -s $$fill || { echo "always-on: no fill power $$fill (run make fill-effect)"; exit 1; }; \
-	    python3 scripts/always_on.py $$out/power.log $$report --frames tests/cases/workload/meta.hex --fill-power $$fill || exit 1; \
-	done
+	    python3 scripts/always_on.py $$out/power.log $$report --frames tests/cases/workload/meta.hex --fill-power $$fill --limit-mw $$limit || exit 1; \
+	done; done
 
 # ARC PINS IN THE LANE GATES
 # Whenever an arc memory pin register of a lane is high, its gate is open
@@ -237,38 +247,47 @@ fill-extraction:
 # FILL AND THE SIGN-OFF FIGURES
 # The sign-off extraction does not count fill (run 28). For each revision
 # the timer lists every endpoint's slack with the flow's parasitics of the
-# filled layout and of the same layout with its metal fill taken out, and
-# the change is applied to the sign-off command's own slack. The added
-# capacitance times the workload's activity gives the fill's power.
+# filled layout and of the same layout with its metal fill taken out, at
+# each grade's constraints, and each endpoint's loss is added to the
+# sign-off command's own slack of that endpoint, at both grades. The added
+# capacitance times each grade's workload activity gives the fill's power.
 .PHONY: fill-effect
 FILL_EFFECT_DIR := build/fill-effect
 
 fill-effect:
 	@for revision in $(DESIGN) $(ECO); do \
 	    dir=build/$$revision/final; out=$(FILL_EFFECT_DIR)/$$revision; mkdir -p $$out; \
-	    report=build/signoff/$$revision/report.json; \
-	    test -s $$report || { echo "fill-effect: no sign-off report $$report"; exit 1; }; \
+	    signoff_115=build/signoff/$$revision; signoff_130=build/signoff/$${revision/$(DESIGN)/$(DESIGN)_130}; \
+	    for folder in $$signoff_115 $$signoff_130; do \
+	        test -s $$folder/report.json || { echo "fill-effect: no sign-off report $$folder/report.json"; exit 1; }; \
+	    done; \
 	    FILL_DB=$$dir/$(DESIGN).odb FILL_OUT=$$out SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	        $(PNR) scripts/unfilled_parasitics.tcl > $$out/unfilled.log 2>&1 || { tail -10 $$out/unfilled.log; exit 1; }; \
 	    grep '^fill shapes taken out' $$out/unfilled.log; \
-	    for mode in func shift; do for corner in slow fast; do \
-	        sdc=constraints/$$mode.sdc; \
+	    for tag in func func_130 shift; do for corner in slow fast; do \
+	        sdc=constraints/$$tag.sdc; \
 	        FILL_CORNER=$$corner FILL_DEF=$$dir/$(DESIGN).def FILL_SDC=$$sdc FILL_SPEF=$$dir/$(DESIGN)_$$corner.spef \
-	            FILL_OUT=$$out/$${mode}_$${corner}_filled LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-	            openroad -no_splash -threads 1 -exit scripts/fill_timing.tcl > $$out/$${mode}_$${corner}_filled.log 2>&1 & \
+	            FILL_OUT=$$out/$${tag}_$${corner}_filled LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	            openroad -no_splash -threads 1 -exit scripts/fill_timing.tcl > $$out/$${tag}_$${corner}_filled.log 2>&1 & \
 	        FILL_CORNER=$$corner FILL_DEF=$$dir/$(DESIGN).def FILL_SDC=$$sdc FILL_SPEF=$$out/unfilled_$$corner.spef \
-	            FILL_OUT=$$out/$${mode}_$${corner}_unfilled LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-	            openroad -no_splash -threads 1 -exit scripts/fill_timing.tcl > $$out/$${mode}_$${corner}_unfilled.log 2>&1 & \
+	            FILL_OUT=$$out/$${tag}_$${corner}_unfilled LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	            openroad -no_splash -threads 1 -exit scripts/fill_timing.tcl > $$out/$${tag}_$${corner}_unfilled.log 2>&1 & \
 	    done; done; wait; \
 	    for log in $$out/*_filled.log $$out/*_unfilled.log; do \
 	        grep -q '^worst setup' $$log || { tail -10 $$log; echo "fill-effect: $$log did not finish"; exit 1; }; \
 	    done; \
-	    echo "fill-effect: $$revision"; \
-	    python3 scripts/fill_effect.py $$out --report $$report --json $$out/fill_effect.json || exit 1; \
-	    activity=build/signoff/$$revision/activity/activity.tcl; \
-	    test -s $$activity || { echo "fill-effect: no workload activity $$activity"; exit 1; }; \
-	    python3 scripts/fill_power.py $$dir/$(DESIGN)_slow.spef $$out/unfilled_slow.spef --activity $$activity \
-	        --report $$report --json $$out/fill_power.json || exit 1; \
+	    echo "fill-effect: $$revision at 115 MHz"; \
+	    python3 scripts/fill_effect.py $$out --signoff $$signoff_115 --func func --json $$out/fill_effect.json || exit 1; \
+	    echo "fill-effect: $$revision at 130 MHz"; \
+	    python3 scripts/fill_effect.py $$out --signoff $$signoff_130 --func func_130 --json $$out/fill_effect_130.json || exit 1; \
+	    for grade in 115 130; do \
+	        folder=$$signoff_115; suffix=; [ $$grade = 130 ] && { folder=$$signoff_130; suffix=_130; }; \
+	        activity=$$folder/activity/activity.tcl; \
+	        test -s $$activity || { echo "fill-effect: no workload activity $$activity"; exit 1; }; \
+	        echo "fill-effect: $$revision, fill power at $$grade MHz"; \
+	        python3 scripts/fill_power.py $$dir/$(DESIGN)_slow.spef $$out/unfilled_slow.spef --activity $$activity \
+	            --report $$folder/report.json --json $$out/fill_power$$suffix.json || exit 1; \
+	    done; \
 	done
 
 # CLOCK GATES ON A GATE NETLIST

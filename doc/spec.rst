@@ -9,7 +9,8 @@ reaches a final state against the filler, and sends detections south to the
 always-on controller. The chip's 128-bit sensor DMA bus passes through from
 west to east in two register stages that belong to this block.
 
-The core clock ``clk`` runs at 115 MHz (8.695 ns). The register ring has its
+The core clock ``clk`` runs at 115 MHz (8.695 ns), or at 130 MHz (7.692 ns)
+in the faster speed grade, with the same layout. The register ring has its
 own 20 MHz clock ``ring_clk``, asynchronous to ``clk``. The block is laid out
 flat as one level, ``kws_decoder``, because the one-cycle beam loop must not
 cross a partition edge. The ports, registers and stream behaviour are in
@@ -613,7 +614,8 @@ Clocks and resets
 ============ ======================================= ===============================
 Name         Kind                                    Figure
 ============ ======================================= ===============================
-clk          core clock                              8.695 ns in func, 50 ns in shift
+clk          core clock                              8.695 ns in func (7.692 ns at
+                                                     130 MHz), 50 ns in shift
 ring_clk     register ring clock, asynchronous       50 ns
 func         functional mode                         setup at slow, hold at slow and fast
 shift        scan shift at 20 MHz on both clocks     same uncertainty and derates
@@ -895,3 +897,110 @@ detection, while ``B`` and ``T`` move as in the base. It writes the bit in
 mid-pass, applies each reset alone, and sweeps the write over the phases of
 ``clk`` against ``ring_clk``. The reference model's ``eco`` option gives the
 expected output.
+
+Speed grades
+------------
+
+Release 1.4 adds a 130 MHz grade. The block is the same at both grades:
+the same RTL, cycle for cycle the same at every port, the same outline,
+pins and footprint, and one layout and one mask set for the base and for
+its metal-only ECO. Only the clock period and what follows from it differ.
+
+========= ========== ====================================== ===============================
+Grade     ``clk``    Constraints                            Sign-off configurations
+========= ========== ====================================== ===============================
+115 MHz   8.695 ns   ``constraints/func.sdc``               ``kws_decoder``,
+                                                            ``kws_decoder-eco``
+130 MHz   7.692 ns   ``constraints/func_130.sdc``           ``kws_decoder_130``,
+                                                            ``kws_decoder_130-eco``
+========= ========== ====================================== ===============================
+
+Both grades read one body of constraints. The port budgets are absolute, so
+at 130 MHz the score stream's 3.5 ns leaves 4.19 ns inside the block and the
+DMA bus's 4.8 ns on each side leaves 2.89 ns into and out of its stages. The
+bounds on the reset and crossing paths stay below one period, at 8.0 ns for
+115 MHz and 7.5 ns for 130 MHz. Scan shift stays at 20 MHz and ``ring_clk``
+at 50 ns. Setup is judged at the slow corner (1.08 V, 125 C) with 0.26 ns
+of uncertainty and 5% OCV, hold at the fast corner, at both grades.
+
+Synthesis maps the RTL for 115 MHz, as in release 1.3, so that the netlist
+from which the ECO's patch reads its nets is unchanged. The layout is
+closed against the 130 MHz constraints and signed off against both. Setup
+repair keeps 0.1 ns in hand, since the fill costs a near-critical endpoint
+up to 0.06 ns in the flow's extraction and the sign-off extraction leaves
+the fill out.
+
+Release 1.3 at 130 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.3's routed and filled base and ECO with the sign-off
+command's timing checks at 7.692 ns (run 33). One endpoint fails. The table
+gives the worst setup endpoint of each class at the slow corner, and the
+same with that endpoint's own loss with the fill added (``make
+fill-effect``'s lists of release 1.3).
+
+==================================== ========= ========= ============================================
+Class                                Slack     With fill Cause
+==================================== ========= ========= ============================================
+score stream into the pass gate      -0.093    -0.153    port budget from the mean latency, a gate
+                                                         clocked 1.15 ns ahead of it, and a 0.62 ns
+                                                         hold delay cell on ``score_valid`` in the path
+token memory reads                   +0.007    +0.001    memory clock to ``B_DOUT`` of 6.95 ns at the
+                                                         slow corner, then one buffer to the register
+beam loop (``B``, ``T``, groups)     +0.108    +0.074    23-bit comparisons and the one-hot select
+lane sums and candidates             +0.177    +0.122    sum stage adders
+sequencer pass state                 +0.244    +0.215    base sums after a seed or norm change
+arc memory reads                     +0.273    +0.234    memory read into the operand registers
+confidence and detection             +0.281    +0.203    final-token tests
+history word                         +0.379    +0.359    ``seed`` plus ``total`` into the data register
+score intake and ports               +0.444    +0.410    beat registers
+detection ports                      +0.619    +0.587    4.3 ns output budget
+other clock-gate enables             +0.693    +0.632    gate enables from registers
+DMA stages and ports                 +0.973    +0.957    4.8 ns budgets on both sides
+ring and crossing                    +1.158    +1.101    crossing bound of 8.0 ns
+==================================== ========= ========= ============================================
+
+The ECO's figures are the base's within 8 ps, with its loop registers,
+exemption spares included, at +0.100 ns. Hold at the fast corner does not
+depend on the period and stays at +0.107 ns (the token memories' data
+inputs).
+
+Fixes
+~~~~~
+
+Each class is fixed at its cause, and only where the report at 7.692 ns
+shows a need.
+
+- Score stream into the pass gate. The pass gate's enable takes the first
+  and last beat of a frame, which depend on ``score_valid`` and
+  ``score_last`` through the handshake. The port's input delay counts from
+  the registers' mean latency, while the gate sits at the root of its
+  branch. Hold repair in release 1.3 put its delay cell on the port's input
+  buffer, which every load of ``score_valid`` shares. Closed against the
+  130 MHz constraints, repair sees the setup path and keeps hold delays off
+  it, on the branches to the registers that need them. If that does not
+  close it, the enable is restructured in the RTL so that ``score_valid``
+  enters its last gate, with the same function.
+- Token memory reads. The memories are clocked about 0.4 ns ahead of their
+  registers, which is the lever here, with the register placed at the
+  memory's pins. Repair at 130 MHz sizes the read buffers.
+- Beam loop. At +0.108 ns (+0.074 ns with the fill) the loop meets 130 MHz
+  as it stands, so the RTL keeps its comparisons. A comparison of
+  logarithmic depth would be the fix if the layout at 130 MHz missed it.
+- The reset and crossing bounds come down to 7.5 ns at 130 MHz.
+- The history word, the DMA, detection and ring paths and the other classes
+  need no change.
+
+Costs, clock tree, spares and fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixes add repair cells and no logic, and the synthesized netlist is
+release 1.3's. The clock tree keeps its targets: memories about 0.4 ns
+ahead of their registers, the beam loop's gated registers 0.25 ns ahead of
+the lanes', and port registers within 0.3 ns of the mean latency. Useful
+skew beyond these is allowed where the report shows a need, with every
+skewed register's hold judged at the fast corner. The spare cells keep
+their count, types and sites, since the spare script places them in the
+same clusters, and the fill plan is unchanged. The figures of the layout
+(cells, power, hold, Activ margin) are in the release notes and the runs
+record of the loop closure.

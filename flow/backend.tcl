@@ -35,7 +35,10 @@ set macro_buffer_offset 8.0
 # TIMING REPAIR
 # Extraction took up to 0.1 ns of hold from the memory inputs at the fast
 # corner after the global route, so the repair there keeps more in hand.
-set setup_margin 0.05
+# Setup keeps 0.1 ns at 130 MHz: the metal fill, which the sign-off
+# extraction leaves out, cost the near-critical endpoints of release 1.3 up
+# to 0.06 ns each in the flow's extraction.
+set setup_margin 0.10
 set hold_margin 0.10
 set route_hold_margin 0.15
 

@@ -9,10 +9,24 @@ set mode [expr {[info exists env(VIEW_MODE)] ? $env(VIEW_MODE) : "func"}]
 # CONSTRAINTS FOR THE VIEWS
 # The timing model would count the inputs' driving cell into every arc, so
 # the views are made from a copy of the SDC without set_driving_cell.
-proc views_sdc {sdc out_dir} {
+# A grade's SDC reads the shared body beside it, which the copy takes in.
+proc sdc_lines {sdc} {
   set channel [open $sdc]
   set lines [split [read $channel] "\n"]
   close $channel
+  set expanded {}
+  foreach line $lines {
+    if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
+      lappend expanded {*}[sdc_lines [file join [file dirname $sdc] $name]]
+    } else {
+      lappend expanded $line
+    }
+  }
+  return $expanded
+}
+
+proc views_sdc {sdc out_dir} {
+  set lines [sdc_lines $sdc]
   set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
   set path $out_dir/views_input.sdc
   set channel [open $path w]
@@ -31,7 +45,7 @@ if {$corner eq ""} {
 }
 read_db $design_dir/final/$design.odb
 set ::clock_tree_built 1
-read_constraints [views_sdc [expr {$mode eq "shift" ? $env(SHIFT_SDC) : $env(SDC)}] $out_dir]
+read_constraints [views_sdc $env(VIEW_SDC) $out_dir]
 wire_estimates
 
 if {$corner eq ""} {

@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--frames", required=True, help="meta.hex of the workload case, whose second word is its frame count")
     parser.add_argument("--frame-ms", type=float, default=10.0)
     parser.add_argument("--fill-power", help="make fill-effect's fill_power.json, whose power the fill adds to the workload")
+    parser.add_argument("--limit-mw", type=float, help="fail above this average")
     args = parser.parse_args()
 
     match = TOTAL.search(Path(args.power_log).read_text())
@@ -51,6 +52,8 @@ def main():
     print(f"always-on: workload {energy_nj:.1f} nJ in {workload_ns / 1e3:.1f} us, {above_nj:.1f} nJ above idle over {frames} frames")
     print(f"always-on: at most {frame_nj:.1f} nJ a frame, so {frame_nj / (args.frame_ms * 1e6) * 1e3:.4f} mW at one frame every {args.frame_ms:g} ms")
     print(f"always-on: estimated average {average_mw:.2f} mW")
+    if args.limit_mw is not None and average_mw > args.limit_mw:
+        sys.exit(f"always-on: {average_mw:.3f} mW is above the limit of {args.limit_mw} mW")
 
 
 if __name__ == "__main__":

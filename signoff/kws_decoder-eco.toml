@@ -1,4 +1,5 @@
-include = "signoff/kws_decoder.common.toml"
+include = ["signoff/kws_decoder.limits.toml", "signoff/kws_decoder.modes.toml", "signoff/kws_decoder.common.toml",
+           "signoff/kws_decoder-eco.common.toml"]
 design = "build/kws_decoder-eco/src/design.json"
 
 [vars]
@@ -9,37 +10,3 @@ build = "build/kws_decoder-eco"
 # run.
 [decks]
 extra_rules = false
-
-# ECO CROSSING
-# The ECO's registers are spare flops of the base: CTRL[2] is
-# spare_ring_node_flop0 and the synchronizer's first stage
-# spare_crossing_core_flop2, as the patch report maps them.
-[[crossing]]
-scheme = "synchroniser"
-from = ["spare_ring_node_flop0"]
-to = ["spare_crossing_core_flop2"]
-reason = "CTRL[2] is a level held in the ring node, taken into clk by a two-flop synchronizer and used only from pass start"
-
-# FROZEN AGAINST THE ROUTED BASE
-# The ECO is a metal-only change: the same cells in the same places, with
-# the base's ports, pin shapes and order, outline and clock tree. Its new
-# registers are spare flops that already sit on leaves of their clocks. The
-# ECO reroutes and refills Metal2 to Metal5 only, so TopVia1 and TopMetal1
-# keep the base's wires, vias and fill.
-[frozen]
-start = "build/kws_decoder/final/kws_decoder.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1"]
-
-# ECO TARGETS
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0

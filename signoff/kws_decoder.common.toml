@@ -1,4 +1,8 @@
-include = "signoff/kws_decoder.limits.toml"
+# WHAT BOTH SPEED GRADES SHARE
+# The layout's files, supply feeds, macros, crossings and scan. Each
+# configuration includes this with its grade's limits and modes:
+# kws_decoder.limits.toml and kws_decoder.modes.toml at 115 MHz,
+# kws_decoder_130.limits.toml and kws_decoder_130.modes.toml at 130 MHz.
 
 [files]
 synth = "$build/synth/kws_decoder.v"
@@ -280,11 +284,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout after synthesis"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
