@@ -150,9 +150,11 @@ def build(eco):
         form, nets = eco.find(f"lane {lane} prune term", prune_forms(lane))
         if len(nets) != 1:
             raise SystemExit(f"eco: lane {lane} prune term has {len(nets)} separate drivers {nets}")
+        cluster = f"spare_beam_lane{lane}_"
         if form == "not above":
-            hold = eco.gate("nand2", f"lane {lane} final arc exempt", reach=BEAM_REACH, near=nets[0], A=exempt.q, B=final)
+            hold = eco.gate("nand2", f"lane {lane} final arc exempt", reach=BEAM_REACH, near=nets[0], prefer=cluster,
+                            A=exempt.q, B=final)
         else:
-            hold = eco.gate("nand3", f"lane {lane} final arc exempt", reach=BEAM_REACH, near=nets[0],
+            hold = eco.gate("nand3", f"lane {lane} final arc exempt", reach=BEAM_REACH, near=nets[0], prefer=cluster,
                             A=exempt.q, B=final, C=valid)
-        eco.gate("and2", f"lane {lane} prune term", replaces=nets[0], reach=BEAM_REACH, A=nets[0], B=hold)
+        eco.gate("and2", f"lane {lane} prune term", replaces=nets[0], reach=BEAM_REACH, prefer=cluster, A=nets[0], B=hold)

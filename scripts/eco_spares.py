@@ -239,12 +239,18 @@ class Eco:
                     points.append(self.positions[inst])
         return points
 
-    def nearest(self, candidates, points, label, reach):
+    def nearest(self, candidates, points, label, reach, prefer=None):
         if not points:
             raise SystemExit(f"eco: {label} has no placed neighbour to guide it")
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
         ranked = sorted((abs(self.positions[name][0] - x) + abs(self.positions[name][1] - y), name) for name in candidates)
+        # A cluster sited for this term is taken first while it is in reach,
+        # so that one term does not use up the spares another needs.
+        if prefer:
+            own = [entry for entry in ranked if entry[1].startswith(prefer) and entry[0] <= reach]
+            if own:
+                return own[0][1], own[0][0]
         if not ranked or ranked[0][0] > reach:
             nearest = f"{ranked[0][0]:.0f} um" if ranked else "none left"
             raise SystemExit(f"eco: no free spare for {label} within {reach:.0f} um of {x:.0f} {y:.0f} (nearest {nearest})")
@@ -275,10 +281,11 @@ class Eco:
         self.netlist.instances[inst]["pins"][pin] = net
         self.commands.append(f"spare_pin {{{inst}}} {pin} {{{net}}}")
 
-    def gate(self, kind, label, replaces=None, reach=None, near=None, **pins):
+    def gate(self, kind, label, replaces=None, reach=None, near=None, prefer=None, **pins):
         """A spare gate of this kind, its inputs on the nets given; with replaces,
         its output takes over every load of that net. It goes near its drivers
-        and loads, or near the flop that it feeds."""
+        and loads, or near the flop that it feeds, in the cluster named by
+        prefer if that has one in reach."""
         reach = reach or self.reach
         candidates = [name for name in self.free if re.fullmatch(rf"sg13g2_{kind}_\d+", self.netlist.instances[name]["master"])]
         points = []
@@ -292,7 +299,7 @@ class Eco:
                     points += self.place_of(net, "driver")
         if replaces:
             points += self.place_of(replaces, "loads")
-        spare, distance = self.nearest(candidates, points, label, reach)
+        spare, distance = self.nearest(candidates, points, label, reach, prefer)
         self.free.discard(spare)
         inst = self.netlist.instances[spare]
         output = next(pin for pin in self.liberty[inst["master"]]["pins"]
