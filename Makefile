@@ -389,6 +389,17 @@ eco-bench: $(ECO_DESIGN)
 # half.
 .PHONY: signoff deck
 SIGNOFF_JOBS := 8
+# The base and ECO configurations of one grade run side by side, each on
+# half the jobs, and the step passes when both print SIGNOFF PASS.
+define signoff_pair
+for config in $(1) $(2); do \
+    signoff run $$config $(SIGNOFF_FLAGS) -j $$(( $(SIGNOFF_JOBS) / 2 )) > build/signoff/$$(basename $$config .toml).log 2>&1 & \
+done; wait; \
+passed=0; for config in $(1) $(2); do \
+    log=build/signoff/$$(basename $$config .toml).log; cat $$log; \
+    tail -1 $$log | grep -q '^SIGNOFF PASS' && passed=$$(( passed + 1 )); \
+done; test $$passed = 2
+endef
 # SIGNOFF_FLAGS=--release holds both configurations to the release bars.
 SIGNOFF_FLAGS ?=
 SUB_MAKE := $(MAKE) --no-print-directory
@@ -397,10 +408,8 @@ ECO_CLOCK_LINES := $(ECO_FINAL_DIR)/clock_slow.txt $(ECO_FINAL_DIR)/clock_fast.t
 SIGNOFF_STEPS := \
     "base layout and views|$(SUB_MAKE) final views" \
     "ECO layout and views|$(SUB_MAKE) eco eco-views" \
-    "sign-off of the base|signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
-    "sign-off of the ECO|signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
-    "sign-off of the base at 130 MHz|signoff run $(SIGNOFF_130) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
-    "sign-off of the ECO at 130 MHz|signoff run $(ECO_SIGNOFF_130) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'" \
+    "sign-off of base and ECO, 115 MHz|$(call signoff_pair,$(SIGNOFF),$(ECO_SIGNOFF))" \
+    "sign-off of base and ECO, 130 MHz|$(call signoff_pair,$(SIGNOFF_130),$(ECO_SIGNOFF_130))" \
     "scan shift, routed base|$(SUB_MAKE) scan-sim NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_DIR=build/scan-sim/base" \
     "scan shift, routed ECO|$(SUB_MAKE) scan-sim NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v CHAINS=$(ECO_CHAINS) SCAN_DIR=build/scan-sim/eco" \
     "clock gates, routed base|$(SUB_MAKE) gate-netlist-check NETLIST=$(FINAL_DIR)/$(DESIGN).v" \
