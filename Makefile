@@ -245,6 +245,7 @@ early: $(BUILD)/early.pass
 $(BUILD)/early.pass: $(STAMPS)/early.sha
 	@rm -f $@
 	signoff run $(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_130) --early $(PLACED_DEF) --out build/signoff/early-130 -j $(THREADS)
 	@touch $@
 
 check: $(BUILD)/check.pass

@@ -639,3 +639,114 @@ the Activ margin is 0.39 points in both revisions, and the refill of the ECO
 differs from the base only within the changed area. The density
 configuration's DRC took 33 minutes on the filled die, well inside its
 time-out.
+
+Speed-grade review (release 1.4)
+--------------------------------
+
+The plan of the 130 MHz grade (the specification's speed-grade section and
+run 33) was read against the requirements by a reviewer who had no part in
+it, on release 1.3's layout. The reviewer timed that layout at 7.692 ns in
+the flow's own view (the layout stages' Liberty and extraction) and in the
+sign-off command's, joined every endpoint with its fill loss, traced the
+paths through the ECO's spares, the score port's hold without its delay
+cell, and measured the Activ share of the cells that repair adds. The
+cases were the loop with the fill, the ECO's spares and their reach, hold
+into the memories after skew, the gate enables, the port budgets, scan
+shift and the crossing bounds, the always-on figure at both grades and the
+Activ margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan judged release 1.3 at 130 MHz by the sign-off command's
+       timing alone. The layout stages read the kit's own cell Liberty,
+       which is slower than the one the sign-off command reads (run 22),
+       and in that view 134 endpoints of release 1.3 fail at 7.692 ns (179
+       with their fill losses, worst -0.305 ns). The beam loop reads -0.209
+       ns, ``entry_base_beam[23]`` -0.275 ns and the history word -0.160
+       ns, where the sign-off command gives +0.108, +0.244 and +0.379 ns.
+       The final stage fails on negative slack with fill in that view.
+     - high
+     - The layout is closed against 7.692 ns in the flow's view, which is
+       the stricter of the two, so every class is repaired there. The new
+       base ends at +0.155 ns without fill and +0.095 ns with it in the
+       flow's view, and at +0.399 ns at sign-off. The RTL keeps its
+       comparisons.
+     - final stage, run 34; sign-off at 130 MHz, run 35
+   * - P2
+     - The 130 MHz always-on limit of 3.39 mW is 3.0 mW scaled by the
+       clock. The reviewer's estimate from release 1.3 was 3.34 mW, which
+       passes 3.39 mW and misses 3.0 mW.
+     - medium
+     - The 3.0 mW figure belongs to the 115 MHz grade, and 3.39 mW is the
+       130 MHz grade's own limit as the release asks for it. The 130 MHz
+       figure is also given against 3.0 mW, as a miss, in the README.
+     - ``make always-on``, run 35
+   * - P3
+     - The 115 MHz always-on room was 0.0385 mW, about 26 free-tree cells,
+       and a new tree at 130 MHz could spend it.
+     - medium
+     - The tree keeps release 1.3's structure and targets, and no skew
+       buffer goes on the free clock. Both grades are measured on the new
+       layout.
+     - ``make always-on``, run 35
+   * - P4
+     - The fallback RTL changes (a restructured pass-gate enable, a
+       comparison of logarithmic depth) would change both grades and could
+       remove the single prune-term net that the ECO's patch finds.
+     - medium
+     - Neither fallback was needed: the layout closed with the RTL and
+       synthesized netlist of release 1.3, and the ECO's patch found every
+       prune term.
+     - ECO patch report and sign-off of both revisions, run 35
+   * - P5
+     - The 0.1 ns setup margin was said to cover the fill's loss at a
+       near-critical endpoint of up to 0.06 ns. Release 1.3's lists give
+       0.077 ns below 0.3 ns of slack, and 512 endpoints lose more than
+       0.1 ns (up to 0.292 ns).
+     - low
+     - The margin is stated against the flow's view, in which the layout
+       is closed, and the per-endpoint bound of ``make fill-effect`` is
+       the judge.
+     - ``make fill-effect``, run 35
+   * - P6
+     - Run 33's ECO column "with fill" repeated the slack without fill,
+       since no ECO lists were at hand.
+     - low
+     - The record says so. The ECO's own lists are measured on release 1.4.
+     - run 33 record; ``make fill-effect``, run 35
+   * - P7
+     - The useful-skew rule judged the hold of a skewed register's own
+       inputs, not of the endpoints it launches into, such as the token
+       memory's data inputs (+0.107 ns at sign-off, +0.017 ns in the flow's
+       view).
+     - low
+     - No register is skewed beyond the tree's existing targets. Hold is
+       judged at every endpoint, the memory inputs named, at sign-off and
+       with the fill.
+     - sign-off at both grades and ``make fill-effect``, run 35
+   * - P8
+     - Run 33 named the 8.0 ns crossing bound as the cause of the ring and
+       crossing class's worst slack, but that endpoint is a plain clk path.
+       The bounded paths have +2.536 ns (``ring_clk`` into ``clk``), +6.658
+       ns (``clk`` into ``ring_clk``) and +4.178 ns (reset ports) at 8.0
+       ns.
+     - low
+     - The record is corrected. At 7.5 ns the bounded paths keep about
+       +2.0, +6.2 and +3.7 ns.
+     - run 33 record; sign-off at 130 MHz, run 35
+
+The reviewer found the loop at +0.074 ns with its own fill loss at
+sign-off, every ECO path through the exemption spares at +0.56 ns or more
+with all loop gates within their 120 um reach, memory hold at +0.107 ns,
+every gate enable and port budget met but the pass gate's, whose delay cell
+``score_valid`` does not need for hold (+0.17 ns without it), and shift
+unchanged. Cells that repair adds raise the Activ density, since their
+Activ share (34 to 52%) is above that of the fill cells they displace.

@@ -957,7 +957,8 @@ score intake and ports               +0.444    +0.410    beat registers
 detection ports                      +0.619    +0.587    4.3 ns output budget
 other clock-gate enables             +0.693    +0.632    gate enables from registers
 DMA stages and ports                 +0.973    +0.957    4.8 ns budgets on both sides
-ring and crossing                    +1.158    +1.101    crossing bound of 8.0 ns
+ring and crossing                    +1.158    +1.101    Gray pointer logic on ``clk``; the bounded
+                                                         crossings have +2.5 ns or more
 ==================================== ========= ========= ============================================
 
 The ECO's figures are the base's within 8 ps, with its loop registers,
@@ -968,28 +969,38 @@ inputs).
 Fixes
 ~~~~~
 
-Each class is fixed at its cause, and only where the report at 7.692 ns
-shows a need.
+The layout stages time with the kit's own cell Liberty, which is slower
+than the one the sign-off command reads. In that view release 1.3 misses
+7.692 ns at 134 endpoints (179 with their fill losses, worst -0.305 ns),
+among them the beam loop (-0.209 ns), the sequencer's beam bases and the
+history word, although the sign-off command finds only the pass gate. We
+therefore close the layout against 7.692 ns in the flow's view, the
+stricter one, and keep each fix at its cause.
 
 - Score stream into the pass gate. The pass gate's enable takes the first
   and last beat of a frame, which depend on ``score_valid`` and
   ``score_last`` through the handshake. The port's input delay counts from
   the registers' mean latency, while the gate sits at the root of its
-  branch. Hold repair in release 1.3 put its delay cell on the port's input
-  buffer, which every load of ``score_valid`` shares. Closed against the
-  130 MHz constraints, repair sees the setup path and keeps hold delays off
-  it, on the branches to the registers that need them. If that does not
-  close it, the enable is restructured in the RTL so that ``score_valid``
-  enters its last gate, with the same function.
-- Token memory reads. The memories are clocked about 0.4 ns ahead of their
-  registers, which is the lever here, with the register placed at the
-  memory's pins. Repair at 130 MHz sizes the read buffers.
-- Beam loop. At +0.108 ns (+0.074 ns with the fill) the loop meets 130 MHz
-  as it stands, so the RTL keeps its comparisons. A comparison of
-  logarithmic depth would be the fix if the layout at 130 MHz missed it.
+  branch. Hold repair in release 1.3 put a 0.62 ns delay cell on the
+  port's input buffer, which every load of ``score_valid`` shares. With the
+  130 MHz constraints, setup repair sizes the enable path and hold repair
+  takes a smaller delay cell there.
+- Token memory reads. The memories stay clocked about 0.4 ns ahead of
+  their registers, and repair sizes the read buffers.
+- Beam loop, sequencer bases, history word and lane sums. Repair at 130
+  MHz sizes and buffers these paths. The loop keeps its comparisons; a
+  comparison of logarithmic depth would have been the next step had the
+  layout missed, at the cost of a new ECO mapping.
 - The reset and crossing bounds come down to 7.5 ns at 130 MHz.
-- The history word, the DMA, detection and ring paths and the other classes
-  need no change.
+- Setup repair keeps 0.1 ns in the flow's view, which lies below the
+  sign-off command's at every near-critical endpoint. The fill is judged
+  endpoint by endpoint with ``make fill-effect``, since it costs some
+  endpoints more than that (up to 0.29 ns, at slack far above the worst).
+
+The synthesized netlist is release 1.3's, and so is the RTL. The ECO's
+patch script now takes each exempted lane's prune-term gates from the beam
+cluster sited for that lane while it lies within the loop's 120 um reach,
+since in the new placement one lane's terms had taken another's cluster.
 
 Costs, clock tree, spares and fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

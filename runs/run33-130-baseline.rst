@@ -53,7 +53,8 @@ fill-effect`` lists. Base, slow corner, setup:
    spare cells                                48      0      0    +2.242    +2.167  spare_detection_flop0/RESET_B
    other                                       5      0      0    +4.534    +4.511  _26646_/A1
 
-ECO, slow corner, setup (without the fill lists):
+ECO, slow corner, setup. No fill lists of the ECO were at hand, so its column
+"w/ fill" repeats the slack:
 
 .. code-block:: text
 
@@ -112,7 +113,10 @@ Findings
   gained on it.
 - The crossing and reset bounds of 8.0 ns lie above the 7.692 ns period,
   which breaks their own rule of one period. They come down to 7.5 ns at
-  130 MHz.
+  130 MHz. The ring and crossing class's worst endpoint above is a plain
+  ``clk`` path in the crossing. The bounded paths have +2.536 ns
+  (``ring_clk`` into ``clk``), +6.658 ns (``clk`` into ``ring_clk``) and
+  +4.178 ns (reset ports) at 8.0 ns, so about 0.5 ns less at 7.5 ns.
 - Hold is +0.107 ns at both grades.
 
 The fixes are in the specification (Speed grades, Fixes). Not run here:
