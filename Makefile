@@ -390,17 +390,6 @@ eco-bench: $(ECO_DESIGN)
 # half.
 .PHONY: signoff deck
 SIGNOFF_JOBS := 8
-# The base and ECO configurations of one grade run side by side, each on
-# half the jobs, and the step passes when both print SIGNOFF PASS.
-define signoff_pair
-for config in $(1) $(2); do \
-    signoff run $$config $(SIGNOFF_FLAGS) -j $$(( $(SIGNOFF_JOBS) / 2 )) > build/signoff/$$(basename $$config .toml).log 2>&1 & \
-done; wait; \
-passed=0; for config in $(1) $(2); do \
-    log=build/signoff/$$(basename $$config .toml).log; cat $$log; \
-    tail -1 $$log | grep -q '^SIGNOFF PASS' && passed=$$(( passed + 1 )); \
-done; test $$passed = 2
-endef
 # SIGNOFF_FLAGS=--release holds both configurations to the release bars.
 SIGNOFF_FLAGS ?=
 SUB_MAKE := $(MAKE) --no-print-directory
@@ -409,8 +398,8 @@ ECO_CLOCK_LINES := $(ECO_FINAL_DIR)/clock_slow.txt $(ECO_FINAL_DIR)/clock_fast.t
 SIGNOFF_STEPS := \
     "base layout and views|$(SUB_MAKE) final views" \
     "ECO layout and views|$(SUB_MAKE) eco eco-views" \
-    "sign-off of base and ECO, 115 MHz|$(call signoff_pair,$(SIGNOFF),$(ECO_SIGNOFF))" \
-    "sign-off of base and ECO, 130 MHz|$(call signoff_pair,$(SIGNOFF_130),$(ECO_SIGNOFF_130))" \
+    "sign-off of base and ECO, 115 MHz|$(SUB_MAKE) signoff-pair PAIR='$(SIGNOFF) $(ECO_SIGNOFF)'" \
+    "sign-off of base and ECO, 130 MHz|$(SUB_MAKE) signoff-pair PAIR='$(SIGNOFF_130) $(ECO_SIGNOFF_130)'" \
     "scan shift, routed base|$(SUB_MAKE) scan-sim NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_DIR=build/scan-sim/base" \
     "scan shift, routed ECO|$(SUB_MAKE) scan-sim NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v CHAINS=$(ECO_CHAINS) SCAN_DIR=build/scan-sim/eco" \
     "clock gates, routed base|$(SUB_MAKE) gate-netlist-check NETLIST=$(FINAL_DIR)/$(DESIGN).v" \
@@ -436,6 +425,20 @@ signoff:
 	done; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$failed = 0 ] && echo passed || echo failed)" | tee -a build/signoff/verdicts.txt; \
 	exit $$failed
+
+# The base and ECO configurations of one grade run side by side, each on
+# half the jobs, and the pair passes when both print SIGNOFF PASS.
+.PHONY: signoff-pair
+signoff-pair:
+	@test -n "$(PAIR)" || { echo "signoff-pair: name two configurations in PAIR"; exit 1; }
+	@for config in $(PAIR); do \
+	    signoff run $$config $(SIGNOFF_FLAGS) -j $$(( $(SIGNOFF_JOBS) / 2 )) > build/signoff/$$(basename $$config .toml).log 2>&1 & \
+	done; wait; \
+	passed=0; for config in $(PAIR); do \
+	    log=build/signoff/$$(basename $$config .toml).log; cat $$log; \
+	    tail -1 $$log | grep -q '^SIGNOFF PASS' && passed=$$(( passed + 1 )); \
+	done; \
+	test $$passed = $(words $(PAIR))
 
 deck:
 	signoff run signoff/$(DESIGN)-deck.toml --only drc --out build/signoff/deck -j 6

@@ -12,6 +12,30 @@ kept the outline, the pins and the supply straps of release 1.1.
 Coordinates are in um from the south-west corner of the block in its
 delivered orientation (R0).
 
+Speed grades
+------------
+
+One layout serves two speed grades, and so does its metal-only ECO. The
+chip picks the grade by its ``clk`` period and takes the matching
+constraints. Nothing else differs: the GDS, LEF, netlist, Liberty and SPEF
+views, the pins, the supply feeds, the port budgets, the reset rules and
+the clock arrival are the same at both grades.
+
+========= ========== ==================================== ================================
+Grade     ``clk``    Block constraints                    View
+========= ========== ==================================== ================================
+115 MHz   8.695 ns   ``constraints/func.sdc``             ``kws_decoder_func.sdc``
+130 MHz   7.692 ns   ``constraints/func_130.sdc``         ``kws_decoder_func_130.sdc``
+========= ========== ==================================== ================================
+
+The two grade files set the period and the bounds on the reset and crossing
+paths (8.0 ns at 115 MHz, 7.5 ns at 130 MHz, each below one period), and
+read the same body, ``constraints/func_common.sdc``. Scan shift is
+``constraints/shift.sdc`` at both grades (20 MHz on both clocks). At 130 MHz
+the score stream's 3.5 ns budget leaves 4.19 ns inside the block and the
+DMA bus's 4.8 ns leaves 2.89 ns. The always-on power and the workload power
+differ between the grades (Always-on power).
+
 Pins
 ----
 
@@ -147,7 +171,9 @@ View                        Contents
 ``kws_decoder.lef``         abstract, pins and supply straps, Metal1 to
                             TopMetal1 obstructed
 ``kws_decoder.v``           routed netlist without fill cells
-``kws_decoder.sdc``         func mode as written by the timer
+``kws_decoder_func.sdc``    func mode at 115 MHz as written by the timer
+``kws_decoder_func_130.sdc`` func mode at 130 MHz as written by the timer
+``kws_decoder_shift.sdc``    shift mode as written by the timer
 ``kws_decoder_slow.lib``    timing model at 1.08 V, 125 C
 ``kws_decoder_typ.lib``     timing model at 1.20 V, 25 C
 ``kws_decoder_fast.lib``    timing model at 1.32 V, -40 C
@@ -160,9 +186,9 @@ The views are made from the SDC with its ``set_driving_cell`` lines removed,
 since the timing model would otherwise count the driver into every arc. The
 written SDC gives each port budget against the clock pin of one port register
 (``-reference_pin``), so a flat chip run with the netlist sees the same
-reference as the block. Shift mode has no written view. It is
-``constraints/shift.sdc``, which needs the sign-off installation's SDC helper
-for its mean-arrival reference.
+reference as the block. The timing models' arcs do not depend on the
+period, so one set of Liberty views serves both grades; their sessions read
+the 130 MHz constraints.
 
 The views' own sessions report setup +0.727 ns (slow) and hold +0.017 ns
 (fast), against +0.910 ns and +0.107 ns in sign-off (run 24). The difference
@@ -210,15 +236,16 @@ Detection stream      ``det_ready``, ``det_valid``, ``det_data``     clk        
 DMA bus               ``dma_in_*``, ``dma_out_*``                    clk        4.8 ns
 Register ring         ``ring_in_*``, ``ring_out_*``                  ring_clk   20 ns
 Scan, core chains     ``scan_in[5:0]``, ``scan_out[5:0]``,           clk        3.478 ns
-                      ``scan_en``, ``scan_mode``
+                      ``scan_en``, ``scan_mode``                                (3.077 at 130)
 Scan, ring chains     ``scan_in[7:6]``, ``scan_out[7:6]``            ring_clk   20 ns
 Resets                ``rst_n``, ``dma_rst_n``, ``ring_rst_n``       async      8 ns max
+                                                                                (7.5 at 130)
 ===================== ============================================== ========== ============
 
 The scan figures in func mode are 40% of each chain's clock period. The
-reset pins are asynchronous, with a maximum delay of 8 ns from the pin and no
-hold check. In shift mode both clocks run at 50 ns and every port has 20 ns
-outside.
+reset pins are asynchronous, with a maximum delay of 8 ns (7.5 ns at 130
+MHz) from the pin and no hold check. In shift mode both clocks run at 50 ns
+and every port has 20 ns outside.
 
 Resets
 ------
