@@ -454,10 +454,11 @@ Registers    ``CTRL[2]`` (``end_exempt``) at 0x000, reset 0 with the ring half,
              pass start
 Flops        four spare scan flops take the new registers: ``u_ring_node.control[2]``
              on ``spare_ring_node_flop0`` (ring node's register file gate), the two
-             stages of ``u_exempt_sync`` on ``spare_crossing_core_flop2`` and
-             ``flop0`` (free ``clk``), and ``u_beam.exempt_pass`` on
-             ``spare_beam_flop0`` (beam loop's gate). They were already on their
-             clocks and chains, so chain lengths and order are the base's
+             stages of ``u_exempt_sync`` on ``spare_crossing_core_flop3`` and
+             ``flop1`` (free ``clk``), and ``u_beam.exempt_pass`` on
+             ``spare_beam_flop1`` (beam loop's gate), in release 1.4. They were
+             already on their clocks and chains, so chain lengths and order are
+             the base's
 Timing       one new crossing from ``ring_clk`` to ``clk`` through the two-flop
              synchronizer. The constraints and port budgets are the base
              revision's, and the beam loop's prune term gains the exemption
