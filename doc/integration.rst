@@ -164,23 +164,23 @@ LEF and SDC come from one session. Each corner's Liberty and SPEF come from a
 session with that corner alone, so no corner's clock arrival leaks into
 another corner's model.
 
-=========================== ====================================================
-View                        Contents
-=========================== ====================================================
-``kws_decoder.gds``         the merged layout
-``kws_decoder.lef``         abstract, pins and supply straps, Metal1 to
-                            TopMetal1 obstructed
-``kws_decoder.v``           routed netlist without fill cells
-``kws_decoder_func.sdc``    func mode at 115 MHz as written by the timer
+============================ ===================================================
+View                         Contents
+============================ ===================================================
+``kws_decoder.gds``          the merged layout
+``kws_decoder.lef``          abstract, pins and supply straps, Metal1 to
+                             TopMetal1 obstructed
+``kws_decoder.v``            routed netlist without fill cells
+``kws_decoder_func.sdc``     func mode at 115 MHz as written by the timer
 ``kws_decoder_func_130.sdc`` func mode at 130 MHz as written by the timer
 ``kws_decoder_shift.sdc``    shift mode as written by the timer
-``kws_decoder_slow.lib``    timing model at 1.08 V, 125 C
-``kws_decoder_typ.lib``     timing model at 1.20 V, 25 C
-``kws_decoder_fast.lib``    timing model at 1.32 V, -40 C
-``kws_decoder_*.spef``      one extraction with the kit's nominal rules,
-                            capacitance scaled by 1.12 (slow), 1.0 (typ) and
-                            0.88 (fast), resistance not scaled
-=========================== ====================================================
+``kws_decoder_slow.lib``     timing model at 1.08 V, 125 C
+``kws_decoder_typ.lib``      timing model at 1.20 V, 25 C
+``kws_decoder_fast.lib``     timing model at 1.32 V, -40 C
+``kws_decoder_*.spef``       one extraction with the kit's nominal rules,
+                             capacitance scaled by 1.12 (slow), 1.0 (typ) and
+                             0.88 (fast), resistance not scaled
+============================ ===================================================
 
 The views are made from the SDC with its ``set_driving_cell`` lines removed,
 since the timing model would otherwise count the driver into every arc. The
@@ -201,23 +201,25 @@ Clock arrival
 Every budget counts from the mean clock arrival at the block's port
 registers, as the chip's budgets do. The chip's tree must therefore balance
 its own leaves against those registers, which means taking the ``clk`` and
-``ring_clk`` pins as sinks with the block's mean insertion delay (run 24;
-release 1.1's was within 0.01 ns on ``clk`` and 0.26 ns shorter on
-``ring_clk``; release 1.0's 0.2 ns shorter on ``clk`` and 0.4 ns on
-``ring_clk``, before the gates):
+``ring_clk`` pins as sinks with the block's mean insertion delay. The
+figures are release 1.4's (the sign-off command's reference register at
+each corner, run 35), and the same at both grades:
 
 ========== ======= ======= =======
 Clock      Slow    Typical Fast
 ========== ======= ======= =======
-clk        2.281   1.471   1.014
-ring_clk   1.525   0.982   0.670
+clk        2.264   1.463   1.010
+ring_clk   1.482   0.945   0.635
 ========== ======= ======= =======
 
-Delays are in ns, as the sign-off command measures them. At the slow corner
-the ``clk`` skew is 0.386 ns and the port registers lie within 0.219 ns of
-the mean by its measure. The project's clock report, which measures each
-port register against the mean of all the block's registers, gives
-0.076 ns.
+Release 1.3's were 2.281, 1.471 and 1.014 ns on ``clk`` and 1.525, 0.982
+and 0.670 ns on ``ring_clk``. Delays are in ns, as the sign-off command
+measures them. At the slow corner the ``clk`` skew is 0.476 ns, and its
+port-skew figure is 0.323 ns (0.219 ns in release 1.3). The register at that
+distance is a beam-loop register, which the tree clocks 0.25 to 0.31 ns
+ahead of the lanes by plan; the command's clock check passes. The
+project's clock report, which takes the registers on the functional port
+paths only, puts them within 0.120 ns of their mean.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -1005,13 +1005,26 @@ since in the new placement one lane's terms had taken another's cluster.
 Costs, clock tree, spares and fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fixes add repair cells and no logic, and the synthesized netlist is
-release 1.3's. The clock tree keeps its targets: memories about 0.4 ns
+The fixes add repair cells and no RTL logic. The synthesized netlist is
+release 1.3's (31,552 logic cells). The routed base has 47,609 cells
+against 47,069: setup repair's resized, cloned and re-mapped logic (+453)
+and buffers (+176), 14 more antenna diodes, and 41 fewer hold delays and 43
+fewer clock-tree cells with the new placement. At 115 MHz the workload
+takes 50.30 mW without fill (50.53 mW in release 1.3), since the clock
+tree lost cells. Hold at the fast corner is +0.089 ns (+0.107 ns), on an
+arc memory's data input.
+
+The clock tree keeps its structure and targets: memories about 0.4 ns
 ahead of their registers, the beam loop's gated registers 0.25 ns ahead of
-the lanes', and port registers within 0.3 ns of the mean latency. Useful
-skew beyond these is allowed where the report shows a need, with every
-skewed register's hold judged at the fast corner. The spare cells keep
-their count, types and sites, since the spare script places them in the
-same clusters, and the fill plan is unchanged. The figures of the layout
-(cells, power, hold, Activ margin) are in the release notes and the runs
-record of the loop closure.
+the lanes' (0.31 ns after the tree), and port registers within 0.3 ns of
+the mean latency (0.12 ns at the slow corner). No register is skewed
+beyond these, and no skew buffer goes on the free clock, which carries most
+of the always-on power.
+
+The spare cells keep their 412 cells, types and names. Each cluster's site
+follows the placed logic that it serves, so the clusters sit 15 um on
+average (43 um at most) from release 1.3's. The ECO's patch takes each
+exempted lane's prune-term gates from that lane's beam cluster, within the
+loop's 120 um reach. The fill plan is unchanged. Activ stays at 35.40%
+global density with the repair cells (35.39% in release 1.3), and the
+lowest Metal2 window at 25.32%.
