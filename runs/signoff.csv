@@ -2,32 +2,32 @@ name,figure,value
 kws_decoder,bench_cycles,63817
 kws_decoder,bench_finish_cycles,272
 kws_decoder,bench_frame_cycles,292
-kws_decoder,cell_area_um2,903923
+kws_decoder,cell_area_um2,907280
 kws_decoder,core_area_um2,4.43436e+06
 kws_decoder,die_area_um2,4.53237e+06
 kws_decoder,excepted_endpoints,2770
 kws_decoder,exceptions,14
-kws_decoder,hold_slack_ns,0.107008
+kws_decoder,hold_slack_ns,0.088803
 kws_decoder,max_delays_ns,8
 kws_decoder,period_ns,8.695
-kws_decoder,power_mw,50.5335
-kws_decoder,setup_slack_ns,0.910179
+kws_decoder,power_mw,50.3038
+kws_decoder,setup_slack_ns,1.40226
 kws_decoder,synth_cells,33666
 kws_decoder,timed_endpoints,37021
-kws_decoder,wire_length_um,3.8692e+06
+kws_decoder,wire_length_um,3.94958e+06
 kws_decoder-eco,bench_cycles,63817
 kws_decoder-eco,bench_finish_cycles,272
 kws_decoder-eco,bench_frame_cycles,292
-kws_decoder-eco,cell_area_um2,903923
+kws_decoder-eco,cell_area_um2,907280
 kws_decoder-eco,core_area_um2,4.43436e+06
 kws_decoder-eco,die_area_um2,4.53237e+06
 kws_decoder-eco,excepted_endpoints,2774
 kws_decoder-eco,exceptions,14
-kws_decoder-eco,hold_slack_ns,0.107008
+kws_decoder-eco,hold_slack_ns,0.088803
 kws_decoder-eco,max_delays_ns,8
 kws_decoder-eco,period_ns,8.695
-kws_decoder-eco,power_mw,50.5364
-kws_decoder-eco,setup_slack_ns,0.910179
+kws_decoder-eco,power_mw,50.3061
+kws_decoder-eco,setup_slack_ns,1.40091
 kws_decoder-eco,synth_cells,33765
 kws_decoder-eco,timed_endpoints,37031
-kws_decoder-eco,wire_length_um,3.8753e+06
+kws_decoder-eco,wire_length_um,3.95496e+06
