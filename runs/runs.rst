@@ -41,6 +41,13 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 30  8ea8533                density   n/a        n/a     n/a      n/a      0     0.90         density rules pass but TM2.c, run30-density.txt
 31  8ea8533                whole DRC n/a        n/a     n/a      n/a      0     0.90         kit's whole deck clean, filled base, run31-deck.txt
 32  8ea8533                whole DRC n/a        n/a     n/a      n/a      0     0.90         kit's whole deck clean, filled ECO, run32-eco-deck.txt
+33  8ea8533                timing    -0.09 (5)  -0.09   +0.11    n/a      n/a   0.90         release 1.3 at 130 MHz, run 33
+34  c55677c to 7c060de     timing    +0.40 (5)  0       +0.09    1 (6)    0     0.91         layout closed at 130 MHz, loop-closure.rst
+35  dcf7463 (clone)        record    +0.40 (5)  0       +0.09    1 (6)    0     0.91         four configurations recorded, run 35
+36  {R}                release   +0.40 (5)  0       +0.09    1 (6)    0     0.91         release 1.4, both grades, run36-release.txt
+37  dcf7463 (tree)         density   n/a        n/a     n/a      n/a      0     0.91         density rules pass but TM2.c, run37-density.txt
+38  dcf7463 (tree)         whole DRC n/a        n/a     n/a      n/a      0     0.91         kit's whole deck clean, base, run38-deck.txt
+39  dcf7463 (tree)         whole DRC n/a        n/a     n/a      n/a      0     0.91         kit's whole deck clean, ECO, run39-eco-deck.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -48,7 +55,9 @@ placement parasitics, after repair; the hold figure is before the clock
 tree, so every macro input still misses. (3) the route stage's own
 extraction, both modes. (4) the sign-off command's extraction, worst of both
 modes; the overflow column of runs 4 and 5 is the global route after the
-tree.
+tree. (5) the sign-off command's extraction, ``clk`` at
+7.692 ns, the base. (6) one track over the adjusted capacity, within free
+tracks.
 
 Records
 -------
@@ -110,17 +119,29 @@ Records
   GDS files
 - run31-deck.txt, run32-eco-deck.txt: the kit's whole DRC deck on release
   1.3's filled base and ECO GDS
-- loop-closure.rst: how the beam loop met the clock in each revision
+- run33-130-baseline.rst: release 1.3's layouts timed at 130 MHz by the
+  sign-off command, every endpoint by class with its own fill loss
+- run35-record.txt, run36-release.txt: release 1.4, the four
+  configurations recorded, then ``make signoff SIGNOFF_FLAGS=--release``
+  from a fresh clone at both grades, with the fill's effect per endpoint,
+  the always-on estimate at both grades and the layers of the stepping
+- run37-density.txt: the sign-off command's density rules on release 1.4's
+  filled GDS files
+- run38-deck.txt, run39-eco-deck.txt: the kit's whole DRC deck on release
+  1.4's filled base and ECO GDS
+- loop-closure.rst: how the beam loop met the clock in each revision, and
+  how every class of path met 130 MHz in release 1.4
 - eco-cells.png: release 1.2's ECO over the macros (blue) and a shade of the
   base's cells: every spare cell in yellow and the 20 spares that the ECO
   uses in red, drawn by ``make eco-picture`` (``scripts/eco_picture.py``)
   from run 24's DEFs. Ten stand in the beam region at the centre (the four
   lanes' prune terms and ``exempt_pass``), the rest by the ring node and the
   configuration crossing in the south
-- signoff.csv: the main figures of both revisions, written by the sign-off
-  command's ``--record`` in run 24 (release 1.1's were run 18's, release
-  1.0's runs 5, 8 and 12), against which later runs are compared
-- layout.png: the filled base of run 29 (release 1.3) from its GDS, drawn
+- signoff.csv: the main figures of the four configurations, written by the
+  sign-off command's ``--record`` in run 35 (release 1.3's and 1.2's were
+  run 24's, release 1.1's run 18's, release 1.0's runs 5, 8 and 12),
+  against which later runs are compared
+- layout.png: the filled base of run 36 (release 1.4) from its GDS, drawn
   by ``make fill-picture`` (``scripts/fill_picture.py``): Metal3 fill in
   blue, whose gaps show the memories, the clock tree's keep-out and the
   densest routing, Activ fill round the core in yellow, and the TopMetal1
