@@ -31,3 +31,35 @@ kws_decoder-eco,setup_slack_ns,1.40091
 kws_decoder-eco,synth_cells,33765
 kws_decoder-eco,timed_endpoints,37031
 kws_decoder-eco,wire_length_um,3.95496e+06
+kws_decoder_130,bench_cycles,63817
+kws_decoder_130,bench_finish_cycles,272
+kws_decoder_130,bench_frame_cycles,292
+kws_decoder_130,cell_area_um2,907280
+kws_decoder_130,core_area_um2,4.43436e+06
+kws_decoder_130,die_area_um2,4.53237e+06
+kws_decoder_130,excepted_endpoints,2770
+kws_decoder_130,exceptions,14
+kws_decoder_130,hold_slack_ns,0.088803
+kws_decoder_130,max_delays_ns,15.5
+kws_decoder_130,period_ns,7.692
+kws_decoder_130,power_mw,56.6733
+kws_decoder_130,setup_slack_ns,0.399258
+kws_decoder_130,synth_cells,33666
+kws_decoder_130,timed_endpoints,37021
+kws_decoder_130,wire_length_um,3.94958e+06
+kws_decoder_130-eco,bench_cycles,63817
+kws_decoder_130-eco,bench_finish_cycles,272
+kws_decoder_130-eco,bench_frame_cycles,292
+kws_decoder_130-eco,cell_area_um2,907280
+kws_decoder_130-eco,core_area_um2,4.43436e+06
+kws_decoder_130-eco,die_area_um2,4.53237e+06
+kws_decoder_130-eco,excepted_endpoints,2774
+kws_decoder_130-eco,exceptions,14
+kws_decoder_130-eco,hold_slack_ns,0.088803
+kws_decoder_130-eco,max_delays_ns,15.5
+kws_decoder_130-eco,period_ns,7.692
+kws_decoder_130-eco,power_mw,56.6756
+kws_decoder_130-eco,setup_slack_ns,0.397911
+kws_decoder_130-eco,synth_cells,33765
+kws_decoder_130-eco,timed_endpoints,37031
+kws_decoder_130-eco,wire_length_um,3.95496e+06
