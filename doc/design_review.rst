@@ -679,7 +679,7 @@ Activ margin.
        base ends at +0.155 ns without fill and +0.095 ns with it in the
        flow's view, and at +0.399 ns at sign-off. The RTL keeps its
        comparisons.
-     - final stage, run 34; sign-off at 130 MHz, run 35
+     - final stage, run 34; sign-off at 130 MHz, runs 35 and 36
    * - P2
      - The 130 MHz always-on limit of 3.39 mW is 3.0 mW scaled by the
        clock. The reviewer's estimate from release 1.3 was 3.34 mW, which
@@ -687,7 +687,8 @@ Activ margin.
      - medium
      - The 3.0 mW figure belongs to the 115 MHz grade, and 3.39 mW is the
        130 MHz grade's own limit as the release asks for it. The 130 MHz
-       figure is also given against 3.0 mW, as a miss, in the README.
+       figure (3.15 mW) is also given against 3.0 mW, as a miss, in the
+       README.
      - ``make always-on``, run 35
    * - P3
      - The 115 MHz always-on room was 0.0385 mW, about 26 free-tree cells,
@@ -705,7 +706,7 @@ Activ margin.
      - Neither fallback was needed: the layout closed with the RTL and
        synthesized netlist of release 1.3, and the ECO's patch found every
        prune term.
-     - ECO patch report and sign-off of both revisions, run 35
+     - ECO patch report and sign-off of both revisions, run 36
    * - P5
      - The 0.1 ns setup margin was said to cover the fill's loss at a
        near-critical endpoint of up to 0.06 ns. Release 1.3's lists give
@@ -731,7 +732,7 @@ Activ margin.
      - No register is skewed beyond the tree's existing targets. Hold is
        judged at every endpoint, the memory inputs named, at sign-off and
        with the fill.
-     - sign-off at both grades and ``make fill-effect``, run 35
+     - sign-off at both grades, run 36, and ``make fill-effect``, run 35
    * - P8
      - Run 33 named the 8.0 ns crossing bound as the cause of the ring and
        crossing class's worst slack, but that endpoint is a plain clk path.
@@ -741,7 +742,7 @@ Activ margin.
      - low
      - The record is corrected. At 7.5 ns the bounded paths keep about
        +2.0, +6.2 and +3.7 ns.
-     - run 33 record; sign-off at 130 MHz, run 35
+     - run 33 record; sign-off at 130 MHz, run 36
 
 The reviewer found the loop at +0.074 ns with its own fill loss at
 sign-off, every ECO path through the exemption spares at +0.56 ns or more

@@ -13,6 +13,149 @@ checks that ``make signoff`` runs on the routed DEF and the clock report).
 Every other figure is the sign-off command's. The port budgets are its
 ``sdc`` check and its ``slack`` check.
 
+Release 1.4
+-----------
+
+Release 1.4 adds a 130 MHz speed grade. The block, its RTL and its
+synthesized netlist are release 1.3's, cycle for cycle the same at every
+port, and one layout with one mask set serves both grades in both
+revisions: the same outline (4,532,371 um2), the same 418 pins on the same
+sides in the same order, and the 16 memories in release 1.3's places. The
+layout is closed against ``constraints/func_130.sdc`` (``clk`` at 7.692 ns)
+in the flow's own timing view, which reads the kit's slower cell Liberty,
+and signed off at both grades (doc/spec.rst, Speed grades; the runs record
+of the loop closure). The ECO stays metal-only on the routed, filled base.
+
+Release 1.4 is commit 51f0318. The four configurations (``kws_decoder``,
+``kws_decoder-eco`` at 115 MHz and ``kws_decoder_130``,
+``kws_decoder_130-eco`` at 130 MHz) were recorded with ``--record`` in run
+35, and the release run from a fresh clone with an empty build folder then
+gave SIGNOFF PASS on all four at the release bars (run 36). Run 36 built
+both layouts in the clone (10 minutes), took in the record commits, which
+change no input of the layout, and ran ``make signoff
+SIGNOFF_FLAGS=--release``. Its base at 115 MHz passed there. The ECO's run
+beside it was ended by the machine's memory limit while four sign-off runs
+shared it, and was run again alone with ``--release``; the 130 MHz pair ran
+with ``make signoff-pair SIGNOFF_FLAGS=--release`` once its record was in.
+Every project check of ``make signoff`` passed on the same layouts (scan
+shift, clock-gate bench, unknowns after reset, floorplan, scan and fill,
+port registers, ECO cells; run 36's record). The DEFs are byte-identical to
+run 35's and to the working tree's, and the GDS files hold the same records
+but for their dates (``scripts/gds_same.py``). The ECO's frozen check holds
+``base_layers``, ports, pins, pin order, outline, clock tree, TopVia1 and
+TopMetal1 to the routed, filled base, with ``cells_added``,
+``cells_moved``, ``cells_resized`` and ``cells_removed`` at 0. The density
+rules pass on both filled GDS files but for the chip's TM2.c (run 37), and
+the kit's whole DRC deck with the extra rules finds no marker on either
+(runs 38 and 39).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Base
+     - ECO
+     - Run
+   * - Setup slack, ``clk`` at 8.695 ns, slow corner
+     - not negative
+     - +1.402 ns; with fill +1.343 ns per endpoint
+     - +1.401 ns; +1.342 ns
+     - 36
+   * - Setup slack, ``clk`` at 7.692 ns, slow corner
+     - not negative
+     - +0.399 ns; with fill +0.340 ns per endpoint (+0.106 ns by release
+       1.3's largest-loss method)
+     - +0.398 ns; +0.339 ns (+0.105 ns)
+     - 36
+   * - Hold slack, fast corner, both modes and grades
+     - not negative
+     - +0.089 ns; with fill +0.089 ns
+     - the same
+     - 36
+   * - Shift mode, setup and hold
+     - not negative
+     - +2.611 and +0.089 ns; with fill +2.535 and +0.089 ns
+     - the same
+     - 36
+   * - Always-on at one frame every 10 ms, fill counted
+     - 3.0 mW at 115 MHz, 3.39 mW at 130 MHz
+     - 2.81 and 3.15 mW (idle 2.765 and 3.100 mW)
+     - the same
+     - 36
+   * - Workload power, typical corner
+     - 115 MHz within 2% of 50.71 mW; 130 MHz reported
+     - 50.30 mW, 50.49 mW with fill; 56.67 mW, 56.88 mW with fill
+     - 50.31, 50.49; 56.68, 56.89 mW
+     - 36
+   * - Frame interval, finish
+     - 300 and 280 cycles
+     - 292 and 272 cycles
+     - the same
+     - 36
+   * - Logic cells synthesized, cells placed
+     - release 1.3: 31,552 and 47,069
+     - 31,552 and 47,609
+     - 31,565 and 47,609
+     - 36
+   * - ECO cells added, moved, resized, removed; changed masks
+     - 0; metal and vias only
+     -
+     - 0, 0, 0, 0; Metal2 to Metal5 with fill, Via1 to Via4
+     - 36
+   * - Die, pins, memories
+     - as release 1.3
+     - 4,532,371 um2; 418 pins and 16 memories as release 1.3's DEF, byte
+       for byte
+     - the base's
+     - 36
+   * - DRC, LVS, antenna; whole deck; density rules
+     - none; none; TM2.c is the chip's
+     - 0, match, 0; 0 markers (run 38); TM2.c pending (run 37)
+     - 0, match, 0; 0 (run 39); TM2.c pending
+     - 36 to 39
+   * - Static IR drop
+     - 3%
+     - 0.075% at 115 MHz
+     - 0.075%
+     - 36
+   * - Port registers from the mean latency, slow and fast
+     - 0.3 ns
+     - 0.120 and 0.037 ns
+     - 0.121 and 0.037 ns
+     - 36
+   * - Coverage; mutants all and control
+     - 90%; 85% and 70%
+     - 100%, 98.7%; 29 of 30, 15 of 20
+     - the same
+     - 36
+
+Where margins moved. The layout is new: placement, tree and repair ran
+against 7.692 ns, so the 115 MHz setup slack rose from +0.910 to +1.402 ns.
+The synthesized netlist is release 1.3's. Repair added 540 cells (logic
++453 and buffers +176 on the paths that missed 7.692 ns after the tree, 14
+antenna diodes; 41 fewer hold delays and 43 fewer tree cells). Hold fell
+from +0.107 to +0.089 ns, on an arc memory's data input. The tree lost
+cells, so the workload at 115 MHz fell by 0.46% and the idle power from
+2.918 to 2.765 mW. At 130 MHz the idle power scales with the clock to 3.100
+mW and the always-on estimate is 3.15 mW, which meets the 130 MHz grade's
+3.39 mW but not the 115 MHz grade's 3.0 mW. The fill is judged at every
+endpoint: the beam loop's ``threshold[13]`` loses 0.059 ns with it, and the
+largest loss at any endpoint (0.293 ns) sits on a path with over 2.5 ns of
+slack. Activ stays at 35.40%, and the lowest Metal2 window falls from 26.16%
+to 25.32%.
+
+Rebuilding release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clone of commit 51f0318 with an empty ``build/``: ``make signoff
+SIGNOFF_FLAGS=--release`` builds both revisions and runs the four
+configurations and the project checks, about 110 minutes with the two
+grades' pairs on four jobs each (keep other sign-off runs off the machine:
+each takes up to 10 GB). Then ``make fill-effect``, ``make always-on``,
+``make density-rules``, ``make density``, ``make deck`` and ``make
+eco-layers``.
+
 Release 1.3
 -----------
 

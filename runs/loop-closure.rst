@@ -88,8 +88,9 @@ timing (run 12) equals the base's: setup +0.776 ns, hold +0.073 ns.
 Release 1.4 closes the block at 130 MHz (``clk`` at 7.692 ns) with the RTL
 and synthesized netlist of release 1.3. Run 33 timed release 1.3's layout at
 7.692 ns, run 34 the layout closed against 7.692 ns (commit c55677c and
-later, the working tree's build), and run 35 signed off that layout at both
-grades from a fresh clone (commit 356bf31). Slacks are in ns, setup at the
+later, the working tree's build), run 35 recorded the same layout's four
+sign-off configurations in a fresh clone, and run 36 signed it off at the
+release bars at both grades (release 1.4, commit 51f0318). Slacks are in ns, setup at the
 slow corner, from the sign-off command's timing facts of each endpoint
 (``scripts/slack_classes.py``) and its paths (``scripts/signoff_path.tcl``
 on its own layout, Liberty and parasitics).
@@ -119,26 +120,29 @@ Every class before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Base, sign-off, worst setup endpoint of each class (ECO in brackets where
-it differs by more than 5 ps):
+it differs by more than 5 ps). The fill column adds each endpoint's own
+loss with the metal fill in the flow's extraction (``make fill-effect`` on
+run 35's layout, which run 36 signed off); the class's worst endpoint with
+fill can differ from its worst without:
 
-==================================== =========== =========== ==============================================
-Class                                Run 33      Run 34      Worst endpoint, run 34
-==================================== =========== =========== ==============================================
-score stream into the pass gate      -0.093      +0.669      ``u_sequencer.u_pass_gate.u_cell/GATE``
-beam loop (``B``, ``T``, groups)     +0.108      +0.399      ``u_beam.threshold[13]``
-                                     (+0.100)    (+0.398)
-token memory reads                   +0.007      +0.421      ``g_lane[4].u_lane.token_word[0]``
-lane sums and candidates             +0.177      +0.790      ``g_lane[0].u_lane.candidate[20]``
-sequencer pass state                 +0.244      +0.808      ``u_sequencer.total[25]``
-arc memory reads                     +0.273      +0.649      ``g_lane[1].u_lane.operand_offset_beam[24]``
-confidence and detection             +0.281      +0.646      ``u_detection_queue.count[3]``
-history word                         +0.379      +0.586      ``u_history.read_data[0]``
-score intake and ports               +0.444      +0.925      ``u_intake.beat_data[36]``
-detection ports                      +0.619      +1.044      ``det_data[24]``
-other clock-gate enables             +0.693      +1.044      ``u_dma.u_stage1_gate.u_cell/GATE``
-DMA stages and ports                 +0.973      +0.986      ``u_dma.stage1_data[33]``
-ring and crossing                    +1.158      +1.401      ``u_crossing.read_pointer[3]``
-==================================== =========== =========== ==============================================
+==================================== =========== =========== =========== ==============================================
+Class                                Run 33      Run 34      With fill   Worst endpoint, run 34
+==================================== =========== =========== =========== ==============================================
+score stream into the pass gate      -0.093      +0.669      +0.634      ``u_sequencer.u_pass_gate.u_cell/GATE``
+beam loop (``B``, ``T``, groups)     +0.108      +0.399      +0.340      ``u_beam.threshold[13]``
+                                     (+0.100)    (+0.398)    (+0.339)
+token memory reads                   +0.007      +0.421      +0.421      ``g_lane[4].u_lane.token_word[0]``
+lane sums and candidates             +0.177      +0.790      +0.702      ``g_lane[0].u_lane.candidate[20]``
+sequencer pass state                 +0.244      +0.808      +0.782      ``u_sequencer.total[25]``
+arc memory reads                     +0.273      +0.649      +0.615      ``g_lane[1].u_lane.operand_offset_beam[24]``
+confidence and detection             +0.281      +0.646      +0.582      ``u_detection_queue.count[3]``
+history word                         +0.379      +0.586      +0.586      ``u_history.read_data[0]``
+score intake and ports               +0.444      +0.925      +0.893      ``u_intake.beat_data[36]``
+detection ports                      +0.619      +1.044      +1.020      ``det_data[24]``
+other clock-gate enables             +0.693      +1.044      +0.991      ``u_dma.u_stage1_gate.u_cell/GATE``
+DMA stages and ports                 +0.973      +0.986      +0.975      ``u_dma.stage1_data[33]``
+ring and crossing                    +1.158      +1.401      +1.354      ``u_crossing.read_pointer[3]``
+==================================== =========== =========== =========== ==============================================
 
 The ECO's spares on the loop (the exempted lanes' prune terms) end at
 ``group_score`` and ``group_start``, whose worst is the loop's +0.398 ns.
