@@ -41,13 +41,13 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 30  8ea8533                density   n/a        n/a     n/a      n/a      0     0.90         density rules pass but TM2.c, run30-density.txt
 31  8ea8533                whole DRC n/a        n/a     n/a      n/a      0     0.90         kit's whole deck clean, filled base, run31-deck.txt
 32  8ea8533                whole DRC n/a        n/a     n/a      n/a      0     0.90         kit's whole deck clean, filled ECO, run32-eco-deck.txt
-33  8ea8533                timing    -0.09 (5)  -0.09   +0.11    n/a      n/a   0.90         release 1.3 at 130 MHz, run 33
+33  8ea8533                timing    -0.09 (5)  -0.09   +0.11    n/a      n/a   0.90         release 1.3 at 130 MHz, run33-130-baseline.rst
 34  c55677c to 7c060de     timing    +0.40 (5)  0       +0.09    1 (6)    0     0.91         layout closed at 130 MHz, loop-closure.rst
-35  dcf7463 (clone)        record    +0.40 (5)  0       +0.09    1 (6)    0     0.91         four configurations recorded, run 35
-36  {R}                release   +0.40 (5)  0       +0.09    1 (6)    0     0.91         release 1.4, both grades, run36-release.txt
-37  dcf7463 (tree)         density   n/a        n/a     n/a      n/a      0     0.91         density rules pass but TM2.c, run37-density.txt
-38  dcf7463 (tree)         whole DRC n/a        n/a     n/a      n/a      0     0.91         kit's whole deck clean, base, run38-deck.txt
-39  dcf7463 (tree)         whole DRC n/a        n/a     n/a      n/a      0     0.91         kit's whole deck clean, ECO, run39-eco-deck.txt
+35  dcf7463, c123a1c       record    +0.40 (5)  0       +0.09    1 (6)    0     0.91         four configurations recorded, run35-record.txt
+36  51f0318 (clone)        release   +0.40 (5)  0       +0.09    1 (6)    0     0.91         release 1.4, both grades, run36-release.txt
+37  layout of run 35       density   n/a        n/a     n/a      n/a      0     0.91         density rules pass but TM2.c, run37-density.txt
+38  layout of run 35       whole DRC n/a        n/a     n/a      n/a      0     0.91         kit's whole deck clean, base, run38-deck.txt
+39  layout of run 35       whole DRC n/a        n/a     n/a      n/a      0     0.91         kit's whole deck clean, ECO, run39-eco-deck.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
