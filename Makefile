@@ -32,13 +32,35 @@ SDC_FILES := $(SDC) constraints/func_common.sdc
 SYNTH_SDC := $(SDC_115)
 SYNTH_SDC_FILES := $(SYNTH_SDC) constraints/func_common.sdc
 SHIFT_SDC := constraints/shift.sdc
-SIGNOFF := signoff/$(DESIGN).toml
-SIGNOFF_130 := signoff/$(DESIGN)_130.toml
+
+# OUTLINES
+# The delivered outline, at 50% starting utilization of scan cells and
+# macros, and the compact derivative at 65% (OUTLINE=compact), from the same
+# netlist, constraints and pins. Each has its own build folder and sign-off
+# configurations; the derivative's floorplan settings are in
+# flow/outline_compact.tcl.
+OUTLINE ?= delivered
+ifeq ($(OUTLINE),delivered)
+CONFIG := $(DESIGN)
+else ifeq ($(OUTLINE),compact)
+CONFIG := $(DESIGN)_compact
+else
+$(error OUTLINE is delivered or compact, not $(OUTLINE))
+endif
+export OUTLINE
+OUTLINE_SETTINGS := $(if $(filter compact,$(OUTLINE)),flow/outline_compact.tcl)
+
+SIGNOFF := signoff/$(CONFIG).toml
+SIGNOFF_130 := signoff/$(CONFIG)_130.toml
 SIGNOFF_COMMON := signoff/$(DESIGN).common.toml
-SIGNOFF_INPUTS := $(SIGNOFF) $(SIGNOFF_130) $(SIGNOFF_COMMON) $(wildcard signoff/$(DESIGN)*.limits.toml signoff/$(DESIGN)*.modes.toml) \
+SIGNOFF_SUPPLY := signoff/$(CONFIG).supply.toml
+SIGNOFF_INPUTS := $(SIGNOFF) $(SIGNOFF_130) $(SIGNOFF_COMMON) $(SIGNOFF_SUPPLY) \
+    $(wildcard signoff/$(CONFIG).limits.toml signoff/$(DESIGN)_130.limits.toml signoff/$(DESIGN)*.modes.toml) \
     design.json $(SDC_115) $(SDC_130) constraints/func_common.sdc $(SHIFT_SDC)
 
-BUILD := build/$(DESIGN)
+BUILD := build/$(CONFIG)
+FLOORPLAN_SETTINGS := flow/settings.tcl $(OUTLINE_SETTINGS)
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py $(addprefix --settings ,$(FLOORPLAN_SETTINGS))
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -50,7 +72,7 @@ CHAINS := $(BUILD)/place/scan_chains.txt
 LATER_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/views.tcl flow/eco.tcl flow/fill.tcl
 FILL_INPUTS := flow/fill.tcl flow/fill_rules.json scripts/fill_gds.py
 BACKEND_COMMON := flow/backend.tcl $(LAYOUT_HOOKS)
-FLOW_COMMON := $(filter-out $(LATER_STAGES) $(BACKEND_COMMON),$(wildcard flow/*.tcl flow/*.mk))
+FLOW_COMMON := $(filter-out $(LATER_STAGES) $(BACKEND_COMMON) flow/outline_%.tcl,$(wildcard flow/*.tcl flow/*.mk)) $(OUTLINE_SETTINGS)
 CTS_DB := $(BUILD)/cts/$(DESIGN).odb
 ROUTED := $(BUILD)/route/$(DESIGN).odb
 ROUTED_DEF := $(BUILD)/route/$(DESIGN).def
@@ -90,7 +112,7 @@ $(STAMPS)/route.sha: $(CTS_DB) FORCE
 
 $(STAMPS)/final.sha: $(ROUTED) FORCE
 	$(call stamp,,$(ROUTED) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/finish.tcl $(FILL_INPUTS) scripts/merge_gds.py \
-	    scripts/power_sources.py scripts/layout_picture.tcl $(SIGNOFF_COMMON))
+	    scripts/power_sources.py scripts/layout_picture.tcl $(SIGNOFF_SUPPLY))
 
 $(STAMPS)/views.sha: $(FINAL) FORCE
 	$(call stamp,,$(FINAL) $(FINAL_GDS) $(SDC_FILES) $(SDC_115) $(FLOW_COMMON) $(BACKEND_COMMON) flow/views.tcl)
@@ -105,7 +127,7 @@ $(STAMPS)/early.sha: $(PLACED_DEF) FORCE
 	$(call stamp,,$(PLACED_DEF) $(SIGNOFF_INPUTS))
 
 $(STAMPS)/check.sha: $(PLACED_DEF) FORCE
-	$(call stamp,,$(FLOORPLAN_DEF) $(PLACED_DEF) $(CHAINS) flow/settings.tcl scripts/check_floorplan.py)
+	$(call stamp,,$(FLOORPLAN_DEF) $(PLACED_DEF) $(CHAINS) $(FLOORPLAN_SETTINGS) scripts/check_floorplan.py)
 
 $(STAMPS)/bench.sha: FORCE
 	$(call stamp,,$(SIGNOFF_INPUTS) $(RTL) $(shell find tb tests model -type f -not -path '*/__pycache__/*' | sort))
@@ -190,7 +212,7 @@ $(FINAL) $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.sha
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$(FINAL_DIR)/$(DESIGN).png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
-	@python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_COMMON)
+	@python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_SUPPLY)
 	@test -s $(FINAL) && test -s $(FINAL_GDS) && test -s $(FINAL_DIR)/$(DESIGN).png
 
 # VIEWS
@@ -244,15 +266,15 @@ early: $(BUILD)/early.pass
 
 $(BUILD)/early.pass: $(STAMPS)/early.sha
 	@rm -f $@
-	signoff run $(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
-	signoff run $(SIGNOFF_130) --early $(PLACED_DEF) --out build/signoff/early-130 -j $(THREADS)
+	signoff run $(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/$(CONFIG)-early -j $(THREADS)
+	signoff run $(SIGNOFF_130) --early $(PLACED_DEF) --out build/signoff/$(CONFIG)-early-130 -j $(THREADS)
 	@touch $@
 
 check: $(BUILD)/check.pass
 
 $(BUILD)/check.pass: $(STAMPS)/check.sha
 	@rm -f $@
-	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --chains $(CHAINS) $(PLACED_DEF)
+	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) --chains $(CHAINS) $(PLACED_DEF)
 	@touch $@
 
 bench: $(BUILD)/bench.pass
@@ -272,7 +294,7 @@ $(BUILD)/model.pass: $(STAMPS)/model.sha
 # ECO SOURCES
 # The ECO revision's RTL and bench are the base's with the patches in eco/
 # applied, in a copy under the ECO's build folder.
-ECO := $(DESIGN)-eco
+ECO := $(CONFIG)-eco
 ECO_BUILD := build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -321,7 +343,7 @@ $(ECO_NETLIST): $(ECO_BUILD)/stamps/eco-synth.sha
 # the netlist patch onto the base's spare cells, and the ECO stage rewires
 # and routes them with every cell in its place.
 ECO_SIGNOFF := signoff/$(ECO).toml
-ECO_SIGNOFF_130 := signoff/$(DESIGN)_130-eco.toml
+ECO_SIGNOFF_130 := signoff/$(CONFIG)_130-eco.toml
 ECO_PATCH := $(ECO_BUILD)/eco/patch.tcl
 ECO_FINAL_DIR := $(ECO_BUILD)/final
 ECO_FINAL := $(ECO_FINAL_DIR)/$(DESIGN).odb
@@ -338,7 +360,7 @@ $(ECO_BUILD)/stamps/eco-patch.sha: $(FINAL) $(ECO_NETLIST) FORCE
 
 $(ECO_BUILD)/stamps/eco.sha: $(ECO_PATCH) FORCE
 	$(call stamp,,$(ECO_PATCH) $(FINAL) $(CHAINS) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.tcl $(FILL_INPUTS) scripts/clock_report.tcl \
-	    scripts/merge_gds.py scripts/power_sources.py scripts/layout_picture.tcl $(SIGNOFF_COMMON))
+	    scripts/merge_gds.py scripts/power_sources.py scripts/layout_picture.tcl $(SIGNOFF_SUPPLY))
 
 $(ECO_BUILD)/stamps/eco-views.sha: $(ECO_FINAL) FORCE
 	$(call stamp,,$(ECO_FINAL) $(ECO_FINAL_GDS) $(SDC_FILES) $(SDC_115) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/views.tcl)
@@ -369,7 +391,7 @@ $(ECO_FINAL) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_CHAINS) &: $(ECO_BUILD)/sta
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE=$(ECO_FINAL_DIR)/$(DESIGN).png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
-	@python3 scripts/power_sources.py $(ECO_FINAL_DEF) --check $(SIGNOFF_COMMON)
+	@python3 scripts/power_sources.py $(ECO_FINAL_DEF) --check $(SIGNOFF_SUPPLY)
 	@test -s $(ECO_FINAL) && test -s $(ECO_FINAL_GDS) && test -s $(ECO_CHAINS)
 	$(call clock_report,$(ECO_FINAL),$(@D)/$(DESIGN)_$$corner.spef,CLOCK_AFTER_ECO=1)
 
@@ -390,6 +412,8 @@ eco-bench: $(ECO_DESIGN)
 # half.
 .PHONY: signoff deck
 SIGNOFF_JOBS := 8
+# Each outline's steps log into a folder of its own.
+STEPS_DIR := build/signoff/$(CONFIG)-steps
 # SIGNOFF_FLAGS=--release holds both configurations to the release bars.
 SIGNOFF_FLAGS ?=
 SUB_MAKE := $(MAKE) --no-print-directory
@@ -400,30 +424,30 @@ SIGNOFF_STEPS := \
     "ECO layout and views|$(SUB_MAKE) eco eco-views" \
     "sign-off of base and ECO, 115 MHz|$(SUB_MAKE) signoff-pair PAIR='$(SIGNOFF) $(ECO_SIGNOFF)'" \
     "sign-off of base and ECO, 130 MHz|$(SUB_MAKE) signoff-pair PAIR='$(SIGNOFF_130) $(ECO_SIGNOFF_130)'" \
-    "scan shift, routed base|$(SUB_MAKE) scan-sim NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_DIR=build/scan-sim/base" \
-    "scan shift, routed ECO|$(SUB_MAKE) scan-sim NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v CHAINS=$(ECO_CHAINS) SCAN_DIR=build/scan-sim/eco" \
+    "scan shift, routed base|$(SUB_MAKE) scan-sim NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_DIR=build/scan-sim/$(CONFIG)" \
+    "scan shift, routed ECO|$(SUB_MAKE) scan-sim NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v CHAINS=$(ECO_CHAINS) SCAN_DIR=build/scan-sim/$(ECO)" \
     "clock gates, routed base|$(SUB_MAKE) gate-netlist-check NETLIST=$(FINAL_DIR)/$(DESIGN).v" \
     "clock gates, routed ECO|$(SUB_MAKE) gate-netlist-check NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v" \
-    "unknowns after reset, routed base|$(SUB_MAKE) xcheck NETLIST=$(FINAL_DIR)/$(DESIGN).v XCHECK_DIR=build/xcheck/base" \
-    "unknowns after reset, routed ECO|$(SUB_MAKE) xcheck NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v XCHECK_DIR=build/xcheck/eco" \
-    "floorplan, scan and fill, routed base|python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --chains $(CHAINS) $(FINAL_DEF)" \
-    "floorplan, scan and fill, routed ECO|python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --chains $(ECO_CHAINS) $(ECO_FINAL_DEF)" \
+    "unknowns after reset, routed base|$(SUB_MAKE) xcheck NETLIST=$(FINAL_DIR)/$(DESIGN).v XCHECK_DIR=build/xcheck/$(CONFIG)" \
+    "unknowns after reset, routed ECO|$(SUB_MAKE) xcheck NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v XCHECK_DIR=build/xcheck/$(ECO)" \
+    "floorplan, scan and fill, routed base|$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) --chains $(CHAINS) $(FINAL_DEF)" \
+    "floorplan, scan and fill, routed ECO|$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) --chains $(ECO_CHAINS) $(ECO_FINAL_DEF)" \
     "clock at the port registers, base|python3 scripts/clock_figures.py $(CLOCK_LINES)" \
     "clock at the port registers, ECO|python3 scripts/clock_figures.py $(ECO_CLOCK_LINES)" \
     "ECO cells, macros and DMA registers|python3 scripts/eco_check.py $(FINAL_DEF) $(ECO_FINAL_DEF) --budget 0 --frozen '^u_dma\\.'"
 
 signoff:
-	@mkdir -p build/signoff
-	@rm -f build/signoff/verdicts.txt
+	@mkdir -p $(STEPS_DIR)
+	@rm -f $(STEPS_DIR)/verdicts.txt
 	@start=$$(date +%s); failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	    name=$${step%%|*}; command=$${step#*|}; log=build/signoff/$$(echo "$$name" | tr -c 'A-Za-z0-9\n' '_').log; \
+	    name=$${step%%|*}; command=$${step#*|}; log=$(STEPS_DIR)/$$(echo "$$name" | tr -c 'A-Za-z0-9\n' '_').log; \
 	    begin=$$(date +%s); \
 	    if eval "$$command" > $$log 2>&1; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
 	    detail=$$(grep -E '^SIGNOFF |^eco check: [0-9]|passed in|checks passed|failed:|^clock: ' $$log | tail -1); \
-	    printf '%-4s %-40s %5d s  %s\n' $$verdict "$$name" $$(( $$(date +%s) - begin )) "$$detail" | tee -a build/signoff/verdicts.txt; \
+	    printf '%-4s %-40s %5d s  %s\n' $$verdict "$$name" $$(( $$(date +%s) - begin )) "$$detail" | tee -a $(STEPS_DIR)/verdicts.txt; \
 	done; \
-	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$failed = 0 ] && echo passed || echo failed)" | tee -a build/signoff/verdicts.txt; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$failed = 0 ] && echo passed || echo failed)" | tee -a $(STEPS_DIR)/verdicts.txt; \
 	exit $$failed
 
 # The base and ECO configurations of one grade run side by side, each on
@@ -441,8 +465,8 @@ signoff-pair:
 	test $$passed = $(words $(PAIR))
 
 deck:
-	signoff run signoff/$(DESIGN)-deck.toml --only drc --out build/signoff/deck -j 6
-	signoff run signoff/$(DESIGN)-eco-deck.toml --only drc --out build/signoff/eco-deck -j 6
+	signoff run signoff/$(CONFIG)-deck.toml --only drc --out build/signoff/$(CONFIG)-deck -j 6
+	signoff run signoff/$(ECO)-deck.toml --only drc --out build/signoff/$(ECO)-deck -j 6
 
 # CI
 CI_STEPS := model synth equiv-synth floorplan place equiv early check scan-sim xcheck xcheck-placed bench eco-bench
@@ -455,5 +479,5 @@ ci:
 	done
 
 clean:
-	rm -rf $(BUILD) build/signoff/early build/signoff/bench
+	rm -rf $(BUILD) build/signoff/$(CONFIG)-early build/signoff/$(CONFIG)-early-130 build/signoff/bench
 include checks.mk

@@ -132,10 +132,10 @@ always-on:
 	@mkdir -p $(ALWAYS_ON_DIR)
 	@sed 's/CLK_PERIOD = 8\.695;/CLK_PERIOD = 7.692;/' tb/idle_tb.sv > $(ALWAYS_ON_DIR)/idle_tb_130.sv
 	@grep -q 'CLK_PERIOD = 7.692;' $(ALWAYS_ON_DIR)/idle_tb_130.sv || { echo "always-on: the idle bench's period was not found"; exit 1; }
-	@for revision in $(DESIGN) $(ECO); do for grade in $(GRADES); do \
+	@for revision in $(CONFIG) $(ECO); do for grade in $(GRADES); do \
 	    dir=build/$$revision; \
 	    if [ $$grade = 130 ]; then \
-	        name=$${revision/$(DESIGN)/$(DESIGN)_130}; bench=$(ALWAYS_ON_DIR)/idle_tb_130.sv; sdc=$(SDC_130); fill_json=fill_power_130.json; limit=3.39; \
+	        name=$${revision/$(CONFIG)/$(CONFIG)_130}; bench=$(ALWAYS_ON_DIR)/idle_tb_130.sv; sdc=$(SDC_130); fill_json=fill_power_130.json; limit=3.39; \
 	    else \
 	        name=$$revision; bench=tb/idle_tb.sv; sdc=$(SDC_115); fill_json=fill_power.json; limit=3.0; \
 	    fi; \
@@ -217,9 +217,9 @@ fill-picture:
 .PHONY: density-rules
 density-rules:
 	@mkdir -p build/signoff
-	@for revision in $(DESIGN) $(ECO); do \
+	@for revision in $(CONFIG) $(ECO); do \
 	    log=build/signoff/density-$$revision.log; \
-	    signoff run signoff/$(DESIGN)-density.toml -D build=build/$$revision --only drc \
+	    signoff run signoff/$(CONFIG)-density.toml -D build=build/$$revision --only drc \
 	        --out build/signoff/density-$$revision -j 4 > $$log 2>&1; \
 	    grep -E '^[A-Z]+ +drc|^ +(fail|open|pending)|^SIGNOFF' $$log; \
 	    grep -q '^SIGNOFF ' $$log || { echo "density-rules: the run of $$revision gave no verdict"; exit 1; }; \
@@ -255,9 +255,9 @@ fill-extraction:
 FILL_EFFECT_DIR := build/fill-effect
 
 fill-effect:
-	@for revision in $(DESIGN) $(ECO); do \
+	@for revision in $(CONFIG) $(ECO); do \
 	    dir=build/$$revision/final; out=$(FILL_EFFECT_DIR)/$$revision; mkdir -p $$out; \
-	    signoff_115=build/signoff/$$revision; signoff_130=build/signoff/$${revision/$(DESIGN)/$(DESIGN)_130}; \
+	    signoff_115=build/signoff/$$revision; signoff_130=build/signoff/$${revision/$(CONFIG)/$(CONFIG)_130}; \
 	    for folder in $$signoff_115 $$signoff_130; do \
 	        test -s $$folder/report.json || { echo "fill-effect: no sign-off report $$folder/report.json"; exit 1; }; \
 	    done; \

@@ -13,17 +13,19 @@ link_design $design
 set memories [find_macros]
 
 # CORE SIZE
-# Flops count at the size of their scan twins. Where the macro tiers need more
-# than the utilization target gives, the core grows to fit them.
+# Flops count at the size of their scan twins. The width is rounded up to a
+# site, and the height is the core area over that width, to the nearest row,
+# so that the utilization stays at its target (rounding both up put the
+# compact derivative's die 6,000 um2 over its goal). Where the macro tiers
+# need more than the utilization target gives, the core grows to fit them.
 lassign [scan_equivalent_area] cell_area macro_area
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_width / $aspect_ratio}]
 lassign [macro_tiers_extent $memories] least_width least_height
 set core_width [expr {max($core_width, $least_width)}]
-set core_height [expr {max($core_height, $least_height)}]
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+set rows [expr {max(round($core_area / $core_width / $row_height), ceil($least_height / $row_height - 1e-6))}]
+set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 initialize_floorplan -site $site \

@@ -150,6 +150,7 @@ set spare_tie_fanout 8
 set spare_band_width 40.0
 set spare_spread_max 60.0
 set spare_offset_max 150.0
+set spare_site_off_macros 0
 set spare_clusters {
   beam_lane0     loads     u_beam.carry_valid[0]                       0 {}                                  {}
   beam_lane1     loads     u_beam.carry_valid[1]                       0 {}                                  {}
@@ -172,4 +173,12 @@ set spare_clusters {
   lane2          registers {^g_lane\\?\[2\\?\]\.}                      2 {^g_lane\\?\[2\\?\]\.}              gated
   lane3          registers {^g_lane\\?\[3\\?\]\.}                      2 {^g_lane\\?\[3\\?\]\.}              gated
   lane4          registers {^g_lane\\?\[4\\?\]\.}                      2 {^g_lane\\?\[4\\?\]\.}              gated
+}
+
+# OUTLINE
+# The compact derivative (OUTLINE=compact) replaces the floorplan settings
+# above that differ, from flow/outline_compact.tcl; the delivered outline
+# keeps these.
+if {[info exists env(OUTLINE)] && $env(OUTLINE) ne "delivered"} {
+  source [file join [file dirname [info script]] outline_$env(OUTLINE).tcl]
 }

@@ -150,9 +150,42 @@ proc spare_overlap {row_y x0 x1} {
   return 0
 }
 
+# A site that falls on a macro or its halo, where no row runs, moves to the
+# nearest point beyond the halo inside the core, so that the cluster fills
+# the rows on one side of it rather than on two (in the compact outline a
+# lane's registers can surround its token memory). The delivered outline
+# keeps its sites as released (spare_site_off_macros 0).
+proc site_off_macros {x y} {
+  global macro_halo_x macro_halo_y spare_band_width
+  lassign [block_box getCoreArea] core_x0 core_y0 core_x1 core_y1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [inst_box $inst] x0 y0 x1 y1
+    set x0 [expr {$x0 - $macro_halo_x - $spare_band_width / 2.0}]
+    set x1 [expr {$x1 + $macro_halo_x + $spare_band_width / 2.0}]
+    set y0 [expr {$y0 - $macro_halo_y}]
+    set y1 [expr {$y1 + $macro_halo_y}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves {}
+      foreach move [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                         [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]] {
+        lassign $move distance move_x move_y
+        if {$move_x > $core_x0 && $move_x < $core_x1 && $move_y > $core_y0 && $move_y < $core_y1} {
+          lappend moves $move
+        }
+      }
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
 # INSERTION
 proc insert_spares {report_file} {
   global spare_gate_types spare_flop spare_tie spare_tie_fanout spare_clusters spare_taken spare_spread_max spare_offset_max
+  global spare_site_off_macros
   set db [ord::get_db]
   set block [ord::get_db_block]
   set spare_taken [dict create]
@@ -160,7 +193,8 @@ proc insert_spares {report_file} {
   set lines {}
   set totals [dict create gates 0 flops 0 ties 0 area 0.0]
   foreach {cluster kind argument flops pattern clocking} $spare_clusters {
-    lassign [cluster_site $kind $argument] x y
+    lassign [cluster_site $kind $argument] site_x site_y
+    lassign [expr {$spare_site_off_macros ? [site_off_macros $site_x $site_y] : [list $site_x $site_y]}] x y
     set gates {}
     foreach type $spare_gate_types {
       set inst [odb::dbInst_create $block [$db findMaster $type] spare_${cluster}_[regsub {^sg13g2_} $type {}]]
@@ -223,6 +257,9 @@ proc insert_spares {report_file} {
     lappend lines [format "%-16s %8.1f %8.1f  %2d gates %d flops %d ties %6.1f um2  %5.1f um from its site, within %4.1f um  %s" \
       $cluster $centre_x $centre_y [llength $gates] $flops [llength $ties] $area $offset $spread \
       [expr {$flops ? "clock [$clock getName]" : ""}]]
+    if {$x != $site_x || $y != $site_y} {
+      lappend lines [format "%-16s site moved off a macro from %.1f %.1f to %.1f %.1f" $cluster $site_x $site_y $x $y]
+    }
     dict incr totals gates [llength $gates]
     dict incr totals flops $flops
     dict incr totals ties [llength $ties]

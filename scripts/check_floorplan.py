@@ -760,7 +760,9 @@ def check_straps(report, settings, design, core):
 
 def main():
     parser = argparse.ArgumentParser(description="Checks the floorplan and placement against the plan.")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="the flow's settings, and an outline's that replace some of them, in order; "
+                             "default flow/settings.tcl")
     parser.add_argument("--floorplan", help="default the floorplan stage's DEF beside the placed one")
     parser.add_argument("placed", nargs="?", default="build/kws_decoder/place/kws_decoder.def")
     parser.add_argument("--chains", help="default scan_chains.txt beside the placed DEF")
@@ -772,11 +774,14 @@ def main():
     if args.chains is None:
         args.chains = os.path.join(place_dir, "scan_chains.txt")
 
-    for path in (args.settings, args.floorplan, args.placed, args.chains):
+    args.settings = args.settings or ["flow/settings.tcl"]
+    for path in (*args.settings, args.floorplan, args.placed, args.chains):
         if not os.path.isfile(path):
             print(f"FAIL inputs: {path} is missing")
             return 1
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     lefs = args.lef
     if not lefs:
         kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")

@@ -21,7 +21,7 @@ reason = "CTRL[2] is a level held in the ring node, taken into clk by a two-flop
 # ECO reroutes and refills Metal2 to Metal5 only, so TopVia1 and TopMetal1
 # keep the base's wires, vias and fill.
 [frozen]
-start = "build/kws_decoder/final/kws_decoder.def"
+start = "$base/final/kws_decoder.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1"]
 

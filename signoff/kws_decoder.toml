@@ -1,4 +1,4 @@
-include = ["signoff/kws_decoder.limits.toml", "signoff/kws_decoder.modes.toml", "signoff/kws_decoder.common.toml"]
+include = ["signoff/kws_decoder.limits.toml", "signoff/kws_decoder.modes.toml", "signoff/kws_decoder.common.toml", "signoff/kws_decoder.supply.toml"]
 design = "design.json"
 
 # The build folder can be given as -D build=FOLDER, for a layout built apart.

@@ -1,4 +1,4 @@
-include = ["signoff/kws_decoder_130.limits.toml", "signoff/kws_decoder_130.modes.toml", "signoff/kws_decoder.common.toml"]
+include = ["signoff/kws_decoder_130.limits.toml", "signoff/kws_decoder_130.modes.toml", "signoff/kws_decoder.common.toml", "signoff/kws_decoder.supply.toml"]
 design = "design.json"
 
 # 130 MHz SPEED GRADE

@@ -1,0 +1,23 @@
+# FLOORPLAN
+# Sized as the delivered outline, at 65%. The edge tiers' side gaps close
+# to 9.6 um so that the north edge tier's two score pin gaps (70 um each)
+# fit the 2:1 core's width of 2,612 um.
+set target_utilization 0.65
+set macro_side_gap 9.6
+set score_pin_gap_min 66.0
+set centre_band_min 420.0
+
+# MACRO TIERS
+# The delivered north inner tier (three token memories and lane 4's arc
+# memory, 2,653 um with its gaps) is wider than this core: lane 4's arc
+# memory moves to the south inner tier, west of the history, and lane 4's
+# token memory stands at the centre of the north inner tier.
+set north_edge_tier {arc2 score2 score4 score3 arc3}
+set north_inner_tier {token2 token4 token3}
+set south_edge_tier {arc0 score0 score1 arc1}
+set south_inner_tier {token0 arc4 history token1}
+
+# SPARES
+# A cluster whose site falls on a memory moves beside it (lane 0's registers
+# lie round its token memory).
+set spare_site_off_macros 1
