@@ -49,6 +49,7 @@ $(error OUTLINE is delivered or compact, not $(OUTLINE))
 endif
 export OUTLINE
 OUTLINE_SETTINGS := $(if $(filter compact,$(OUTLINE)),flow/outline_compact.tcl)
+OUTLINE_FILL_RULES := $(if $(filter compact,$(OUTLINE)),flow/fill_rules_compact.json)
 
 SIGNOFF := signoff/$(CONFIG).toml
 SIGNOFF_130 := signoff/$(CONFIG)_130.toml
@@ -70,7 +71,7 @@ PLACED := $(BUILD)/place/$(DESIGN).odb
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 CHAINS := $(BUILD)/place/scan_chains.txt
 LATER_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/views.tcl flow/eco.tcl flow/fill.tcl
-FILL_INPUTS := flow/fill.tcl flow/fill_rules.json scripts/fill_gds.py
+FILL_INPUTS := flow/fill.tcl flow/fill_rules.json $(OUTLINE_FILL_RULES) scripts/fill_gds.py
 BACKEND_COMMON := flow/backend.tcl $(LAYOUT_HOOKS)
 FLOW_COMMON := $(filter-out $(LATER_STAGES) $(BACKEND_COMMON) flow/outline_%.tcl,$(wildcard flow/*.tcl flow/*.mk)) $(OUTLINE_SETTINGS)
 CTS_DB := $(BUILD)/cts/$(DESIGN).odb
@@ -356,7 +357,8 @@ ECO_LIBERTY := $(LIBERTY)
 ECO_NETLIST_PATCH := eco/netlist_patch.py
 
 $(ECO_BUILD)/stamps/eco-patch.sha: $(FINAL) $(ECO_NETLIST) FORCE
-	$(call stamp,,$(FINAL_DIR)/$(DESIGN).v $(FINAL_DEF) $(ECO_NETLIST) $(ECO_NETLIST_PATCH) scripts/eco_spares.py scripts/netlist_sim.py)
+	$(call stamp,,$(FINAL_DIR)/$(DESIGN).v $(FINAL_DEF) $(ECO_NETLIST) $(ECO_NETLIST_PATCH) scripts/eco_spares.py scripts/netlist_sim.py \
+	    scripts/spare_sites_check.py $(FLOORPLAN_SETTINGS))
 
 $(ECO_BUILD)/stamps/eco.sha: $(ECO_PATCH) FORCE
 	$(call stamp,,$(ECO_PATCH) $(FINAL) $(CHAINS) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.tcl $(FILL_INPUTS) scripts/clock_report.tcl \
@@ -373,6 +375,7 @@ $(ECO_PATCH): $(ECO_BUILD)/stamps/eco-patch.sha
 	@python3 scripts/eco_spares.py $(FINAL_DIR)/$(DESIGN).v $(ECO_NETLIST) --def $(FINAL_DEF) $(addprefix --liberty ,$(ECO_LIBERTY)) \
 	    --patch $(ECO_NETLIST_PATCH) --tcl $@.new --report $(@D)/patch.json > $(@D)/patch.log 2>&1 || { tail -5 $(@D)/patch.log; exit 1; }
 	@cat $(@D)/patch.log
+	@python3 scripts/spare_sites_check.py $@.new $(addprefix --settings ,$(FLOORPLAN_SETTINGS))
 	@mv -f $@.new $@
 
 eco: $(ECO_FINAL_GDS)
@@ -469,7 +472,12 @@ deck:
 	signoff run signoff/$(ECO)-deck.toml --only drc --out build/signoff/$(ECO)-deck -j 6
 
 # CI
-CI_STEPS := model synth equiv-synth floorplan place equiv early check scan-sim xcheck xcheck-placed bench eco-bench
+CI_STEPS := model synth equiv-synth floorplan place equiv early check scan-sim xcheck xcheck-placed bench eco-bench compact-place
+
+# The compact derivative's synthesis, placement and their checks.
+.PHONY: compact-place
+compact-place:
+	@$(SUB_MAKE) OUTLINE=compact synth floorplan place equiv early check scan-sim xcheck-placed
 
 ci:
 	@for step in $(CI_STEPS); do \

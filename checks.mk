@@ -23,7 +23,7 @@ define check_run
 endef
 
 # SCAN SHIFT
-SCAN_DIR := build/scan-sim
+SCAN_DIR := build/scan-sim/$(CONFIG)-placed
 SCAN_NETLIST := $(or $(CHECK_NETLIST),$(SCAN_DIR)/$(DESIGN).v)
 
 scan-sim:

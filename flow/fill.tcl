@@ -22,7 +22,7 @@
 # Sourced by the final stage and by the ECO stage
 # (the latter with its own list of layers).
 
-set fill_rules_file [file join [file dirname [info script]] fill_rules.json]
+set fill_rules_file [file join [file dirname [info script]] $fill_rules_name]
 set clock_ports {clk ring_clk}
 set spare_prefix spare_
 set fill_clock_space 1.5

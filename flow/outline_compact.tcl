@@ -21,3 +21,23 @@ set south_inner_tier {token0 arc4 history token1}
 # A cluster whose site falls on a memory moves beside it (lane 0's registers
 # lie round its token memory).
 set spare_site_off_macros 1
+
+# In the smaller beam region each exempted lane's prune term lay up to 186
+# um from its cluster at the carry valid's loads, beyond the loop's 120 um
+# reach, and the crossing's ring half spread west, 545 um from the image
+# logic that the ECO extends. These clusters are sited on the synthesized
+# nets that the ECO patch rewires (release 1.4's patch report); the patch
+# report of each build names them again, and the ECO check compares.
+set spare_site_nets {
+  beam_lane1    _13652_
+  beam_lane2    _13505_
+  beam_lane3    _13355_
+  beam_lane4    _13232_
+  crossing_ring _17466_
+}
+
+# FILL
+# At 65% the memories hold 43% of the die and the routes crowd Metal2 to
+# Metal4, so the delivered fill left Metal2 at 34.0% against the kit's 35%.
+# These layers' fill keeps the kit's 0.42 um spaces and adds 0.6 um squares.
+set fill_rules_name fill_rules_compact.json

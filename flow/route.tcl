@@ -33,6 +33,73 @@ proc route_overflow {log} {
   return $overflow
 }
 
+# DELAY CELLS ON FAILING PATHS
+# Each delay cell on a path short of the setup limit takes the lightest
+# delay master that keeps the hold limit through it in every scene.
+proc hold_through {pin} {
+  set text {}
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    tee -quiet -append -variable text [list report_checks -path_delay min -scenes $scene -through [get_pins $pin] \
+      -format end -digits 4]
+  }
+  set slacks [lmap {match slack} [regexp -all -inline -line {\s(-?\d+\.\d+) \((?:MET|VIOLATED)\)\s*$} $text] {set slack}]
+  return [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 1e9}]
+}
+
+proc lighter_delay_cells {setup_limit hold_limit} {
+  set masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  tee -quiet -variable text [list report_checks -path_delay max -slack_max $setup_limit -group_path_count 500 \
+    -endpoint_path_count 1 -format full -digits 3]
+  set cells [dict create]
+  foreach {match name master} [regexp -all -inline {\s(\S+)/X \((sg13g2_dlygate4sd\d_1)\)} $text] {
+    dict set cells $name $master
+  }
+  set swaps {}
+  dict for {name master} $cells {
+    set inst [[ord::get_db_block] findInst $name]
+    set kept $master
+    foreach candidate [lrange $masters 0 [expr {[lsearch $masters $master] - 1}]] {
+      $inst swapMaster [[ord::get_db] findMaster $candidate]
+      if {[hold_through $name/X] >= $hold_limit} {
+        set kept $candidate
+        break
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $kept]
+    if {$kept ne $master} {
+      lappend swaps "$name $master $kept"
+    }
+  }
+  return $swaps
+}
+
+# Master, place and orientation of every cell, to find what an ECO changed.
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc changed_nets {before} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 # GLOBAL ROUTE
 # Lower layers give up more of their capacity, which leaves the detailed
 # router room for pin access on Metal2 and Metal3.
@@ -116,6 +183,47 @@ if {[file exists $out_dir/drc.rpt]} {
 }
 read_corner_parasitics $out_dir/$design
 lappend steps [format_figures "detailed route" [stage_figures] $route_seconds]
+
+# ECO ON THE ROUTED DATABASE
+# The detailed routes can read slower than the global ones. Where setup is
+# then short of its margin, the delay cells on the failing paths lighten as
+# far as hold allows, setup is repaired once more, and every net of a cell
+# that changed or moved is routed again. Hold is repaired only where the
+# round broke it: on extracted routes the global route's margin would add
+# some 2,000 delay cells to the compact derivative.
+set eco_swaps {}
+if {[sta::worst_slack_cmd max] < $setup_margin} {
+  set start [clock seconds]
+  set before [cell_places]
+  global_route -start_incremental
+  set eco_swaps [lighter_delay_cells $setup_margin $route_hold_margin]
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin 0.0
+  detailed_placement
+  global_connect
+  set eco_nets [changed_nets $before]
+  foreach net $eco_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+  save_step $design
+  set drc_markers 0
+  if {[file exists $out_dir/drc.rpt]} {
+    set channel [open $out_dir/drc.rpt]
+    set drc_markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+  read_corner_parasitics $out_dir/$design
+  lappend steps [format_figures "routed ECO" [stage_figures] [expr {[clock seconds] - $start}]]
+  foreach swap $eco_swaps {
+    lappend steps "delay cell [lindex $swap 0]: [lindex $swap 1] to [lindex $swap 2]"
+  }
+  lappend steps "routed ECO: [llength $eco_nets] nets routed again"
+}
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -digits 3 > $out_dir/setup_slow.rpt
 report_checks -path_delay min -corner slow -group_path_count 5 -format full_clock_expanded -digits 3 > $out_dir/hold_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 3 > $out_dir/hold_fast.rpt

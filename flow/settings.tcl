@@ -115,6 +115,10 @@ set topmetal1_strap_offset 18.9
 # PLACEMENT
 set place_density 0.60
 
+# FILL
+# The shapes and spaces of each layer's metal fill, in flow/.
+set fill_rules_name fill_rules.json
+
 # ROUTING
 # Global route keeps half of Metal2 and two thirds of Metal3 for pin access.
 # A larger share left single-track overflows round the clock split at the
@@ -151,6 +155,7 @@ set spare_band_width 40.0
 set spare_spread_max 60.0
 set spare_offset_max 150.0
 set spare_site_off_macros 0
+set spare_site_nets {}
 set spare_clusters {
   beam_lane0     loads     u_beam.carry_valid[0]                       0 {}                                  {}
   beam_lane1     loads     u_beam.carry_valid[1]                       0 {}                                  {}

@@ -44,8 +44,18 @@ proc is_gated_net {net} {
   return [expr {$driver ne "" && [regexp {lgcp} [[[$driver getInst] getMaster] getName]]}]
 }
 
-# Site: the centroid of a register's loads, or of a unit's registers.
-proc cluster_site {kind argument} {
+# Site: the centroid of a register's loads, or of a unit's registers, or of
+# the pins of a net that spare_site_nets names for the cluster.
+proc cluster_site {cluster kind argument} {
+  global spare_site_nets
+  if {[dict exists $spare_site_nets $cluster]} {
+    set name [dict get $spare_site_nets $cluster]
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "spare cluster $cluster: no net $name to site it"
+    }
+    return [placed_centroid [lmap iterm [$net getITerms] {$iterm getInst}]]
+  }
   if {$kind eq "loads"} {
     set register [register_named $argument]
     return [placed_centroid [net_loads [[$register findITerm Q] getNet]]]
@@ -185,7 +195,7 @@ proc site_off_macros {x y} {
 # INSERTION
 proc insert_spares {report_file} {
   global spare_gate_types spare_flop spare_tie spare_tie_fanout spare_clusters spare_taken spare_spread_max spare_offset_max
-  global spare_site_off_macros
+  global spare_site_off_macros spare_site_nets
   set db [ord::get_db]
   set block [ord::get_db_block]
   set spare_taken [dict create]
@@ -193,7 +203,7 @@ proc insert_spares {report_file} {
   set lines {}
   set totals [dict create gates 0 flops 0 ties 0 area 0.0]
   foreach {cluster kind argument flops pattern clocking} $spare_clusters {
-    lassign [cluster_site $kind $argument] site_x site_y
+    lassign [cluster_site $cluster $kind $argument] site_x site_y
     lassign [expr {$spare_site_off_macros ? [site_off_macros $site_x $site_y] : [list $site_x $site_y]}] x y
     set gates {}
     foreach type $spare_gate_types {
