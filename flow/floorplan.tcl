@@ -42,8 +42,22 @@ make_tracks TopMetal2
 # MACROS
 set places [place_memories $memories]
 check_memories $memories
-cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y \
-  -row_min_width [expr {$topmetal1_strap_pitch + $topmetal1_strap_width}]
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $row_min_width
+
+# Gaps of the tiers named in gap_blockage_tiers keep their rows but take no
+# cells.
+foreach tier $gap_blockage_tiers {
+  set keys [set $tier]
+  foreach west [lrange $keys 0 end-1] east [lrange $keys 1 end] {
+    lassign [inst_box [dict get $memories $west]] -> west_y0 west_x1 west_y1
+    lassign [inst_box [dict get $memories $east]] east_x0 east_y0 -> east_y1
+    lassign [block_box getCoreArea] -> core_y0
+    set y0 [snap [expr {max($west_y0, $east_y0) - $macro_halo_y}] $row_height $core_y0 down]
+    set y1 [snap [expr {min($west_y1, $east_y1) + $macro_halo_y}] $row_height $core_y0 up]
+    odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $west_x1] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $east_x0] [ord::microns_to_dbu $y1]
+  }
+}
 
 # PINS
 place_block_pins $memories

@@ -7,6 +7,15 @@ set macro_side_gap 9.6
 set score_pin_gap_min 66.0
 set centre_band_min 420.0
 
+# Every row height keeps a row somewhere, as the placement check of the
+# sign-off tool misplaces its regions when a whole row height is missing.
+# The score pins' gaps (60 um of rows) and the south inner tier's gaps (66
+# um) are narrower than a strap pair, but each holds a VDD and a VSS strap
+# of TopMetal1, which the floorplan's grid check confirms. The south inner
+# gaps take no cells, which crowded their vertical tracks in run 40.
+set row_min_width 50.0
+set gap_blockage_tiers {south_inner_tier}
+
 # MACRO TIERS
 # The delivered north inner tier (three token memories and lane 4's arc
 # memory, 2,653 um with its gaps) is wider than this core: lane 4's arc

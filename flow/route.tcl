@@ -186,13 +186,13 @@ lappend steps [format_figures "detailed route" [stage_figures] $route_seconds]
 
 # ECO ON THE ROUTED DATABASE
 # The detailed routes can read slower than the global ones. Where setup is
-# then short of its margin, the delay cells on the failing paths lighten as
+# then short of its margin or hold fails, the delay cells on the failing paths lighten as
 # far as hold allows, setup is repaired once more, and every net of a cell
 # that changed or moved is routed again. Hold is repaired only where the
 # round broke it: on extracted routes the global route's margin would add
 # some 2,000 delay cells to the compact derivative.
 set eco_swaps {}
-if {[sta::worst_slack_cmd max] < $setup_margin} {
+if {[sta::worst_slack_cmd max] < $setup_margin || [sta::worst_slack_cmd min] < 0.0} {
   set start [clock seconds]
   set before [cell_places]
   global_route -start_incremental

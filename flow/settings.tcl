@@ -111,6 +111,8 @@ set metal5_strap_pitch 30.24
 set topmetal1_strap_width 4.0
 set topmetal1_strap_pitch 75.6
 set topmetal1_strap_offset 18.9
+set row_min_width [expr {$topmetal1_strap_pitch + $topmetal1_strap_width}]
+set gap_blockage_tiers {}
 
 # PLACEMENT
 set place_density 0.60

@@ -85,11 +85,26 @@ proc reference_register {pattern clocking} {
 }
 
 # LEGAL SITES
+# Rows under a placement blockage take no spares.
 proc row_segments {} {
+  set blocked {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set segments [dict create]
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    set free 1
+    foreach area $blocked {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        set free 0
+      }
+    }
+    if {$free} {
+      dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    }
   }
   return $segments
 }
