@@ -14,6 +14,7 @@ import netlist_sim as sim  # noqa: E402
 SEEDS = (11, 12, 13)            # for the searches
 CHECK_SEEDS = (21, 22, 23)      # for the check against the new netlist
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+PORT_BUFFER = re.compile(r"^sg13g2_((buf|inv)_\d+|dlygate4sd\d_1)$")   # hold repair can make a port's buffer a delay cell
 
 
 # SIGNATURES
@@ -184,7 +185,7 @@ class Eco:
         """The port's net behind its own buffer, where the loads hang."""
         net = self.netlist.resolve(name)
         loads = self.netlist.loads.get(net, [])
-        if len(loads) == 1 and loads[0][0] != "port" and TREE_CELL.match(self.netlist.instances[loads[0][0]]["master"]):
+        if len(loads) == 1 and loads[0][0] != "port" and PORT_BUFFER.match(self.netlist.instances[loads[0][0]]["master"]):
             inst = self.netlist.instances[loads[0][0]]
             return next(net for pin, net in inst["pins"].items() if self.netlist.direction(inst["master"], pin) == "output")
         return net

@@ -1,18 +1,6 @@
-# WHAT THE ECO REVISION ADDS, AT BOTH SPEED GRADES
-# Included by signoff/kws_decoder-eco.toml (115 MHz) and
-# signoff/kws_decoder_130-eco.toml (130 MHz), on the same ECO layout.
-
-# ECO CROSSING
-# The ECO's registers are spare flops of the base: CTRL[2] is
-# spare_ring_node_flop0 and the synchronizer's first stage
-# spare_crossing_core_flop3, as the patch report maps them. The patch picks
-# the spare nearest to each register's guide, so a new base layout can move
-# the choice (flop2 in release 1.3).
-[[crossing]]
-scheme = "synchroniser"
-from = ["spare_ring_node_flop0"]
-to = ["spare_crossing_core_flop3"]
-reason = "CTRL[2] is a level held in the ring node, taken into clk by a two-flop synchronizer and used only from pass start"
+# WHAT THE ECO REVISION ADDS, AT BOTH SPEED GRADES AND IN BOTH OUTLINES
+# Included by every ECO configuration, with its outline's crossing entry
+# (kws_decoder-eco.crossing.toml or kws_decoder_compact-eco.crossing.toml).
 
 # FROZEN AGAINST THE ROUTED BASE
 # The ECO is a metal-only change: the same cells in the same places, with

@@ -1,5 +1,6 @@
 include = ["signoff/kws_decoder.limits.toml", "signoff/kws_decoder.modes.toml", "signoff/kws_decoder.common.toml", "signoff/kws_decoder.supply.toml",
-           "signoff/kws_decoder-eco.common.toml"]
+           "signoff/kws_decoder-eco.common.toml",
+           "signoff/kws_decoder-eco.crossing.toml"]
 design = "build/kws_decoder-eco/src/design.json"
 
 [vars]

@@ -1,5 +1,6 @@
 include = ["signoff/kws_decoder_compact.limits.toml", "signoff/kws_decoder.modes.toml", "signoff/kws_decoder.common.toml",
-           "signoff/kws_decoder_compact.supply.toml", "signoff/kws_decoder-eco.common.toml"]
+           "signoff/kws_decoder_compact.supply.toml", "signoff/kws_decoder-eco.common.toml",
+           "signoff/kws_decoder_compact-eco.crossing.toml"]
 design = "build/kws_decoder_compact-eco/src/design.json"
 
 # COMPACT DERIVATIVE, ECO REVISION
