@@ -182,17 +182,23 @@ if {[file exists $out_dir/drc.rpt]} {
   close $channel
 }
 read_corner_parasitics $out_dir/$design
-lappend steps [format_figures "detailed route" [stage_figures] $route_seconds]
+set routed_figures [stage_figures]
+lappend steps [format_figures "detailed route" $routed_figures $route_seconds]
 
 # ECO ON THE ROUTED DATABASE
-# The detailed routes can read slower than the global ones. Where setup is
-# then short of its margin or hold fails, the delay cells on the failing paths lighten as
-# far as hold allows, setup is repaired once more, and every net of a cell
-# that changed or moved is routed again. Hold is repaired only where the
-# round broke it: on extracted routes the global route's margin would add
-# some 2,000 delay cells to the compact derivative.
+# The detailed routes can read slower than the global ones. Where the
+# stage's figures then leave setup short of its margin, or hold failing, the
+# delay cells on the failing paths lighten as far as hold allows, setup is
+# repaired once more, hold only to zero (the global route's margin would
+# add some 2,000 delay cells to the compact derivative), and every net of a
+# cell that changed or moved is routed again.
 set eco_swaps {}
-if {[sta::worst_slack_cmd max] < $setup_margin || [sta::worst_slack_cmd min] < 0.0} {
+set routed_setup [expr {min([dict get $routed_figures setup_slow], [dict get $routed_figures setup_fast])}]
+set routed_hold [expr {min([dict get $routed_figures hold_slow], [dict get $routed_figures hold_fast])}]
+if {[dict get $routed_figures hold_shift] ne "none"} {
+  set routed_hold [expr {min($routed_hold, [dict get $routed_figures hold_shift])}]
+}
+if {$routed_setup < $setup_margin || $routed_hold < 0.0} {
   set start [clock seconds]
   set before [cell_places]
   global_route -start_incremental
