@@ -751,3 +751,126 @@ every gate enable and port budget met but the pass gate's, whose delay cell
 ``score_valid`` does not need for hold (+0.17 ns without it), and shift
 unchanged. Cells that repair adds raise the Activ density, since their
 Activ share (34 to 52%) is above that of the fill cells they displace.
+
+Compact derivative review (release 1.5)
+---------------------------------------
+
+The plan of the compact derivative (the specification's section "Compact
+derivative") was read against the requirements by a reviewer who had no
+part in it, on the first two layouts (runs 40 and 41). The reviewer parsed
+their DEFs and reports, replayed the ECO patch's spare choice on the routed
+layouts, counted the nets through each tier gap, and estimated the density
+of each layer from the fill figures. The cases were the tiers at the new
+width and height, the DMA bus against the lanes' buses, the beam region and
+the loop's reach, the token read and memory hold, the ECO's spares on the
+loop, the supply feeds and the drop, the Activ and Metal2 margins, scan and
+the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Metal2 below the kit's 35% global density. Run 41's base drew
+       455,907 um2 of Metal2 fill (13.1% of the die, 26.4% delivered), and
+       the density report then gave Metal2 33.98%, Metal3 35.39%.
+     - high
+     - The derivative's fill on Metal2 to Metal4 keeps the kit's 0.42 um
+       spaces and adds 0.6 um squares (run 42's trials).
+     - density rules on both filled GDS, run 44
+   * - C2
+     - The ECO's prune-term spares. On run 41, lanes 2 and 4's prune terms
+       lay 132 to 200 um from their beam clusters, which stand at the loads
+       of the lane's carry valid, and lane 4's and2 had no spare within the
+       loop's 120 um reach. The patch in fact stopped earlier, on the image
+       logic's gate 545 um from the crossing's ring-side cluster.
+     - high
+     - These five clusters are sited on the nets that the patch rewires,
+       and the ECO stage checks that the patch rewires those nets. The
+       terms' gates lie 7 to 77 um from their guides, the image gate 49 um.
+     - ECO of run 42; sign-off of the ECO, runs 43 and 47
+   * - C3
+     - The plan's channel table and its "no overflow" at global route. Run
+       40's trial route had 55 gcells over capacity, at the south inner
+       gaps' mouths, where two or three columns of grid vias take about a
+       quarter of the tracks, and in the north channel by lane 3's token
+       memory. The north gaps carry about 700 nets, not 250.
+     - medium
+     - The table counts the via columns and the measured demand. The 2:1
+       floorplan has 2 gcells over at placement and 15 tracks over the
+       reserve at the route stage, all within free tracks.
+     - runs 41 and 42, this section's record (runs/compact-floorplan.rst)
+   * - C4
+     - The units that the plan put at the south centre do not fit beside
+       lane 4's arc memory. The crossing went to the west band and 362
+       ``ring_clk`` registers to the north-west area (none delivered), and
+       the ring scan chain grew from 14.2 to 18.2 mm.
+     - medium
+     - The plan now says where these units go. The ``ring_clk`` tree's
+       wider spread is measured by the always-on estimate, and the ring
+       chain by scan shift on the routed netlists.
+     - ``make always-on``, run 43; scan shift, run 47
+   * - C5
+     - The plan's 2.1:1 rested on 80 um score gaps. With 9.6 um side gaps
+       the widest tier needs 2,604 um, so 2:1 holds.
+     - medium
+     - The derivative is 2:1 (run 41 on), and the plan gives its figures.
+     - floorplan check, runs 41 and 42
+   * - C6
+     - The loop's "same wire, same slack" did not hold before the tree:
+       -0.266 ns at run 40's global route against +0.008 ns delivered.
+     - low
+     - Run 42 reads +0.260 ns placed and +0.250 ns at global route; the
+       loop's sign-off slack is measured at both grades.
+     - sign-off at 130 MHz, run 43
+   * - C7
+     - Lane 4's score memory stands over its token memory, so the score
+       bus detours to a north gap; some of lane 4's Arc-stage registers
+       sit far from its arc memory's pins, as in the delivered outline.
+     - low
+     - Left as placed: the arc read and lane 4's sum stage are timed in
+       their classes at sign-off.
+     - sign-off timing classes, run 43
+   * - C8
+     - Port registers within 0.297 ns of the mean latency in run 40,
+       against 0.3 ns.
+     - low
+     - Run 42: 0.125 ns at the slow corner and 0.041 ns at the fast one.
+     - clock report of run 42; ``make signoff``, run 47
+   * - C9
+     - The plan's lead and delay-cell figures matched neither release 1.4
+       nor the runs.
+     - low
+     - Corrected in the plan: the tree's lead target of 0.42 ns, and
+       release 1.4's 1,490 delay cells.
+     - clock reports and cell counts of run 42
+   * - C10
+     - Feed points: 621 in the 2:1 outline (9 and 9 rails), not the
+       plan's 595; each VSS feed carries up to 1.39 times its delivered
+       current. The chip's rail phase is an assumption.
+     - low
+     - Corrected in the plan. The drop is judged at sign-off; the rail
+       phase stays an assumption stated in the integration notes.
+     - IR drop at sign-off, run 43
+   * - C11
+     - Wire length 3.81 to 3.88 m, not 3.5 m, and no power measured.
+     - low
+     - The figures are quoted from sign-off and ``make always-on`` only.
+     - runs 43 and 47
+   * - C12
+     - Scan and unknowns checks wrote one folder for either outline.
+     - low
+     - Each outline's checks write folders of their own.
+     - ``make signoff``, run 47
+   * - C13
+     - The compact 130 MHz configurations include the 130 MHz grade's
+       limits, whose die goal is the delivered outline's.
+     - low
+     - By design: those configurations judge the grade, and the compact
+       die goal is judged by ``kws_decoder_compact`` and its ECO.
+     - runs 43 and 47

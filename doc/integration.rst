@@ -519,3 +519,66 @@ cluster with their use, and ``doc/spare_cells.csv`` every cell with its
 place, clock and reset. Both are written by ``make spare-list`` from the
 routed base and the ECO's patch report. A later change takes the free
 spares nearest its site, as ``eco/netlist_patch.py`` does for the exemption.
+
+Compact derivative
+------------------
+
+The compact derivative (release 1.5) is the same block in a smaller
+outline for chips that need it: 2,631.84 by 1,326.78 um (core 2,611.68 by
+1,304.10 um, 3,491,860 um2 against 4,532,371 um2). The figures here are
+from run 43's layout and the sign-off runs of run XXRUN. Nothing else
+changes for the chip: the netlist, function, cycle timing, ports, pin
+sides and order, pin layers and pitch, port budgets, constraints, reset
+rules, test access and the ECO revision's behaviour are the delivered
+block's, and both speed grades are offered as before (see the targets in
+the release notes for the 130 MHz result).
+
+Pins
+~~~~
+
+The pins keep their sides, order, layers and pitch and follow the new
+edges: the score pins stand in the two gaps beside lane 4's score memory,
+the DMA pins are centred on the centre band, and the south group is
+centred on ``clk`` at the middle of the south edge.
+
+================================== ====== ====== ===================== =====================
+Pins                               Side   Layer  Compact span (um)     Delivered span (um)
+================================== ====== ====== ===================== =====================
+``score_last`` to ``score_valid``  north  Metal2 1,039.20 to 1,043.04  1,135.68 to 1,139.52
+``score_data[30:0]``               north  Metal2 1,044.96 to 1,102.56  1,141.44 to 1,199.04
+``score_data[63:31]``              north  Metal2 1,529.76 to 1,591.20  1,799.52 to 1,860.96
+``dma_in_valid``, ``dma_in_data``  west   Metal3 554.40 to 769.44      646.80 to 861.84
+``dma_out_valid``, ``dma_out_data`` east  Metal3 554.40 to 769.44      646.80 to 861.84
+``scan_out[7:0]`` to ``scan_en``   south  Metal2 1,222.08 to 1,241.28  1,404.96 to 1,424.16
+``ring_out_data[15:0]`` to         south  Metal2 1,272.00 to 1,312.32  1,454.88 to 1,495.20
+``ring_clk``
+``clk``                            south  Metal2 1,316.16              1,499.04
+``dma_rst_n`` to ``det_data[31]``  south  Metal2 1,320.00 to 1,385.28  1,502.88 to 1,568.16
+================================== ====== ====== ===================== =====================
+
+Every pin of the south group is 182.88 um west of its delivered place, and
+the west and east pins 92.40 um lower.
+
+Supply
+~~~~~~
+
+====== ========= ====== ======= ===================== ========= ===================
+Net    Layer     Straps Width   x of first and last   Pitch     y span
+====== ========= ====== ======= ===================== ========= ===================
+VDD    TopMetal1 35     4.0 um  28.98 to 2,599.38     75.6 um   11.12 to 1,315.66
+VSS    TopMetal1 34     4.0 um  66.78 to 2,561.58     75.6 um   11.12 to 1,315.66
+====== ========= ====== ======= ===================== ========= ===================
+
+With the chip grid as above (TopMetal2 rails every 150 um, VDD at y = 37.5
++ 150 k um and VSS at y = 112.5 + 150 k um, k = 0 to 8) the block is fed at
+315 VDD and 306 VSS points, which ``signoff/kws_decoder_compact.supply.toml``
+holds. XXIR
+
+Views and clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views OUTLINE=compact`` and ``make eco-views OUTLINE=compact`` write
+the same set of views as the delivered outline into
+``build/kws_decoder_compact/views`` and ``build/kws_decoder_compact-eco/views``.
+The timing models and SPEF are the derivative's own; the chip must not mix
+them with the delivered outline's. XXCLOCK

@@ -1028,3 +1028,232 @@ exempted lane's prune-term gates from that lane's beam cluster, within the
 loop's 120 um reach. The fill plan is unchanged. Activ stays at 35.40%
 global density with the repair cells (35.39% in release 1.3), and the
 lowest Metal2 window at 25.32%.
+
+Compact derivative
+------------------
+
+Release 1.5 adds a derivative of the block for a chip floorplan that needs
+it smaller: the same RTL, synthesized netlist, function, interface,
+constraints and pins, in an outline at 65% starting utilization of scan
+cells and macros (50% in the delivered outline). The delivered outline
+stays the released one, built and signed off as in release 1.4. This
+section is the derivative's plan, with the estimates that its runs check;
+the runs record (``runs/compact-floorplan.rst``) sets the measured figures
+beside them.
+
+========================= ========================= =========================
+Item                      Delivered outline         Compact derivative
+========================= ========================= =========================
+Starting utilization      50%                       65%
+Core                      2,977.44 x 1,489.32 um    2,611.68 x 1,304.10 um
+Die                       2,997.60 x 1,512.00 um    2,631.84 x 1,326.78 um
+Die area                  4,532,371 um2             3,491,860 um2 (goal
+                                                    3,500,000)
+Centre band               646 um high               461 um high
+Make                      ``make ...``              ``make OUTLINE=compact ...``
+Sign-off configurations   ``kws_decoder``,          ``kws_decoder_compact``,
+                          ``kws_decoder-eco``       ``kws_decoder_compact-eco``
+========================= ========================= =========================
+
+The flow is the same; ``flow/outline_compact.tcl`` replaces the floorplan
+settings that differ, and the build folders are ``build/kws_decoder_compact``
+and ``build/kws_decoder_compact-eco``.
+
+Outline
+~~~~~~~
+
+The scan cells take 741,378 um2 and the sixteen macros 1,474,823 um2, so at
+65% the core is 3,409,540 um2, or 2,612 by 1,305 um at 2:1. The core's
+width is rounded up to a site and its height is the area over that width to
+the nearest row (345 rows), so the die, with the delivered margins of
+10.08 um east and west and 11.34 um north and south, stays under its goal
+(rounding both up can put it a row over).
+
+The memories keep their sizes (arc 596.48 by 118.78 um, token 685.49 by
+219.77, score 419.95 by 136.97, history 416.64 by 191.34). The delivered
+north inner tier, with three token memories and lane 4's arc memory, needs
+2,653 um with its gaps, so it cannot stay. Within 2,612 um:
+
+- an inner tier takes at most three token memories (2,056 um and two gaps
+  of at least 60 um) and no fourth memory beside them;
+- a token memory in an edge tier would make that side 83 um taller, which
+  the centre band cannot give up;
+- the north edge tier keeps its five memories (2,453 um) and needs two gaps
+  for the 67 score pins, 64 um of pins each at four tracks, so its side
+  gaps close from 19.2 um to 9.6 um, which leaves 70 um a gap;
+- the south edge tier keeps its four memories and its gap for the 91 south
+  pins.
+
+Tiers
+~~~~~
+
+The tiers keep their structure: two on each long side, the edge tier
+against the core edge, the inner tier facing the centre band, a channel of
+at least 60 um between them, macro pins facing the logic.
+
+- North edge tier, pins facing south: lane 2's arc and score memories, lane
+  4's score memory at the centre, lane 3's score and arc memories, as
+  delivered. The score pins enter in the two gaps beside lane 4's score
+  memory.
+- North inner tier, pins facing south: lane 2's token memory at the west
+  corner, lane 4's token memory at the centre, lane 3's token memory at the
+  east corner, with two gaps of 277 um into the centre band.
+- South edge tier, pins facing north: lane 0's arc and score memories, the
+  gap for the south pins (559 um), lane 1's score and arc memories.
+- South inner tier, pins facing north: lane 0's token memory, lane 4's arc
+  memory, the history memory just east of the centre, lane 1's token
+  memory, with three gaps of 75 um.
+
+Rows narrower than a strap pair (79.6 um) are cut in the delivered
+outline, so that no rail is left unfed. In the derivative the score pins'
+gaps (60 um of rows) and the south inner gaps (66 um) would then leave
+whole row heights without a row, which the sign-off placement check does
+not handle (run 42). Rows are kept down to 50 um: each of these segments
+holds a VDD and a VSS strap. The south inner gaps take a placement
+blockage, as cells there crowd the gaps' vertical tracks.
+
+Lane 4's arc memory is the one that moves across the band. Its read is
+registered at its pins (the Arc stage), and what leaves it is the arc
+word's token and score addresses, which reach lane 4's token and score
+memories a stage later (the Read stage), a stage that none of release
+1.4's worst timing classes contains. Lane 4's sum stage, whose operands
+come from its token and score memories, stays north of the beam region
+beside both. Moving the token memory instead would have put the sum
+stage's two operands on opposite sides of the band.
+
+The centre band is 461 um high (646 um delivered). The beam region keeps
+its size from the measured cell area at 55% fill (306 um, as in release
+1.4), which leaves about 77 um of the band above and below it, against
+170 um delivered. Lane 4's logic, the score intake and the DMA bus use
+that room and route over the region; the region is a placement fence,
+not a routing blockage. Each lane's logic sits between its memories and the
+centre as before: lane 0 south-west, lane 1 south-east, lane 2 north-west,
+lane 3 north-east, lane 4 north centre. The score intake is at the north
+centre, and the ring node and detection queue at the south centre beside
+the south pins. Lane 4's arc memory takes room at the south centre that
+the configuration crossing and the confidence unit had, so placement
+spreads them into the band beside it. DMA stage 1
+and stage 2 stay within 150 um of the west and east pins, which are centred
+on the band (129 pins over 215 um each).
+
+Routing
+~~~~~~~
+
+Signals route on Metal1 to Metal5; the memories block Metal1 to Metal4
+over their area, and Metal5 carries the east-west supply straps (1.6 um
+every 30.24 um) over everything. Horizontal signals use Metal3 and Metal5,
+vertical ones Metal2 and Metal4, at 0.42 and 0.48 um pitch, less the
+global router's reserve (Metal2 half, Metal3 35%, Metal4 and Metal5 10%).
+
+============================ ============ =========== ======================================
+Channel                      Tracks       Demand      What crosses it
+============================ ============ =========== ======================================
+North channel, east-west     about 210    about 110   lane 2's and lane 3's arc memory buses
+(60 um)                                                to the inner tier's gaps
+South channel, east-west     about 210    about 110   lane 0's and lane 1's arc memory buses
+(60 um)                                                and the south units' spill
+North inner gaps (277 um),   about 800    about 700   the edge tier's buses of lanes 2, 3
+north-south                                           and 4 and the score intake's writes
+South inner gaps (75 um),    about 160    about 200   lane 0's and 1's edge buses; the south
+north-south                                           pins (91) in the gap west of the history
+Band beside the beam region  about 570    about 330   the DMA bus (129 bits), the lanes'
+(2 x 77 um), east-west                                 carries into the loop and ``B``/``T``
+                                                      back; over the region another 650
+                                                      Metal5 tracks
+Band west and east of the    about 1,570  about 400   the DMA bus and lanes 0 and 2, or 1
+beam region, east-west                                 and 3, carries
+============================ ============ =========== ======================================
+
+The DMA bus runs east-west through the band and crosses the north-south
+buses of every lane: lanes 2 and 0 west of the beam region, lanes 3 and 1
+east of it, and lane 4's arc bus, which crosses the band west of the beam
+region from the south inner tier to lane 4's logic. Crossings are on
+other layers (Metal3 and Metal5 against Metal2 and Metal4), and the DMA
+bus also crosses over the beam region on Metal5. The south inner gaps are
+the tightest: each holds two or three columns of the grid's vias from
+TopMetal1 to the rails, which take about a quarter of its vertical tracks,
+so we expect the global route's overflow there, within the free tracks
+that the router's reserve keeps.
+
+Timing estimates
+~~~~~~~~~~~~~~~~
+
+At the slow corner with 5% OCV and 0.26 ns uncertainty, at 115 MHz
+(8.695 ns); the layout is closed at 130 MHz (7.692 ns) as in release 1.4.
+
+- Beam loop. The carry registers, accumulators, ``B`` and ``T`` stay in a
+  306 um region at the same fill, so the loop's wire is release 1.4's and so
+  is its slack: about +1.4 ns at 115 MHz and +0.4 ns at 130 MHz at sign-off.
+- Token read. The read takes 6.70 ns to the memory's output, which leaves
+  about 1.2 ns for wire and setup at 115 MHz. The register stays at the
+  pins, so the wire is a few tens of microns as before, and the memories
+  stay clocked about 0.4 ns ahead of their registers (the tree's target
+  is 0.42 ns, within 0.30 to 0.55 ns): no change in slack.
+- Hold. The memories need about 1 ns of hold on data and address at the
+  tree's slew. Release 1.4 has 1,490 delay cells, most of them on the
+  memory inputs, and their count follows the lead more than the wire, so
+  we expect about as many.
+- Port paths. The DMA pins stay in the band on the west and east edges
+  (now 1,327 um high), within 150 um of their stages, as delivered. The
+  score pins now enter above lane 4's token memory and reach the band
+  through the inner tier's gaps, about 200 um further than delivered:
+  about 0.1 ns of the 4.19 ns left inside the block at 130 MHz. The south
+  pins keep their way north through the gap west of the history.
+- Port registers: within 0.3 ns of the mean latency; the trunk is shorter.
+
+Supply feeds and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's TopMetal2 rails cross the block east-west every 150 um, VDD a
+quarter pitch above the south edge. On a die 1,326.78 um high that gives 9
+VDD and 9 VSS rails (10 and 10 delivered), each feeding the 35 or 34
+TopMetal1 straps of its net, so 621 feed points against 790. The power is
+about the same, so each feed carries about a quarter more current, and we
+expect a static drop of about 0.1% (0.075% delivered) against 3%.
+``scripts/power_sources.py`` writes the points from the routed DEF into
+``signoff/kws_decoder_compact.supply.toml``.
+
+Spares
+~~~~~~
+
+The same 21 clusters, 412 cells and types. Each cluster's site follows the
+placed logic that it serves; where that falls on a memory (lane 0's
+registers lie round its token memory) the site moves beside the memory.
+
+In the delivered outline each beam cluster stands at the loads of its
+lane's carry valid register, and the ECO's prune-term gates for lanes 1 to
+4 found their own cluster within 24 to 98 um. In the smaller band the
+first compact placement put lane 2's and lane 4's prune terms 134 and 186
+um from their clusters, beyond the loop's 120 um reach, and the crossing's
+ring half spread west, 545 um from the image logic that the ECO extends,
+against the patch's 300 um. The derivative therefore sites these five
+clusters on the synthesized nets that the ECO patch rewires (lanes 1 to 4
+prune terms and the image side of the FIFO entry's bit 2, as release 1.4's
+patch report names them), and the ECO stage checks that its patch rewires
+exactly those nets (``scripts/spare_sites_check.py``). Lane 0 holds the
+filler and takes no exemption, so its beam cluster stays at its carry.
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The cells take about 28% of the free core instead of 22%, and the memories
+43% of the core instead of 33%, so there is less room for fill between
+denser routes. With the delivered fill plan the second floorplan's base had
+Metal2 at 33.98% global density, against the kit's 35% (Metal3 35.39%,
+Metal4 36.80%). The derivative's fill on Metal2 to Metal4 keeps the kit's
+0.42 um spaces, to wires and between shapes, where the delivered fill keeps
+0.6 and 0.5 um, and adds 0.6 um squares (``flow/fill_rules_compact.json``).
+On the same routed base that raised the Metal2 fill from 444,752 to 526,786
+um2, about 2.3 points of the die, and cost the worst setup endpoint 0.071
+ns against 0.061 ns in the flow's extraction. Activ rose to 37.94%
+(35.40% delivered) on that base, with the memories' larger share of the
+die.
+
+Power
+~~~~~
+
+Placed cells about release 1.4's 47,609, with fewer repair buffers for the
+shorter wires. Wire length about 3.5 m against 3.95 m (the square root of
+the area ratio on the global nets). The workload at 115 MHz about 0.5 mW
+under release 1.4's 50.30 mW for the wire's capacitance, and always-on about
+2.8 mW against 3.0 mW.
