@@ -792,8 +792,9 @@ the port registers.
      - high
      - These five clusters are sited on the nets that the patch rewires,
        and the ECO stage checks that the patch rewires those nets. The
-       terms' gates lie 7 to 77 um from their guides, the image gate 49 um.
-     - ECO of run 42; sign-off of the ECO, runs 43 and 47
+       terms' and2 gates lie 6 to 25 um from their guides in run 43 (7 to
+       77 um in run 42), the image gate 72 um.
+     - ECO of runs 42 and 43; sign-off of the ECO, runs 44 and 47
    * - C3
      - The plan's channel table and its "no overflow" at global route. Run
        40's trial route had 55 gcells over capacity, at the south inner
@@ -814,7 +815,7 @@ the port registers.
      - The plan now says where these units go. The ``ring_clk`` tree's
        wider spread is measured by the always-on estimate, and the ring
        chain by scan shift on the routed netlists.
-     - ``make always-on``, run 43; scan shift, run 47
+     - ``make always-on``, run 49 (2.85 mW); scan shift, run 47
    * - C5
      - The plan's 2.1:1 rested on 80 um score gaps. With 9.6 um side gaps
        the widest tier needs 2,604 um, so 2:1 holds.
@@ -827,7 +828,7 @@ the port registers.
      - low
      - Run 42 reads +0.260 ns placed and +0.250 ns at global route; the
        loop's sign-off slack is measured at both grades.
-     - sign-off at 130 MHz, run 43
+     - sign-off at 130 MHz, run 44
    * - C7
      - Lane 4's score memory stands over its token memory, so the score
        bus detours to a north gap; some of lane 4's Arc-stage registers
@@ -835,7 +836,7 @@ the port registers.
      - low
      - Left as placed: the arc read and lane 4's sum stage are timed in
        their classes at sign-off.
-     - sign-off timing classes, run 43
+     - sign-off timing classes, run 44 (runs/compact-floorplan.rst)
    * - C8
      - Port registers within 0.297 ns of the mean latency in run 40,
        against 0.3 ns.
@@ -856,12 +857,12 @@ the port registers.
      - low
      - Corrected in the plan. The drop is judged at sign-off; the rail
        phase stays an assumption stated in the integration notes.
-     - IR drop at sign-off, run 43
+     - IR drop at sign-off, run 44
    * - C11
      - Wire length 3.81 to 3.88 m, not 3.5 m, and no power measured.
      - low
      - The figures are quoted from sign-off and ``make always-on`` only.
-     - runs 43 and 47
+     - runs 44 and 49
    * - C12
      - Scan and unknowns checks wrote one folder for either outline.
      - low
@@ -873,4 +874,4 @@ the port registers.
      - low
      - By design: those configurations judge the grade, and the compact
        die goal is judged by ``kws_decoder_compact`` and its ECO.
-     - runs 43 and 47
+     - runs 44 and 47

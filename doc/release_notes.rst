@@ -13,6 +13,174 @@ checks that ``make signoff`` runs on the routed DEF and the clock report).
 Every other figure is the sign-off command's. The port budgets are its
 ``sdc`` check and its ``slack`` check.
 
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative: the same RTL, synthesized netlist,
+function, constraints and 418 pins in an outline at 65% starting
+utilization, 2,631.84 by 1,326.78 um (3,491,873 um2 against 4,532,371 um2),
+in both revisions (doc/spec.rst, Compact derivative; runs/compact-
+floorplan.rst). The delivered outline is release 1.4's layout, unchanged.
+
+Release 1.5 is commit RELCOMMIT. Rebuilt from a fresh clone of commit
+6cf4cdd, the delivered base's and ECO's DEFs have release 1.4's SHA-256
+(``af62b836...``, ``57b38c74...``) and their GDS files hold the same records
+but for the dates (``scripts/gds_same.py``, run 48), so release 1.4's
+sign-off of the four delivered configurations stands (runs 35 to 39). The
+compact derivative's four configurations (``kws_decoder_compact``,
+``kws_decoder_compact-eco`` with the derivative's limits, and
+``kws_decoder_compact_130``, ``kws_decoder_compact_130-eco`` with the 130
+MHz grade's) were recorded in run 44 and signed off at the release bars
+from a fresh clone in run 47, with every project check of ``make signoff``.
+The derivative therefore serves both grades. Its layouts in run 47 are
+byte-identical to run 44's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Compact base
+     - Compact ECO
+     - Delivered (release 1.4)
+   * - Setup slack, 115 MHz, slow corner; with fill per endpoint
+     - not negative
+     - +1.327 ns; +1.327 ns
+     - +1.327 ns; +1.327 ns
+     - +1.402 ns; +1.343 ns
+   * - Setup slack, 130 MHz; with fill per endpoint
+     - not negative
+     - +0.324 ns; +0.324 ns (token read)
+     - +0.324 ns; +0.324 ns
+     - +0.399 ns; +0.340 ns (beam loop)
+   * - Hold, fast corner, both modes; shift setup
+     - not negative
+     - +0.144 ns; +2.154 ns
+     - +0.144 ns; +2.154 ns
+     - +0.089 ns; +2.611 ns
+   * - Workload, typical, 115 MHz; with fill
+     - not above 50.49 mW with fill
+     - 50.56 mW; 50.70 mW (missed)
+     - 50.57 mW; 50.70 mW
+     - 50.30 mW; 50.49 mW
+   * - Workload at 130 MHz; with fill
+     - reported
+     - 56.95 mW; 57.10 mW
+     - 56.95 mW; 57.10 mW
+     - 56.67 mW; 56.88 mW
+   * - Always-on at one frame every 10 ms, fill counted
+     - 3.0 mW at 115 MHz; 3.39 mW at 130 MHz
+     - 2.85 and 3.19 mW (run 49)
+     - 2.85 and 3.19 mW
+     - 2.81 and 3.15 mW
+   * - Die; pins
+     - 3,500,000 um2, about 2:1; the same pins
+     - 3,491,873 um2, 2.00:1; 418 pins, sides and order as delivered
+     - the base's
+     - 4,532,371 um2
+   * - Cells placed; wire length
+     - release 1.4's 47,609; 3.95 m
+     - 48,144; 3.86 m
+     - 48,144; 3.87 m
+     - 47,609; 3.95 m
+   * - Frame interval, finish
+     - 300 and 280 cycles
+     - 292 and 272
+     - the same
+     - the same
+   * - Static IR drop (115, 130 MHz)
+     - 3%
+     - 0.066%, 0.075%
+     - the same
+     - 0.075%
+   * - DRC, LVS, antenna
+     - none
+     - 0, match, 0
+     - 0, match, 0
+     - the same
+   * - Density rules; whole DRC deck
+     - pass but TM2.c; no marker
+     - pass but TM2.c (run 45); DECKBASE
+     - DENSECO; DECKECO
+     - pass but TM2.c; 0
+   * - Activ; lowest Metal2 window; Metal2 global
+     - 35%; 25%; 35%
+     - 37.78%; 29.84%; 36.25%
+     -
+     - 35.40%; 25.32%; 42.47%
+   * - Port registers from the mean latency, slow and fast
+     - 0.3 ns
+     - 0.125 and 0.041 ns
+     - 0.128 and 0.054 ns
+     - 0.120 and 0.037 ns
+   * - ECO cells added, moved, resized, removed; masks
+     - 0; metal and vias only
+     -
+     - 0, 0, 0, 0; Metal2 to Metal5 with fill, Via1 to Via4 (``make eco-layers``)
+     - 0; Metal2 to Metal5, Via1 to Via4
+   * - Coverage; mutants all and control
+     - 90%; 85% and 70%
+     - 100%, 98.7%; 29 of 30, 15 of 20
+     - the same
+     - the same
+
+At 130 MHz the derivative's worst class is the token memory read (+0.324
+ns, ``g_lane[2].u_lane.token_word[27]``), and the beam loop has +0.772 ns
+against +0.399 ns delivered: the loop's region is the same, and its repair
+met 7.692 ns with more in hand in this placement. At 115 MHz the same token
+read is the worst endpoint.
+
+Cells and wire. The derivative has 535 cells more than release 1.4's
+47,609, from the same netlist:
+
+================== ========= ======== ====== ========================================
+Class              Delivered Compact  Change Reason
+================== ========= ======== ====== ========================================
+logic              17,907    18,213   +306   setup repair's sizing, cloning and
+                                             re-mapping at 7.692 ns on this placement
+inverters          8,228     8,290    +62    the same
+buffers            6,938     6,896    -42    shorter nets need fewer repair buffers
+clock tree         1,705     1,852    +147   the memories' branches (33 to 65 of
+                                             ``sg13g2_buf_8``) and the tree's
+                                             inverters; leaves within 19 of delivered
+hold delays        1,490     1,564    +74    hold repair on the memory inputs, and 30
+                                             cells of the routed ECO round
+antenna diodes     44        32       -12    shorter nets
+flops, gates,      11,297    11,297   0
+spares, ties
+================== ========= ======== ====== ========================================
+
+What the shorter wires save. The wire is 2.2% shorter (3.86 against 3.95
+m), but its capacitance at the typical corner is 4.4% higher (628 against
+602 pF): the routes are denser, so each micron couples to more neighbours.
+The clock tree takes 0.25 mW more and the logic 0.21 mW more, the flops
+0.20 mW less, and the workload rises from 50.30 to 50.56 mW, 50.70 mW with
+the fill (which adds 0.131 mW, against 0.19 mW delivered). The shorter
+wires save nothing, and the derivative misses release 1.4's 50.49 mW by
+0.21 mW (0.4%).
+
+Flow changes for the derivative, none of which changes the delivered
+layout: the floorplan settings of ``flow/outline_compact.tcl``; the core
+height to the nearest row of area over width; spare sites off the memories
+and on the nets the ECO rewires, with a check at the ECO patch; rows down to
+50 um with the south inner gaps blocked; the derivative's fill rules; one
+ECO round on the routed database when the stage's figures leave setup short
+of its margin or hold failing; and the ECO patch taking a port behind a
+hold delay cell.
+
+Rebuilding release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a fresh clone with an empty ``build/``, one command for each outline:
+``make signoff SIGNOFF_FLAGS=--release`` (delivered, about 110 minutes) and
+``make signoff OUTLINE=compact SIGNOFF_FLAGS=--release`` (compact, about
+RUNMIN minutes in run 47). Each builds both revisions and their views, runs
+the base and ECO configurations of one grade side by side at four jobs
+each, then the other grade, then the project checks. In run 44 one sign-off run of the derivative peaked at 14.4 GB (the ECO at 115 MHz), and four at once used 40 GB of the machine's 48 GB, so ``make signoff`` runs two at a time; release 1.4's delivered runs took up to about 10 GB each, and four of them at once ran out of memory (run 36). Then, for each
+outline, ``make fill-effect``, ``make always-on``, ``make density-rules``,
+``make deck`` and ``make eco-layers``, with ``OUTLINE=compact`` for the
+derivative.
+
 Release 1.4
 -----------
 

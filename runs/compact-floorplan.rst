@@ -168,3 +168,75 @@ inner gaps and the trial global route had 53 gcells over capacity there
 (x 709 to 767 um, y 378 to 421 um), as in run 40, so those gaps take a
 placement blockage over their rows, and the spare-cell placement skips
 blocked rows (lane 1's cluster had landed in one).
+
+Sign-off
+--------
+
+Run 44 recorded the four configurations on run 43's layout (``--record``,
+each SIGNOFF PASS). Two faults of the ECO came out of its first attempt and
+were mended before the recorded runs: the ECO's crossing entry named
+release 1.4's synchronizer spare (flop3), where this layout's patch took
+flop0, and the patch had joined the spare mux to ``ring_in_data[2]``
+ahead of the port's buffer, because hold repair had made that buffer a
+delay cell (the ``electrical`` check's port buffers). Each outline now
+names its own synchronizer spare, and the patch takes a port behind a
+delay cell as behind a buffer. Run 47 then built both revisions from a
+fresh clone, byte-identical to run 44's DEFs, and passed at the release
+bars (``runs/run47-release.txt``).
+
+Each class's worst setup endpoint at the slow corner, by
+``scripts/slack_classes.py`` on the sign-off command's timing of run 44's
+base, and the same with its own fill loss (``make fill-effect``):
+
+==================================== ========= ========= ========= ============================================
+Class                                115 MHz   130 MHz   130 MHz,  Worst endpoint at 130 MHz
+                                                         delivered
+==================================== ========= ========= ========= ============================================
+token memory reads                   +1.327    +0.324    +0.421    ``g_lane[2].u_lane.token_word[27]``
+confidence and detection             +1.532    +0.529    +0.582    ``u_confidence.second_bound_high[19]``
+history word                         +1.515    +0.512    +0.586    ``u_history.read_data[4]``
+arc memory reads                     +1.600    +0.597    +0.615    ``g_lane[1].u_lane.operand_offset[24]``
+sequencer pass state                 +1.664    +0.661    +0.782    ``u_sequencer.entry_base_beam[23]``
+other clock-gate enables             +1.721    +0.718    +0.991    ``g_lane[1].u_lane.u_clock_gate.u_cell``
+score stream into the pass gate      +1.746    +0.743    +0.634    ``u_sequencer.u_pass_gate.u_cell``
+beam loop (best, threshold, groups)  +1.775    +0.772    +0.340    ``u_beam.threshold[1]``
+score intake and ports               +1.781    +0.778    +0.893    ``score_ready``
+lane sums and candidates             +1.888    +0.885    +0.702    ``g_lane[2].u_lane.candidate[6]``
+detection ports                      +1.940    +0.937    +1.020    ``det_data[11]``
+DMA stages and ports                 +2.215    +1.212    +0.975    ``u_dma.stage1_data[52]``
+ring and crossing                    +2.539    +1.536    +1.354    ``u_crossing.read_pointer[0]``
+==================================== ========= ========= ========= ============================================
+
+The delivered column is release 1.4's with fill (the loop-closure record).
+The compact figures lose nothing with the fill at these endpoints. The
+fill's largest loss at any endpoint is 0.201 ns, on one with more slack;
+release 1.3's method, that loss taken off the worst slack, would give
++0.123 ns at 130 MHz. The token read is now the worst class, 0.10 ns below release
+1.4's, as the memories' clock lead is 0.32 to 0.44 ns at the slow corner
+against the tree's 0.42 ns target; the score pins' longer way through the
+north gaps costs the score intake 0.12 ns.
+
+Plan against the layout
+-----------------------
+
+================================== =============================== =================================
+Estimate (specification)           Plan                            Measured (run)
+================================== =============================== =================================
+Core; die                          2,612 by 1,305 um; under        2,611.68 by 1,304.10 um;
+                                   3,500,000 um2                   3,491,873 um2 (43, 44)
+Centre band; beam region           461 um; 306 um                  460.63 um; 306.24 um (43)
+Beam loop at sign-off              +1.4 ns, +0.4 ns at 130 MHz     +1.775 ns, +0.772 ns (44)
+Token read                         no change (+0.421 ns at 130)    +0.324 ns at 130 MHz (44)
+Memory lead, slow corner           about 0.4 ns                    0.32 to 0.44 ns (43)
+Delay cells                        about 1,490                     1,564 (43)
+Score port paths                   about 0.1 ns longer             score intake 0.12 ns lower (44)
+Port registers                     within 0.3 ns                   0.125 and 0.041 ns (43)
+Overflow at global route           in the south gaps, within       1 gcell at placement; 157
+                                   free tracks                     tracks within free tracks (43)
+Feeds; IR drop                     621; about 0.1%                 621; 0.066%, 0.075% at 130 (44)
+Spares; prune-term reach           412; within 120 um              412; 6 to 25 um (43)
+Metal2 global; Activ               over 35%; over 35.40%           36.25%; 37.78% (43)
+Cells placed; wire                 about 47,609; about 3.5 m       48,144; 3.86 m (44)
+Workload at 115 MHz                about 0.5 mW under 50.30 mW     50.56 mW, 50.70 mW with fill (44)
+Always-on at 115 MHz               about 2.8 mW                    2.85 mW (49)
+================================== =============================== =================================

@@ -48,6 +48,16 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 37  layout of run 35       density   n/a        n/a     n/a      n/a      0     0.91         density rules pass but TM2.c, run37-density.txt
 38  layout of run 35       whole DRC n/a        n/a     n/a      n/a      0     0.91         kit's whole deck clean, base, run38-deck.txt
 39  layout of run 35       whole DRC n/a        n/a     n/a      n/a      0     0.91         kit's whole deck clean, ECO, run39-eco-deck.txt
+40  before fc9cc9e         route     +0.13 (3)  0       +0.04    55       0     0.93         compact at 2.1:1, compact-floorplan.rst
+41  fc9cc9e                route     +0.22 (3)  0       +0.05    3        0     0.90         compact at 2:1; Metal2 density, ECO reach
+42  d52b203                route     +0.11 (3)  0       +0.08    2        0     0.91         ECO spare sites, fill, routed ECO round
+43  a1b9e76, 77c53bb       route     +0.11 (3)  0       +0.07    1        0     0.92         a row at every height; compact layout
+44  77c53bb                record    +0.32 (5)  0       +0.14    1        0     0.92         four compact configurations recorded
+45  layout of run 43       density   n/a        n/a     n/a      n/a      0     0.92         density rules pass but TM2.c, run45-density.txt
+46  layout of run 43       whole DRC n/a        n/a     n/a      n/a      DECK46 0.92         kit's whole deck, compact base, run46-deck.txt
+47  RELCOMMIT (clone)      release   +0.32 (5)  0       +0.14    1        0     0.92         compact, both grades, run47-release.txt
+48  6cf4cdd (clone)        rebuild   n/a        n/a     n/a      n/a      n/a   0.91         delivered DEFs equal release 1.4's, run48-rebuild.txt
+49  layout of run 43       power     n/a        n/a     n/a      n/a      n/a   0.92         fill effect and always-on, run49-power.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
