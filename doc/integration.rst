@@ -541,20 +541,20 @@ edges: the score pins stand in the two gaps beside lane 4's score memory,
 the DMA pins are centred on the centre band, and the south group is
 centred on ``clk`` at the middle of the south edge.
 
-================================== ====== ====== ===================== =====================
-Pins                               Side   Layer  Compact span (um)     Delivered span (um)
-================================== ====== ====== ===================== =====================
-``score_last`` to ``score_valid``  north  Metal2 1,039.20 to 1,043.04  1,135.68 to 1,139.52
-``score_data[30:0]``               north  Metal2 1,044.96 to 1,102.56  1,141.44 to 1,199.04
-``score_data[63:31]``              north  Metal2 1,529.76 to 1,591.20  1,799.52 to 1,860.96
-``dma_in_valid``, ``dma_in_data``  west   Metal3 554.40 to 769.44      646.80 to 861.84
-``dma_out_valid``, ``dma_out_data`` east  Metal3 554.40 to 769.44      646.80 to 861.84
-``scan_out[7:0]`` to ``scan_en``   south  Metal2 1,222.08 to 1,241.28  1,404.96 to 1,424.16
-``ring_out_data[15:0]`` to         south  Metal2 1,272.00 to 1,312.32  1,454.88 to 1,495.20
+===================================== ====== ====== ===================== =====================
+Pins                                  Side   Layer  Compact span (um)     Delivered span (um)
+===================================== ====== ====== ===================== =====================
+``score_last`` to ``score_valid``     north  Metal2 1,039.20 to 1,043.04  1,135.68 to 1,139.52
+``score_data[30:0]``                  north  Metal2 1,044.96 to 1,102.56  1,141.44 to 1,199.04
+``score_data[63:31]``                 north  Metal2 1,529.76 to 1,591.20  1,799.52 to 1,860.96
+``dma_in_valid``, ``dma_in_data``     west   Metal3 554.40 to 769.44      646.80 to 861.84
+``dma_out_valid``, ``dma_out_data``   east   Metal3 554.40 to 769.44      646.80 to 861.84
+``scan_out[7:0]`` to ``scan_en``      south  Metal2 1,222.08 to 1,241.28  1,404.96 to 1,424.16
+``ring_out_data[15:0]`` to            south  Metal2 1,272.00 to 1,312.32  1,454.88 to 1,495.20
 ``ring_clk``
-``clk``                            south  Metal2 1,316.16              1,499.04
-``dma_rst_n`` to ``det_data[31]``  south  Metal2 1,320.00 to 1,385.28  1,502.88 to 1,568.16
-================================== ====== ====== ===================== =====================
+``clk``                               south  Metal2 1,316.16              1,499.04
+``dma_rst_n`` to ``det_data[31]``     south  Metal2 1,320.00 to 1,385.28  1,502.88 to 1,568.16
+===================================== ====== ====== ===================== =====================
 
 Every pin of the south group is 182.88 um west of its delivered place, and
 the west and east pins 92.40 um lower.

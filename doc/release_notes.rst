@@ -22,7 +22,8 @@ utilization, 2,631.84 by 1,326.78 um (3,491,873 um2 against 4,532,371 um2),
 in both revisions (doc/spec.rst, Compact derivative; runs/compact-
 floorplan.rst). The delivered outline is release 1.4's layout, unchanged.
 
-Release 1.5 is commit RELCOMMIT. Rebuilt from a fresh clone of commit
+Release 1.5 is commit dfd57dc; later commits add only records and
+documents. Rebuilt from a fresh clone of commit
 6cf4cdd, the delivered base's and ECO's DEFs have release 1.4's SHA-256
 (``af62b836...``, ``57b38c74...``) and their GDS files hold the same records
 but for the dates (``scripts/gds_same.py``, run 48), so release 1.4's
@@ -100,8 +101,8 @@ byte-identical to run 44's.
      - the same
    * - Density rules; whole DRC deck
      - pass but TM2.c; no marker
-     - pass but TM2.c (run 45); DECKBASE
-     - DENSECO; DECKECO
+     - pass but TM2.c (run 45); not finished (run 46)
+     - pass but TM2.c; not finished (run 50)
      - pass but TM2.c; 0
    * - Activ; lowest Metal2 window; Metal2 global
      - 35%; 25%; 35%
@@ -174,7 +175,7 @@ Rebuilding release 1.5
 From a fresh clone with an empty ``build/``, one command for each outline:
 ``make signoff SIGNOFF_FLAGS=--release`` (delivered, about 110 minutes) and
 ``make signoff OUTLINE=compact SIGNOFF_FLAGS=--release`` (compact, about
-RUNMIN minutes in run 47). Each builds both revisions and their views, runs
+100 minutes in run 47). Each builds both revisions and their views, runs
 the base and ECO configurations of one grade side by side at four jobs
 each, then the other grade, then the project checks. In run 44 one sign-off run of the derivative peaked at 14.4 GB (the ECO at 115 MHz), and four at once used 40 GB of the machine's 48 GB, so ``make signoff`` runs two at a time; release 1.4's delivered runs took up to about 10 GB each, and four of them at once ran out of memory (run 36). Then, for each
 outline, ``make fill-effect``, ``make always-on``, ``make density-rules``,

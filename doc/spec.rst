@@ -1149,19 +1149,19 @@ global router's reserve (Metal2 half, Metal3 35%, Metal4 and Metal5 10%).
 Channel                      Tracks       Demand      What crosses it
 ============================ ============ =========== ======================================
 North channel, east-west     about 210    about 110   lane 2's and lane 3's arc memory buses
-(60 um)                                                to the inner tier's gaps
+(60 um)                                               to the inner tier's gaps
 South channel, east-west     about 210    about 110   lane 0's and lane 1's arc memory buses
-(60 um)                                                and the south units' spill
+(60 um)                                               and the south units' spill
 North inner gaps (277 um),   about 800    about 700   the edge tier's buses of lanes 2, 3
 north-south                                           and 4 and the score intake's writes
 South inner gaps (75 um),    about 160    about 200   lane 0's and 1's edge buses; the south
 north-south                                           pins (91) in the gap west of the history
 Band beside the beam region  about 570    about 330   the DMA bus (129 bits), the lanes'
-(2 x 77 um), east-west                                 carries into the loop and ``B``/``T``
+(2 x 77 um), east-west                                carries into the loop and ``B``/``T``
                                                       back; over the region another 650
                                                       Metal5 tracks
 Band west and east of the    about 1,570  about 400   the DMA bus and lanes 0 and 2, or 1
-beam region, east-west                                 and 3, carries
+beam region, east-west                                and 3, carries
 ============================ ============ =========== ======================================
 
 The DMA bus runs east-west through the band and crosses the north-south

@@ -54,10 +54,11 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 43  a1b9e76, 77c53bb       route     +0.11 (3)  0       +0.07    1        0     0.92         a row at every height; compact layout
 44  77c53bb                record    +0.32 (5)  0       +0.14    1        0     0.92         four compact configurations recorded
 45  layout of run 43       density   n/a        n/a     n/a      n/a      0     0.92         density rules pass but TM2.c, run45-density.txt
-46  layout of run 43       whole DRC n/a        n/a     n/a      n/a      DECK46 0.92         kit's whole deck, compact base, run46-deck.txt
-47  RELCOMMIT (clone)      release   +0.32 (5)  0       +0.14    1        0     0.92         compact, both grades, run47-release.txt
+46  layout of run 43       whole DRC n/a        n/a     n/a      n/a      open  0.92         compact base; ended unfinished at 2.4 h
+47  dfd57dc (clone)        release   +0.32 (5)  0       +0.14    1        0     0.92         compact, both grades, run47-release.txt
 48  6cf4cdd (clone)        rebuild   n/a        n/a     n/a      n/a      n/a   0.91         delivered DEFs equal release 1.4's, run48-rebuild.txt
 49  layout of run 43       power     n/a        n/a     n/a      n/a      n/a   0.92         fill effect and always-on, run49-power.txt
+50  layout of run 43       whole DRC n/a        n/a     n/a      n/a      open  0.92         compact ECO; ended unfinished at 1.6 h
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
