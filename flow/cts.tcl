@@ -264,6 +264,12 @@ global_connect
 detailed_placement
 
 # TREES BELOW THE TAPS
+# The tree builder builds each tree for the leaf cell that it is given and
+# sizes the leaves by load afterwards. The delivered outline gives it
+# sg13g2_inv_16; an outline's settings may name another.
+if {![info exists clock_leaf_cells]} {
+  set clock_leaf_cells sg13g2_inv_16
+}
 # The kit's fanout limit of eight binds the leaves. Leaves of the beam loop,
 # of the ring_clk gates and of every free tap tree keep one pin free for the
 # ECO's new registers. Trees below the clock gates come first, so that the
@@ -292,9 +298,9 @@ foreach {nets kind} [list $gated_nets full $gated_nets spare ring spare tap spar
   set size [expr {$kind eq "spare" ? $spare_leaf_sinks : $leaf_sinks}]
   # The tree builder chose between buffer and inverter leaves from tree to
   # tree, and a buffer leaf draws about 2.6 times an inverter leaf's power,
-  # so the leaves are inverters.
+  # so the leaves are inverters, of the size that clock_leaf_cells names.
   clock_tree_synthesis -clk_nets $names -sink_clustering_size $size -max_skew $clock_max_skew \
-    -sink_clustering_buffer sg13g2_inv_16
+    -sink_clustering_buffer $clock_leaf_cells
 }
 set tree_seconds [expr {[clock seconds] - $start}]
 

@@ -50,3 +50,13 @@ set spare_site_nets {
 # Metal4, so the delivered fill left Metal2 at 34.0% against the kit's 35%.
 # These layers' fill keeps the kit's 0.42 um spaces and adds 0.6 um squares.
 set fill_rules_name fill_rules_compact.json
+
+# CLOCK LEAVES
+# An sg13g2_inv_16 leaf presents 43.5 fF to the tree above it, about the load
+# that it drives (7.3 register clock pins of about 3 fF and a cluster of some
+# 62 um of wire), and the tree builder sizes the levels above the leaves for
+# it. The derivative gives the builder sg13g2_inv_8 (22.5 fF): the gated
+# trees are built with lighter levels above their leaves, and the pass over
+# the tap trees, which balances the gated trees against them, still sizes most
+# leaves up to sg13g2_inv_16 but keeps fewer sg13g2_buf_16 above them.
+set clock_leaf_cells sg13g2_inv_8
