@@ -782,7 +782,7 @@ the port registers.
      - high
      - The derivative's fill on Metal2 to Metal4 keeps the kit's 0.42 um
        spaces and adds 0.6 um squares (run 42's trials).
-     - density rules on both filled GDS, run 44
+     - density rules on both filled GDS, runs 45 and 57
    * - C2
      - The ECO's prune-term spares. On run 41, lanes 2 and 4's prune terms
        lay 132 to 200 um from their beam clusters, which stand at the loads
@@ -794,7 +794,7 @@ the port registers.
        and the ECO stage checks that the patch rewires those nets. The
        terms' and2 gates lie 6 to 25 um from their guides in run 43 (7 to
        77 um in run 42), the image gate 72 um.
-     - ECO of runs 42 and 43; sign-off of the ECO, runs 44 and 47
+     - ECO of runs 42 and 43; sign-off of the ECO, runs 44, 47, 54 and 59
    * - C3
      - The plan's channel table and its "no overflow" at global route. Run
        40's trial route had 55 gcells over capacity, at the south inner
@@ -815,7 +815,8 @@ the port registers.
      - The plan now says where these units go. The ``ring_clk`` tree's
        wider spread is measured by the always-on estimate, and the ring
        chain by scan shift on the routed netlists.
-     - ``make always-on``, run 49 (2.85 mW); scan shift, run 47
+     - ``make always-on``, runs 49 and 58 (2.85, then 2.27 mW); scan
+       shift, runs 47 and 59
    * - C5
      - The plan's 2.1:1 rested on 80 um score gaps. With 9.6 um side gaps
        the widest tier needs 2,604 um, so 2:1 holds.
@@ -828,7 +829,7 @@ the port registers.
      - low
      - Run 42 reads +0.260 ns placed and +0.250 ns at global route; the
        loop's sign-off slack is measured at both grades.
-     - sign-off at 130 MHz, run 44
+     - sign-off at 130 MHz, runs 44 and 54
    * - C7
      - Lane 4's score memory stands over its token memory, so the score
        bus detours to a north gap; some of lane 4's Arc-stage registers
@@ -836,13 +837,13 @@ the port registers.
      - low
      - Left as placed: the arc read and lane 4's sum stage are timed in
        their classes at sign-off.
-     - sign-off timing classes, run 44 (runs/compact-floorplan.rst)
+     - sign-off timing classes, run 54 (runs/compact-floorplan.rst)
    * - C8
      - Port registers within 0.297 ns of the mean latency in run 40,
        against 0.3 ns.
      - low
      - Run 42: 0.125 ns at the slow corner and 0.041 ns at the fast one.
-     - clock report of run 42; ``make signoff``, run 47
+     - clock report of run 42; ``make signoff``, runs 47 and 59
    * - C9
      - The plan's lead and delay-cell figures matched neither release 1.4
        nor the runs.
@@ -857,21 +858,21 @@ the port registers.
      - low
      - Corrected in the plan. The drop is judged at sign-off; the rail
        phase stays an assumption stated in the integration notes.
-     - IR drop at sign-off, run 44
+     - IR drop at sign-off, runs 44 and 54
    * - C11
      - Wire length 3.81 to 3.88 m, not 3.5 m, and no power measured.
      - low
      - The figures are quoted from sign-off and ``make always-on`` only.
-     - runs 44 and 49
+     - runs 44, 49, 54 and 58
    * - C12
      - Scan and unknowns checks wrote one folder for either outline.
      - low
      - Each outline's checks write folders of their own.
-     - ``make signoff``, run 47
+     - ``make signoff``, runs 47 and 59
    * - C13
      - The compact 130 MHz configurations include the 130 MHz grade's
        limits, whose die goal is the delivered outline's.
      - low
      - By design: those configurations judge the grade, and the compact
        die goal is judged by ``kws_decoder_compact`` and its ECO.
-     - runs 44 and 47
+     - runs 44, 47, 54 and 59

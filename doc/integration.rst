@@ -526,7 +526,7 @@ Compact derivative
 The compact derivative (release 1.5) is the same block in a smaller
 outline for chips that need it: 2,631.84 by 1,326.78 um (core 2,611.68 by
 1,304.10 um, 3,491,860 um2 against 4,532,371 um2). The figures here are
-from run 43's layout and its sign-off runs (run 44, recorded, and run 47, the release run). Nothing else
+from run 52's layout and its sign-off runs (run 54, recorded, and run 59, the release run). Nothing else
 changes for the chip: the netlist, function, cycle timing, ports, pin
 sides and order, pin layers and pitch, port budgets, constraints, reset
 rules, test access and the ECO revision's behaviour are the delivered
@@ -572,8 +572,8 @@ VSS    TopMetal1 34     4.0 um  66.78 to 2,561.58     75.6 um   11.12 to 1,315.6
 With the chip grid as above (TopMetal2 rails every 150 um, VDD at y = 37.5
 + 150 k um and VSS at y = 112.5 + 150 k um, k = 0 to 8) the block is fed at
 315 VDD and 306 VSS points, which ``signoff/kws_decoder_compact.supply.toml``
-holds. The sign-off command's static drop at these feeds is 0.066% of the
-supply at 115 MHz and 0.075% at 130 MHz on the sustained workload (run 44),
+holds. The sign-off command's static drop at these feeds is 0.069% of the
+supply at 115 MHz and 0.078% at 130 MHz on the sustained workload (run 54),
 against the specification's 3%; as for the delivered outline the chip's
 rail positions are assumed, and other positions need a new drop run.
 
@@ -585,15 +585,17 @@ the same set of views as the delivered outline into
 ``build/kws_decoder_compact/views`` and ``build/kws_decoder_compact-eco/views``.
 The timing models and SPEF are the derivative's own; the chip must not mix
 them with the delivered outline's. The sign-off command's reference arrival at the
-port registers (run 44), in ns:
+port registers (run 54), in ns:
 
 ========== ======= ======= ======= ==========================
 Clock      Slow    Typical Fast    Delivered (slow, typ, fast)
 ========== ======= ======= ======= ==========================
-clk        2.209   1.433   0.987   2.264, 1.463, 1.010
-ring_clk   1.623   1.042   0.703   1.482, 0.945, 0.635
+clk        1.968   1.283   0.888   2.264, 1.463, 1.010
+ring_clk   1.873   1.181   0.781   1.482, 0.945, 0.635
 ========== ======= ======= ======= ==========================
 
-Its port-skew figure is 0.150 ns (0.323 ns delivered). The ``ring_clk``
-arrival is 0.14 ns later than delivered, as that tree now reaches the
-configuration crossing's ring half in the west band.
+Its port-skew figure is 0.153 ns (0.323 ns delivered). The ``clk``
+arrival is 0.30 ns earlier than delivered, and the ``ring_clk`` arrival
+0.39 ns later (0.14 ns later in run 44, before the tree's leaf cell
+changed; that tree reaches the configuration crossing's ring half in the
+west band); the ring ports' 20 ns budgets take it.

@@ -22,19 +22,22 @@ utilization, 2,631.84 by 1,326.78 um (3,491,873 um2 against 4,532,371 um2),
 in both revisions (doc/spec.rst, Compact derivative; runs/compact-
 floorplan.rst). The delivered outline is release 1.4's layout, unchanged.
 
-Release 1.5 is commit dfd57dc; later commits add only records and
-documents. Rebuilt from a fresh clone of commit
-6cf4cdd, the delivered base's and ECO's DEFs have release 1.4's SHA-256
-(``af62b836...``, ``57b38c74...``) and their GDS files hold the same records
-but for the dates (``scripts/gds_same.py``, run 48), so release 1.4's
-sign-off of the four delivered configurations stands (runs 35 to 39). The
-compact derivative's four configurations (``kws_decoder_compact``,
-``kws_decoder_compact-eco`` with the derivative's limits, and
-``kws_decoder_compact_130``, ``kws_decoder_compact_130-eco`` with the 130
-MHz grade's) were recorded in run 44 and signed off at the release bars
-from a fresh clone in run 47, with every project check of ``make signoff``.
-The derivative therefore serves both grades. Its layouts in run 47 are
-byte-identical to run 44's.
+Release 1.5 is commit 2ef467e; later commits add only records and
+documents. Its layout inputs are those of commit 9f5dc3a, which gave the
+derivative's clock tree builder ``sg13g2_inv_8`` as its leaf cell. An
+earlier candidate, dfd57dc (runs 44 and 47), passed every sign-off check but
+drew 50.70 mW in the workload with fill, over the target; it is replaced.
+Rebuilt from a fresh clone of 9f5dc3a, the delivered base's and ECO's DEFs
+have release 1.4's SHA-256 (``af62b836...``, ``57b38c74...``) and their GDS
+files hold the same records but for the dates (``scripts/gds_same.py``, run
+53, as run 48 at 6cf4cdd), so release 1.4's sign-off of the four delivered
+configurations stands (runs 35 to 39). The compact derivative's four
+configurations (``kws_decoder_compact``, ``kws_decoder_compact-eco`` with
+the derivative's limits, and ``kws_decoder_compact_130``,
+``kws_decoder_compact_130-eco`` with the 130 MHz grade's) were recorded in
+run 54 and signed off at the release bars from a fresh clone in run 59,
+with every project check of ``make signoff``. The derivative therefore
+serves both grades. Its layouts in run 59 are byte-identical to run 54's.
 
 .. list-table::
    :header-rows: 1
@@ -46,33 +49,33 @@ byte-identical to run 44's.
      - Delivered (release 1.4)
    * - Setup slack, 115 MHz, slow corner; with fill per endpoint
      - not negative
-     - +1.327 ns; +1.327 ns
-     - +1.327 ns; +1.327 ns
+     - +1.355 ns; +1.341 ns
+     - +1.355 ns; +1.341 ns
      - +1.402 ns; +1.343 ns
    * - Setup slack, 130 MHz; with fill per endpoint
      - not negative
-     - +0.324 ns; +0.324 ns (token read)
-     - +0.324 ns; +0.324 ns
+     - +0.352 ns; +0.338 ns (pass gate)
+     - +0.352 ns; +0.338 ns
      - +0.399 ns; +0.340 ns (beam loop)
    * - Hold, fast corner, both modes; shift setup
      - not negative
-     - +0.144 ns; +2.154 ns
-     - +0.144 ns; +2.154 ns
+     - +0.091 ns; +2.421 ns
+     - +0.091 ns; +2.421 ns
      - +0.089 ns; +2.611 ns
    * - Workload, typical, 115 MHz; with fill
      - not above 50.49 mW with fill
-     - 50.56 mW; 50.70 mW (missed)
-     - 50.57 mW; 50.70 mW
+     - 48.99 mW; 49.12 mW
+     - 48.99 mW; 49.12 mW
      - 50.30 mW; 50.49 mW
    * - Workload at 130 MHz; with fill
      - reported
-     - 56.95 mW; 57.10 mW
-     - 56.95 mW; 57.10 mW
+     - 55.19 mW; 55.33 mW
+     - 55.19 mW; 55.34 mW
      - 56.67 mW; 56.88 mW
    * - Always-on at one frame every 10 ms, fill counted
      - 3.0 mW at 115 MHz; 3.39 mW at 130 MHz
-     - 2.85 and 3.19 mW (run 49)
-     - 2.85 and 3.19 mW
+     - 2.27 and 2.54 mW (run 58)
+     - 2.27 and 2.54 mW
      - 2.81 and 3.15 mW
    * - Die; pins
      - 3,500,000 um2, about 2:1; the same pins
@@ -81,8 +84,8 @@ byte-identical to run 44's.
      - 4,532,371 um2
    * - Cells placed; wire length
      - release 1.4's 47,609; 3.95 m
-     - 48,144; 3.86 m
-     - 48,144; 3.87 m
+     - 47,782; 3.86 m
+     - 47,782; 3.87 m
      - 47,609; 3.95 m
    * - Frame interval, finish
      - 300 and 280 cycles
@@ -91,7 +94,7 @@ byte-identical to run 44's.
      - the same
    * - Static IR drop (115, 130 MHz)
      - 3%
-     - 0.066%, 0.075%
+     - 0.069%, 0.078%
      - the same
      - 0.075%
    * - DRC, LVS, antenna
@@ -101,23 +104,23 @@ byte-identical to run 44's.
      - the same
    * - Density rules; whole DRC deck
      - pass but TM2.c; no marker
-     - pass but TM2.c (run 45); not finished (run 46)
-     - pass but TM2.c; not finished (run 50)
+     - pass but TM2.c (run 57); no marker but the extra rules, unfinished (run 55)
+     - pass but TM2.c; the same (run 56)
      - pass but TM2.c; 0
    * - Activ; lowest Metal2 window; Metal2 global
      - 35%; 25%; 35%
-     - 37.78%; 29.84%; 36.25%
+     - 37.71%; 29.99%; 36.24%
      -
      - 35.40%; 25.32%; 42.47%
    * - Port registers from the mean latency, slow and fast
      - 0.3 ns
-     - 0.125 and 0.041 ns
-     - 0.128 and 0.054 ns
+     - 0.142 and 0.057 ns
+     - 0.142 and 0.057 ns
      - 0.120 and 0.037 ns
    * - ECO cells added, moved, resized, removed; masks
      - 0; metal and vias only
      -
-     - 0, 0, 0, 0; Metal2 to Metal5 with fill, Via1 to Via4 (``make eco-layers``)
+     - 0, 0, 0, 0; Metal2 to Metal5 with fill, Via1 to Via4 (``make eco-layers``, run 54)
      - 0; Metal2 to Metal5, Via1 to Via4
    * - Coverage; mutants all and control
      - 90%; 85% and 70%
@@ -125,49 +128,54 @@ byte-identical to run 44's.
      - the same
      - the same
 
-At 130 MHz the derivative's worst class is the token memory read (+0.324
-ns, ``g_lane[2].u_lane.token_word[27]``), and the beam loop has +0.772 ns
-against +0.399 ns delivered: the loop's region is the same, and its repair
-met 7.692 ns with more in hand in this placement. At 115 MHz the same token
-read is the worst endpoint.
+At 130 MHz the derivative's worst class is the score stream into the
+sequencer's pass gate (+0.352 ns, +0.338 ns with fill), with the token
+memory read 0.01 ns above it (``g_lane[4].u_lane.token_word[18]``); the
+beam loop has +0.795 ns against +0.399 ns delivered (runs/compact-
+floorplan.rst, Sign-off). At 115 MHz the same gate is the worst endpoint.
 
-Cells and wire. The derivative has 535 cells more than release 1.4's
+Cells and wire. The derivative has 173 cells more than release 1.4's
 47,609, from the same netlist:
 
 ================== ========= ======== ====== ========================================
 Class              Delivered Compact  Change Reason
 ================== ========= ======== ====== ========================================
-logic              17,907    18,213   +306   setup repair's sizing, cloning and
+logic              17,907    18,119   +212   setup repair's sizing, cloning and
                                              re-mapping at 7.692 ns on this placement
-inverters          8,228     8,290    +62    the same
-buffers            6,938     6,896    -42    shorter nets need fewer repair buffers
-clock tree         1,705     1,852    +147   the memories' branches (33 to 65 of
-                                             ``sg13g2_buf_8``) and the tree's
-                                             inverters; leaves within 19 of delivered
-hold delays        1,490     1,564    +74    hold repair on the memory inputs, and 30
-                                             cells of the routed ECO round
-antenna diodes     44        32       -12    shorter nets
+inverters          8,228     8,326    +98    the same
+buffers            6,938     6,901    -37    shorter nets need fewer repair buffers
+clock tree         1,705     1,636    -69    the tree built for ``sg13g2_inv_8``
+                                             leaves: 249 ``sg13g2_buf_16`` above the
+                                             leaves against 386
+hold delays        1,490     1,476    -14    hold repair on the memory inputs
+antenna diodes     44        27       -17    shorter nets
 flops, gates,      11,297    11,297   0
 spares, ties
 ================== ========= ======== ====== ========================================
 
-What the shorter wires save. The wire is 2.2% shorter (3.86 against 3.95
-m), but its capacitance at the typical corner is 4.4% higher (628 against
-602 pF): the routes are denser, so each micron couples to more neighbours.
-The clock tree takes 0.25 mW more and the logic 0.21 mW more, the flops
-0.20 mW less, and the workload rises from 50.30 to 50.56 mW, 50.70 mW with
-the fill (which adds 0.131 mW, against 0.19 mW delivered). The shorter
-wires save nothing, and the derivative misses release 1.4's 50.49 mW by
-0.21 mW (0.4%).
+Power, and what the shorter wires save. The wire is 2.2% shorter (3.86
+against 3.95 m), but its capacitance at the typical corner is 4.4% higher
+(628 against 602 pF): the routes are denser, so each micron couples to
+more neighbours, and the buffers draw 0.31 mW more. The shorter wires
+therefore save nothing. The saving is the clock tree's: 13.49 mW against
+14.89 mW delivered (15.13 mW in run 44), as the tree builder, given
+``sg13g2_inv_8`` leaves (43.5 fF of input for ``sg13g2_inv_16``, 22.5 fF
+for ``sg13g2_inv_8``), builds the levels above the leaves lighter (runs 51
+and 52; runs/compact-floorplan.rst, Run 52). The workload falls from 50.30
+to 48.99 mW, 49.12 mW with the fill (which adds 0.130 mW, against 0.19 mW
+delivered), 1.37 mW under release 1.4's 50.49 mW; the always-on estimate
+falls from 2.81 to 2.27 mW, as the idle clock tree draws less. The
+delivered outline keeps its tree, as its layout must stay release 1.4's.
 
 Flow changes for the derivative, none of which changes the delivered
 layout: the floorplan settings of ``flow/outline_compact.tcl``; the core
 height to the nearest row of area over width; spare sites off the memories
 and on the nets the ECO rewires, with a check at the ECO patch; rows down to
-50 um with the south inner gaps blocked; the derivative's fill rules; one
-ECO round on the routed database when the stage's figures leave setup short
-of its margin or hold failing; and the ECO patch taking a port behind a
-hold delay cell.
+50 um with the south inner gaps blocked; the derivative's fill rules; the
+clock tree's leaf cell; one ECO round on the routed database when the
+stage's figures leave setup short of its margin or hold failing (it did
+not run on this layout); and the ECO patch taking a port behind a hold
+delay cell.
 
 Rebuilding release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~

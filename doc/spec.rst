@@ -1257,3 +1257,12 @@ shorter wires. Wire length about 3.5 m against 3.95 m (the square root of
 the area ratio on the global nets). The workload at 115 MHz about 0.5 mW
 under release 1.4's 50.30 mW for the wire's capacitance, and always-on about
 2.8 mW against 3.0 mW.
+
+Measured (runs/compact-floorplan.rst): the wire came to 3.86 m, but denser
+routes made its capacitance 4.4% higher, so the shorter wires saved
+nothing, and with the delivered tree's ``sg13g2_inv_16`` leaves the
+workload was 50.56 mW (run 44). The derivative's tree builder is therefore
+given ``sg13g2_inv_8`` leaves, for which it builds lighter levels above
+them: the clock tree draws 13.49 mW against 14.89 mW delivered, the
+workload is 48.99 mW (49.12 mW with fill) and always-on 2.27 mW (runs 54
+and 58).

@@ -23,9 +23,12 @@ Run Layout                           Die (um2)    Beam loop,   Trial GR   Routed
 42  run 41 with spare sites on the   3,491,860    +0.260 /     2 gcells   +0.056, ECO  the sign-off placement check failed
     ECO's nets, the derivative's                  +0.250                  +0.106 /     (1,049 cells "outside" their regions)
     fill, the routed ECO (d52b203)                                        +0.042
-43  run 42 with rows kept in the     3,491,860    +0.162 /     1 gcell    +0.109, ECO  signed off (below)
-    narrow gaps, the south inner                  +0.083                  +0.109 /
+43  run 42 with rows kept in the     3,491,860    +0.162 /     1 gcell    +0.109, ECO  signed off (runs 44, 47), but the
+    narrow gaps, the south inner                  +0.083                  +0.109 /     workload 0.21 mW over its target
     gaps blocked (a1b9e76)                                                +0.071
+52  run 43's placement, the clock    3,491,860    +0.162 /     1 gcell    +0.214 /     workload 48.99 mW; signed off (below)
+    tree built for sg13g2_inv_8                   +0.083                  +0.191
+    leaves (9f5dc3a)
 === ================================ ============ ============ ========== ============ ==========================================
 
 Run 40: 2.1:1
@@ -169,6 +172,54 @@ inner gaps and the trial global route had 53 gcells over capacity there
 placement blockage over their rows, and the spare-cell placement skips
 blocked rows (lane 1's cluster had landed in one).
 
+Run 52: the clock tree's leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 43's layout drew 50.56 mW in the sign-off workload at 115 MHz, 50.70
+mW with fill, against release 1.4's 50.49 mW with fill. The sign-off
+command's power by instance (``power/instances.tsv``) put 0.24 mW of the
+0.26 mW rise in the clock tree (15.13 against 14.89 mW), and in that tree
+the levels above the leaves: 426 ``sg13g2_buf_16`` drew 8.35 mW, against
+386 and 7.60 mW delivered, while the 1,081 ``sg13g2_inv_16`` leaves drew
+4.29 mW. The flow gave the tree builder ``sg13g2_inv_16`` as its leaf cell.
+Its input presents 43.5 fF (the kit's typical Liberty), about as much as
+the load that a leaf drives: 7.3 register clock pins of about 3 fF and a
+cluster whose pins span 62 um (the median; 97 um at the 90th percentile),
+so each level above drives leaves that weigh as much as their registers.
+
+Two trial layouts from run 43's placement, with the sign-off command's
+power check alone (``--only power``) on each:
+
+========================== ========== ============ ========== ========== =====================
+Leaf cell given            Tree cells ``buf_16``   Clock tree Workload   Cells; route setup
+                                      above leaves (mW)       (mW)       at 130 MHz
+========================== ========== ============ ========== ========== =====================
+``inv_16`` (run 43)        1,816      426          15.13      50.56      48,144; +0.109
+``inv_4``, ``inv_8``,      1,618      198          13.14      48.64      49,482; +0.103, after
+``inv_16`` (run 51)                                                      a routed ECO round
+``inv_8`` (run 52)         1,600      249          13.49      48.99      47,782; +0.214
+========================== ========== ============ ========== ========== =====================
+
+A copy of the tree stage that stopped after each call of the tree builder
+(not kept) showed how: the trees below the clock gates were built with
+1,080 ``sg13g2_inv_8`` leaves and 187 ``sg13g2_buf_16`` above them; the
+last call, over the tap trees, which balances the gated trees against
+them, sized most of those leaves up to ``sg13g2_inv_16`` (1,080) but left
+249 ``sg13g2_buf_16``, where the trees built for ``sg13g2_inv_16`` leaves
+from the start had kept 426. The lighter levels above the leaves save the
+clock tree 1.6 mW; the registers draw the same (15.64 mW).
+
+Run 51 drew 0.35 mW less, but its route left setup at +0.098 ns, under the
+stage's 0.1 ns margin, so the routed ECO round ran and added 433 cells,
+after the repair at global route had added 2,026 (1,351 in run 43). Run 52 kept 47,782 cells (173
+more than release 1.4) and more setup, so the derivative takes
+``sg13g2_inv_8`` (``clock_leaf_cells`` in ``flow/outline_compact.tcl``;
+the delivered outline keeps ``sg13g2_inv_16``, and its rebuilt DEFs still
+equal release 1.4's, run 53). The placement and the trial global route at
+placement are run 43's; the route stage's global route ended with 11
+tracks over the reserved capacity (157 in run 43), all within free tracks,
+the detailed route with no DRC marker, and no routed ECO round.
+
 Sign-off
 --------
 
@@ -182,39 +233,50 @@ delay cell (the ``electrical`` check's port buffers). Each outline now
 names its own synchronizer spare, and the patch takes a port behind a
 delay cell as behind a buffer. Run 47 then built both revisions from a
 fresh clone, byte-identical to run 44's DEFs, and passed at the release
-bars (``runs/run47-release.txt``).
+bars (``runs/run47-release.txt``), but its workload missed its target.
+
+Run 54 recorded the four configurations again on run 52's layout, each
+SIGNOFF PASS; two of the four were ended by the machine's memory limit
+the first time, with both whole-deck runs beside them, and were run again
+two at a time. Run 59 built both revisions from a fresh clone and passed
+at the release bars (``runs/run59-release.txt``).
 
 Each class's worst setup endpoint at the slow corner, by
-``scripts/slack_classes.py`` on the sign-off command's timing of run 44's
-base, and the same with its own fill loss (``make fill-effect``):
+``scripts/slack_classes.py`` on the sign-off command's timing of run 54's
+base, and the same with its own fill loss (``make fill-effect``, run 58):
 
-==================================== ========= ========= ========= ============================================
-Class                                115 MHz   130 MHz   130 MHz,  Worst endpoint at 130 MHz
-                                                         delivered
-==================================== ========= ========= ========= ============================================
-token memory reads                   +1.327    +0.324    +0.421    ``g_lane[2].u_lane.token_word[27]``
-confidence and detection             +1.532    +0.529    +0.582    ``u_confidence.second_bound_high[19]``
-history word                         +1.515    +0.512    +0.586    ``u_history.read_data[4]``
-arc memory reads                     +1.600    +0.597    +0.615    ``g_lane[1].u_lane.operand_offset[24]``
-sequencer pass state                 +1.664    +0.661    +0.782    ``u_sequencer.entry_base_beam[23]``
-other clock-gate enables             +1.721    +0.718    +0.991    ``g_lane[1].u_lane.u_clock_gate.u_cell``
-score stream into the pass gate      +1.746    +0.743    +0.634    ``u_sequencer.u_pass_gate.u_cell``
-beam loop (best, threshold, groups)  +1.775    +0.772    +0.340    ``u_beam.threshold[1]``
-score intake and ports               +1.781    +0.778    +0.893    ``score_ready``
-lane sums and candidates             +1.888    +0.885    +0.702    ``g_lane[2].u_lane.candidate[6]``
-detection ports                      +1.940    +0.937    +1.020    ``det_data[11]``
-DMA stages and ports                 +2.215    +1.212    +0.975    ``u_dma.stage1_data[52]``
-ring and crossing                    +2.539    +1.536    +1.354    ``u_crossing.read_pointer[0]``
-==================================== ========= ========= ========= ============================================
+==================================== ========= ========= ========= ========= ============================================
+Class                                115 MHz   130 MHz   130 MHz,  130 MHz,  Worst endpoint at 130 MHz
+                                                         with fill delivered
+==================================== ========= ========= ========= ========= ============================================
+score stream into the pass gate      +1.355    +0.352    +0.338    +0.634    ``u_sequencer.u_pass_gate.u_cell``
+token memory reads                   +1.364    +0.361    +0.361    +0.421    ``g_lane[4].u_lane.token_word[18]``
+confidence and detection             +1.533    +0.530    +0.499    +0.582    ``u_detection_queue.count[3]``
+history word                         +1.578    +0.575    +0.571    +0.586    ``u_history.read_data[4]``
+score intake and ports               +1.634    +0.631    +0.594    +0.893    ``u_intake.beat_data[55]``
+sequencer pass state                 +1.737    +0.734    +0.671    +0.782    ``u_sequencer.conf_lost``
+arc memory reads                     +1.765    +0.762    +0.736    +0.615    ``g_lane[1].u_lane.operand_offset[24]``
+beam loop (best, threshold, groups)  +1.798    +0.795    +0.753    +0.340    ``u_beam.threshold[22]``
+lane sums and candidates             +1.862    +0.859    +0.837    +0.702    ``g_lane[2].u_lane.candidate_beam[1]``
+detection ports                      +1.873    +0.870    +0.815    +1.020    ``det_data[21]``
+other clock-gate enables             +1.947    +0.944    +0.870    +0.991    ``g_lane[2].u_lane.u_clock_gate.u_cell``
+DMA stages and ports                 +2.186    +1.183    +1.142    +0.975    ``u_dma.stage1_data[106]``
+ring and crossing                    +2.608    +1.605    +1.549    +1.354    ``u_crossing.read_pointer[1]``
+==================================== ========= ========= ========= ========= ============================================
 
 The delivered column is release 1.4's with fill (the loop-closure record).
-The compact figures lose nothing with the fill at these endpoints. The
-fill's largest loss at any endpoint is 0.201 ns, on one with more slack;
-release 1.3's method, that loss taken off the worst slack, would give
-+0.123 ns at 130 MHz. The token read is now the worst class, 0.10 ns below release
-1.4's, as the memories' clock lead is 0.32 to 0.44 ns at the slow corner
-against the tree's 0.42 ns target; the score pins' longer way through the
-north gaps costs the score intake 0.12 ns.
+The fill's largest loss at any endpoint is 0.226 ns, on one with more
+slack; release 1.3's method, that loss taken off the worst slack, would
+give +0.126 ns at 130 MHz. The worst class is now the score stream into
+the sequencer's pass gate (``score_valid``, +0.352 ns, +0.338 ns with
+fill), 0.30 ns below release 1.4's and 0.39 ns below run 44's: the gate
+takes its clock at the beam loop's tap, 0.83 ns after the edge at the slow
+corner, while the input's budget of 3.5 ns counts from the clock's arrival
+at the port registers (2.07 ns on this path), so the path loses the tree
+between them (the sign-off command's setup report). What moved it by 0.39
+ns from run 44 was not traced further. The token read follows 0.01 ns
+above it; the memories' clock lead at the routed stage is 0.24 to 0.45 ns
+at the slow corner (0.33 to 0.40 ns in run 43).
 
 Plan against the layout
 -----------------------
@@ -225,18 +287,20 @@ Estimate (specification)           Plan                            Measured (run
 Core; die                          2,612 by 1,305 um; under        2,611.68 by 1,304.10 um;
                                    3,500,000 um2                   3,491,873 um2 (43, 44)
 Centre band; beam region           461 um; 306 um                  460.63 um; 306.24 um (43)
-Beam loop at sign-off              +1.4 ns, +0.4 ns at 130 MHz     +1.775 ns, +0.772 ns (44)
-Token read                         no change (+0.421 ns at 130)    +0.324 ns at 130 MHz (44)
-Memory lead, slow corner           about 0.4 ns                    0.32 to 0.44 ns (43)
-Delay cells                        about 1,490                     1,564 (43)
-Score port paths                   about 0.1 ns longer             score intake 0.12 ns lower (44)
-Port registers                     within 0.3 ns                   0.125 and 0.041 ns (43)
-Overflow at global route           in the south gaps, within       1 gcell at placement; 157
-                                   free tracks                     tracks within free tracks (43)
-Feeds; IR drop                     621; about 0.1%                 621; 0.066%, 0.075% at 130 (44)
+Beam loop at sign-off              +1.4 ns, +0.4 ns at 130 MHz     +1.798 ns, +0.795 ns (54)
+Token read                         no change (+0.421 ns at 130)    +0.361 ns at 130 MHz (54)
+Memory lead, slow corner           about 0.4 ns                    0.24 to 0.45 ns (52)
+Delay cells                        about 1,490                     1,476 (52)
+Score port paths                   about 0.1 ns longer             score intake 0.26 ns lower,
+                                                                   pass gate 0.28 ns (54)
+Port registers                     within 0.3 ns                   0.142 and 0.057 ns (52)
+Overflow at global route           in the south gaps, within       1 gcell at placement; 11
+                                   free tracks                     tracks within free tracks (52)
+Feeds; IR drop                     621; about 0.1%                 621; 0.069%, 0.078% at 130 (54)
 Spares; prune-term reach           412; within 120 um              412; 6 to 25 um (43)
-Metal2 global; Activ               over 35%; over 35.40%           36.25%; 37.78% (43)
-Cells placed; wire                 about 47,609; about 3.5 m       48,144; 3.86 m (44)
-Workload at 115 MHz                about 0.5 mW under 50.30 mW     50.56 mW, 50.70 mW with fill (44)
-Always-on at 115 MHz               about 2.8 mW                    2.85 mW (49)
+Metal2 global; Activ               over 35%; over 35.40%           36.24%; 37.71% (52)
+Cells placed; wire                 about 47,609; about 3.5 m       47,782; 3.86 m (54)
+Workload at 115 MHz                about 0.5 mW under 50.30 mW     48.99 mW, 49.12 mW with fill (54,
+                                                                   58); 50.56 mW in run 44
+Always-on at 115 MHz               about 2.8 mW                    2.27 mW (58)
 ================================== =============================== =================================

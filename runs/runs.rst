@@ -59,6 +59,15 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 48  6cf4cdd (clone)        rebuild   n/a        n/a     n/a      n/a      n/a   0.91         delivered DEFs equal release 1.4's, run48-rebuild.txt
 49  layout of run 43       power     n/a        n/a     n/a      n/a      n/a   0.92         fill effect and always-on, run49-power.txt
 50  layout of run 43       whole DRC n/a        n/a     n/a      n/a      open  0.92         compact ECO; ended unfinished at 1.6 h
+51  trial before 9f5dc3a   route     +0.10 (3)  0       +0.11    16       0     0.92         three leaf sizes: 48.64 mW, 49,482 cells
+52  9f5dc3a                route     +0.21 (3)  0       +0.04    11       0     0.90         inv_8 leaves: 48.99 mW, compact-floorplan.rst
+53  9f5dc3a (clone)        rebuild   n/a        n/a     n/a      n/a      n/a   0.91         delivered DEFs equal release 1.4's, run53-rebuild.txt
+54  2ef467e                record    +0.35 (5)  0       +0.09    11       0     0.90         four compact configurations recorded, run54-record.txt
+55  layout of run 52       whole DRC n/a        n/a     n/a      n/a      open  0.90         compact base, run55-deck.txt
+56  layout of run 52       whole DRC n/a        n/a     n/a      n/a      open  0.90         compact ECO, run56-eco-deck.txt
+57  layout of run 52       density   n/a        n/a     n/a      n/a      0     0.90         density rules pass but TM2.c, run57-density.txt
+58  layout of run 52       power     n/a        n/a     n/a      n/a      n/a   0.90         fill effect and always-on, run58-power.txt
+59  2ef467e (clone)        release   +0.35 (5)  0       +0.09    11       0     0.90         compact, both grades, run59-release.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
