@@ -781,7 +781,8 @@ the port registers.
        the density report then gave Metal2 33.98%, Metal3 35.39%.
      - high
      - The derivative's fill on Metal2 to Metal4 keeps the kit's 0.42 um
-       spaces and adds 0.6 um squares (run 42's trials).
+       spaces (run 42's trials). Its 0.6 um squares broke the kit's 1 um
+       filler width (MxFil.a1, runs 55 and 56) and were taken out.
      - density rules on both filled GDS, runs 45 and 57
    * - C2
      - The ECO's prune-term spares. On run 41, lanes 2 and 4's prune terms

@@ -1242,10 +1242,12 @@ denser routes. With the delivered fill plan the second floorplan's base had
 Metal2 at 33.98% global density, against the kit's 35% (Metal3 35.39%,
 Metal4 36.80%). The derivative's fill on Metal2 to Metal4 keeps the kit's
 0.42 um spaces, to wires and between shapes, where the delivered fill keeps
-0.6 and 0.5 um, and adds 0.6 um squares (``flow/fill_rules_compact.json``).
-On the same routed base that raised the Metal2 fill from 444,752 to 526,786
-um2, about 2.3 points of the die, and cost the worst setup endpoint 0.071
-ns against 0.061 ns in the flow's extraction. Activ rose to 37.94%
+0.6 and 0.5 um (``flow/fill_rules_compact.json``). On the same routed base
+that raised the Metal2 fill from 444,752 to 496,122 um2, about 1.5 points
+of the die. Release 1.5's first candidate also drew 0.6 um squares (526,786
+um2), which the kit's extra rules refuse: a filler shape on Metal2 to
+Metal4 must be 1 um wide (MxFil.a1, runs 55 and 56), so the squares stay
+at 1 um and over. Activ rose to 37.94%
 (35.40% delivered) on that base, with the memories' larger share of the
 die.
 

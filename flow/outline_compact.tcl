@@ -48,7 +48,9 @@ set spare_site_nets {
 # FILL
 # At 65% the memories hold 43% of the die and the routes crowd Metal2 to
 # Metal4, so the delivered fill left Metal2 at 34.0% against the kit's 35%.
-# These layers' fill keeps the kit's 0.42 um spaces and adds 0.6 um squares.
+# These layers' fill keeps the kit's 0.42 um spaces. Its squares stay at 1 um
+# and over: the kit's extra rules (MxFil.a1) ask 1 um of filler width, which
+# the 0.6 um squares of release 1.5's first candidate broke.
 set fill_rules_name fill_rules_compact.json
 
 # CLOCK LEAVES

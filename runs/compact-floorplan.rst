@@ -89,8 +89,9 @@ Run 42: the fixes
   0.42, and 0.6 um squares                   526,786     376,314     477,970     -0.015
   ========================================== =========== =========== =========== ============
 
-  The last, about 2.3 points more Metal2 than the delivered rules, is the
-  derivative's fill (``flow/fill_rules_compact.json``).
+  The last, about 2.3 points more Metal2 than the delivered rules, was the
+  derivative's fill (``flow/fill_rules_compact.json``) until runs 55 and
+  56: the kit's whole deck refused its 0.6 um squares (below).
 - Routed ECO. After detailed routing the worst setup was +0.056 ns and -0.005
   ns with fill, on ``det_ready`` into the detection queue's count through
   the port's input buffer, which hold repair had made a 0.64 ns delay cell
