@@ -525,8 +525,9 @@ Compact derivative
 
 The compact derivative (release 1.5) is the same block in a smaller
 outline for chips that need it: 2,631.84 by 1,326.78 um (core 2,611.68 by
-1,304.10 um, 3,491,860 um2 against 4,532,371 um2). The figures here are
-from run 52's layout and its sign-off runs (run 54, recorded, and run 59, the release run). Nothing else
+1,304.10 um; die 3,491,873 um2 against 4,532,371 um2). The figures here
+are from run 60's layout (run 52's, with the fill mended) and its sign-off
+runs (run 54, recorded, and run 65, the release run). Nothing else
 changes for the chip: the netlist, function, cycle timing, ports, pin
 sides and order, pin layers and pitch, port budgets, constraints, reset
 rules, test access and the ECO revision's behaviour are the delivered

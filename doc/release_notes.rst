@@ -22,11 +22,13 @@ utilization, 2,631.84 by 1,326.78 um (3,491,873 um2 against 4,532,371 um2),
 in both revisions (doc/spec.rst, Compact derivative; runs/compact-
 floorplan.rst). The delivered outline is release 1.4's layout, unchanged.
 
-Release 1.5 is commit 2ef467e; later commits add only records and
-documents. Its layout inputs are those of commit 9f5dc3a, which gave the
-derivative's clock tree builder ``sg13g2_inv_8`` as its leaf cell. An
-earlier candidate, dfd57dc (runs 44 and 47), passed every sign-off check but
-drew 50.70 mW in the workload with fill, over the target; it is replaced.
+Release 1.5 is commit 5437d1a; later commits add only records and
+documents. Against the first candidate it gives the derivative's clock
+tree builder ``sg13g2_inv_8`` as its leaf cell (9f5dc3a) and keeps the
+derivative's fill squares at 1 um and over (5437d1a). Two candidates are
+replaced: dfd57dc (runs 44 and 47) passed every sign-off check but drew
+50.70 mW in the workload with fill, over the target, and 2ef467e (runs 54
+to 59) failed the kit's whole deck on its 0.6 um fill squares (MxFil.a1).
 Rebuilt from a fresh clone of 9f5dc3a, the delivered base's and ECO's DEFs
 have release 1.4's SHA-256 (``af62b836...``, ``57b38c74...``) and their GDS
 files hold the same records but for the dates (``scripts/gds_same.py``, run
@@ -35,9 +37,11 @@ configurations stands (runs 35 to 39). The compact derivative's four
 configurations (``kws_decoder_compact``, ``kws_decoder_compact-eco`` with
 the derivative's limits, and ``kws_decoder_compact_130``,
 ``kws_decoder_compact_130-eco`` with the 130 MHz grade's) were recorded in
-run 54 and signed off at the release bars from a fresh clone in run 59,
+run 54 and signed off at the release bars from a fresh clone in run 65,
 with every project check of ``make signoff``. The derivative therefore
-serves both grades. Its layouts in run 59 are byte-identical to run 54's.
+serves both grades. Run 65's layouts differ from run 54's in the fill
+alone, which the sign-off extraction leaves out, so run 54's record stands
+(the base DEF without its fill has run 52's SHA-256, run 60).
 
 .. list-table::
    :header-rows: 1
@@ -49,13 +53,13 @@ serves both grades. Its layouts in run 59 are byte-identical to run 54's.
      - Delivered (release 1.4)
    * - Setup slack, 115 MHz, slow corner; with fill per endpoint
      - not negative
-     - +1.355 ns; +1.341 ns
-     - +1.355 ns; +1.341 ns
+     - +1.355 ns; +1.343 ns
+     - +1.355 ns; +1.343 ns
      - +1.402 ns; +1.343 ns
    * - Setup slack, 130 MHz; with fill per endpoint
      - not negative
-     - +0.352 ns; +0.338 ns (pass gate)
-     - +0.352 ns; +0.338 ns
+     - +0.352 ns; +0.340 ns (pass gate)
+     - +0.352 ns; +0.340 ns
      - +0.399 ns; +0.340 ns (beam loop)
    * - Hold, fast corner, both modes; shift setup
      - not negative
@@ -64,17 +68,17 @@ serves both grades. Its layouts in run 59 are byte-identical to run 54's.
      - +0.089 ns; +2.611 ns
    * - Workload, typical, 115 MHz; with fill
      - not above 50.49 mW with fill
-     - 48.99 mW; 49.12 mW
+     - 48.99 mW; 49.11 mW
      - 48.99 mW; 49.12 mW
      - 50.30 mW; 50.49 mW
    * - Workload at 130 MHz; with fill
      - reported
      - 55.19 mW; 55.33 mW
-     - 55.19 mW; 55.34 mW
+     - 55.19 mW; 55.33 mW
      - 56.67 mW; 56.88 mW
    * - Always-on at one frame every 10 ms, fill counted
      - 3.0 mW at 115 MHz; 3.39 mW at 130 MHz
-     - 2.27 and 2.54 mW (run 58)
+     - 2.27 and 2.54 mW (run 62)
      - 2.27 and 2.54 mW
      - 2.81 and 3.15 mW
    * - Die; pins
@@ -104,12 +108,12 @@ serves both grades. Its layouts in run 59 are byte-identical to run 54's.
      - the same
    * - Density rules; whole DRC deck
      - pass but TM2.c; no marker
-     - pass but TM2.c (run 57); no marker but the extra rules, unfinished (run 55)
-     - pass but TM2.c; the same (run 56)
+     - pass but TM2.c (run 61); extra rules not finished, the rest no marker (run 63)
+     - pass but TM2.c; the same (run 64)
      - pass but TM2.c; 0
    * - Activ; lowest Metal2 window; Metal2 global
      - 35%; 25%; 35%
-     - 37.71%; 29.99%; 36.24%
+     - 37.71%; 28.69%; 35.40% (run 60)
      -
      - 35.40%; 25.32%; 42.47%
    * - Port registers from the mean latency, slow and fast
@@ -120,7 +124,7 @@ serves both grades. Its layouts in run 59 are byte-identical to run 54's.
    * - ECO cells added, moved, resized, removed; masks
      - 0; metal and vias only
      -
-     - 0, 0, 0, 0; Metal2 to Metal5 with fill, Via1 to Via4 (``make eco-layers``, run 54)
+     - 0, 0, 0, 0; Metal2 to Metal5 with fill, Via1 to Via4 (``make eco-layers``, run 62)
      - 0; Metal2 to Metal5, Via1 to Via4
    * - Coverage; mutants all and control
      - 90%; 85% and 70%
@@ -129,7 +133,7 @@ serves both grades. Its layouts in run 59 are byte-identical to run 54's.
      - the same
 
 At 130 MHz the derivative's worst class is the score stream into the
-sequencer's pass gate (+0.352 ns, +0.338 ns with fill), with the token
+sequencer's pass gate (+0.352 ns, +0.340 ns with fill), with the token
 memory read 0.01 ns above it (``g_lane[4].u_lane.token_word[18]``); the
 beam loop has +0.795 ns against +0.399 ns delivered (runs/compact-
 floorplan.rst, Sign-off). At 115 MHz the same gate is the worst endpoint.
@@ -153,6 +157,12 @@ flops, gates,      11,297    11,297   0
 spares, ties
 ================== ========= ======== ====== ========================================
 
+Density. With fill squares of 1 um and over, Metal2's global density is
+35.40%, 0.40 points over the kit's 35% (7.47 points in release 1.4), and
+its lowest window 28.69% against 25%; Activ is 37.71%, 2.71 points over
+(0.40 in release 1.4). The 0.6 um squares of the first candidate had given
+Metal2 36.24% but broke the kit's 1 um filler width (runs 55 and 56).
+
 Power, and what the shorter wires save. The wire is 2.2% shorter (3.86
 against 3.95 m), but its capacitance at the typical corner is 4.4% higher
 (628 against 602 pF): the routes are denser, so each micron couples to
@@ -162,8 +172,8 @@ therefore save nothing. The saving is the clock tree's: 13.49 mW against
 ``sg13g2_inv_8`` leaves (43.5 fF of input for ``sg13g2_inv_16``, 22.5 fF
 for ``sg13g2_inv_8``), builds the levels above the leaves lighter (runs 51
 and 52; runs/compact-floorplan.rst, Run 52). The workload falls from 50.30
-to 48.99 mW, 49.12 mW with the fill (which adds 0.130 mW, against 0.19 mW
-delivered), 1.37 mW under release 1.4's 50.49 mW; the always-on estimate
+to 48.99 mW, 49.11 mW with the fill (which adds 0.125 mW, against 0.19 mW
+delivered), 1.38 mW under release 1.4's 50.49 mW; the always-on estimate
 falls from 2.81 to 2.27 mW, as the idle clock tree draws less. The
 delivered outline keeps its tree, as its layout must stay release 1.4's.
 
@@ -171,7 +181,8 @@ Flow changes for the derivative, none of which changes the delivered
 layout: the floorplan settings of ``flow/outline_compact.tcl``; the core
 height to the nearest row of area over width; spare sites off the memories
 and on the nets the ECO rewires, with a check at the ECO patch; rows down to
-50 um with the south inner gaps blocked; the derivative's fill rules; the
+50 um with the south inner gaps blocked; the derivative's fill rules (0.42
+um spaces, squares of 1 um and over); the
 clock tree's leaf cell; one ECO round on the routed database when the
 stage's figures leave setup short of its margin or hold failing (it did
 not run on this layout); and the ECO patch taking a port behind a hold
@@ -182,10 +193,15 @@ Rebuilding release 1.5
 
 From a fresh clone with an empty ``build/``, one command for each outline:
 ``make signoff SIGNOFF_FLAGS=--release`` (delivered, about 110 minutes) and
-``make signoff OUTLINE=compact SIGNOFF_FLAGS=--release`` (compact, about
-100 minutes in run 47). Each builds both revisions and their views, runs
-the base and ECO configurations of one grade side by side at four jobs
-each, then the other grade, then the project checks. In run 44 one sign-off run of the derivative peaked at 14.4 GB (the ECO at 115 MHz), and four at once used 40 GB of the machine's 48 GB, so ``make signoff`` runs two at a time; release 1.4's delivered runs took up to about 10 GB each, and four of them at once ran out of memory (run 36). Then, for each
+``make signoff OUTLINE=compact SIGNOFF_FLAGS=--release`` (compact, 80
+minutes in run 65). Each builds both revisions and their views, runs the
+base and ECO configurations of one grade side by side at four jobs each,
+then the other grade, then the project checks. In run 44 one sign-off run
+of the derivative peaked at 14.4 GB (the ECO at 115 MHz), and four at once
+used 40 GB of the machine's 48 GB; in run 54 four at once beside the two
+whole-deck runs ran out of memory. So ``make signoff`` runs two at a time;
+release 1.4's delivered runs took up to about 10 GB each, and four of them
+at once ran out of memory (run 36). Then, for each
 outline, ``make fill-effect``, ``make always-on``, ``make density-rules``,
 ``make deck`` and ``make eco-layers``, with ``OUTLINE=compact`` for the
 derivative.

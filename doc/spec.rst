@@ -1266,5 +1266,5 @@ nothing, and with the delivered tree's ``sg13g2_inv_16`` leaves the
 workload was 50.56 mW (run 44). The derivative's tree builder is therefore
 given ``sg13g2_inv_8`` leaves, for which it builds lighter levels above
 them: the clock tree draws 13.49 mW against 14.89 mW delivered, the
-workload is 48.99 mW (49.12 mW with fill) and always-on 2.27 mW (runs 54
-and 58).
+workload is 48.99 mW (49.11 mW with fill) and always-on 2.27 mW (runs 54
+and 62).

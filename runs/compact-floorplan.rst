@@ -221,6 +221,23 @@ placement are run 43's; the route stage's global route ended with 11
 tracks over the reserved capacity (157 in run 43), all within free tracks,
 the detailed route with no DRC marker, and no routed ECO round.
 
+Runs 55 and 56: the fill's squares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's whole DRC deck on run 52's filled GDS files (runs 55 and 56,
+2.8 hours each on two jobs) found no marker in the back-end, front-end and
+well rules, but its extra rules failed MxFil.a1, "Min. Metal2:filler width
+= 1.00", on Metal2, Metal3 and Metal4: about 210,000 items in each
+revision, the 0.6 um squares that run 42 had added for Metal2 density.
+The sign-off command's own DRC and density runs leave the extra rules out
+(``decks.extra_rules`` is false above 10,000 cells), so the records before
+had not seen it. The derivative's fill keeps its 0.42 um spaces, and its
+squares stay at 1 um and over (commit 5437d1a). The layout up to the fill
+is run 52's: the base DEF without its FILLS section has the same SHA-256
+(run 60). Run 60's fill holds 506,278 um2 of Metal2 (535,867 um2 before)
+in 97,777 shapes (179,969), and the base 403,580 fill shapes in all
+(613,761).
+
 Sign-off
 --------
 
@@ -239,37 +256,41 @@ bars (``runs/run47-release.txt``), but its workload missed its target.
 Run 54 recorded the four configurations again on run 52's layout, each
 SIGNOFF PASS; two of the four were ended by the machine's memory limit
 the first time, with both whole-deck runs beside them, and were run again
-two at a time. Run 59 built both revisions from a fresh clone and passed
-at the release bars (``runs/run59-release.txt``).
+two at a time. Run 59, the first release run from a fresh clone, passed
+its 115 MHz pair and was stopped when the whole deck failed the fill
+(above). Run 65 built both revisions with the mended fill from a fresh
+clone and passed at the release bars (``runs/run65-release.txt``); as the
+sign-off extraction leaves the fill out, run 54's record stands.
 
 Each class's worst setup endpoint at the slow corner, by
 ``scripts/slack_classes.py`` on the sign-off command's timing of run 54's
-base, and the same with its own fill loss (``make fill-effect``, run 58):
+base, and the same with its own fill loss (``make fill-effect`` on run
+60's fill, run 62):
 
 ==================================== ========= ========= ========= ========= ============================================
 Class                                115 MHz   130 MHz   130 MHz,  130 MHz,  Worst endpoint at 130 MHz
                                                          with fill delivered
 ==================================== ========= ========= ========= ========= ============================================
-score stream into the pass gate      +1.355    +0.352    +0.338    +0.634    ``u_sequencer.u_pass_gate.u_cell``
+score stream into the pass gate      +1.355    +0.352    +0.340    +0.634    ``u_sequencer.u_pass_gate.u_cell``
 token memory reads                   +1.364    +0.361    +0.361    +0.421    ``g_lane[4].u_lane.token_word[18]``
 confidence and detection             +1.533    +0.530    +0.499    +0.582    ``u_detection_queue.count[3]``
 history word                         +1.578    +0.575    +0.571    +0.586    ``u_history.read_data[4]``
-score intake and ports               +1.634    +0.631    +0.594    +0.893    ``u_intake.beat_data[55]``
-sequencer pass state                 +1.737    +0.734    +0.671    +0.782    ``u_sequencer.conf_lost``
-arc memory reads                     +1.765    +0.762    +0.736    +0.615    ``g_lane[1].u_lane.operand_offset[24]``
-beam loop (best, threshold, groups)  +1.798    +0.795    +0.753    +0.340    ``u_beam.threshold[22]``
-lane sums and candidates             +1.862    +0.859    +0.837    +0.702    ``g_lane[2].u_lane.candidate_beam[1]``
-detection ports                      +1.873    +0.870    +0.815    +1.020    ``det_data[21]``
-other clock-gate enables             +1.947    +0.944    +0.870    +0.991    ``g_lane[2].u_lane.u_clock_gate.u_cell``
-DMA stages and ports                 +2.186    +1.183    +1.142    +0.975    ``u_dma.stage1_data[106]``
-ring and crossing                    +2.608    +1.605    +1.549    +1.354    ``u_crossing.read_pointer[1]``
+score intake and ports               +1.634    +0.631    +0.596    +0.893    ``u_intake.beat_data[55]``
+sequencer pass state                 +1.737    +0.734    +0.673    +0.782    ``u_sequencer.conf_lost``
+arc memory reads                     +1.765    +0.762    +0.739    +0.615    ``g_lane[1].u_lane.operand_offset[24]``
+beam loop (best, threshold, groups)  +1.798    +0.795    +0.759    +0.340    ``u_beam.threshold[22]``
+lane sums and candidates             +1.862    +0.859    +0.839    +0.702    ``g_lane[2].u_lane.candidate_beam[1]``
+detection ports                      +1.873    +0.870    +0.819    +1.020    ``det_data[21]``
+other clock-gate enables             +1.947    +0.944    +0.879    +0.991    ``g_lane[2].u_lane.u_clock_gate.u_cell``
+DMA stages and ports                 +2.186    +1.183    +1.143    +0.975    ``u_dma.stage1_data[106]``
+ring and crossing                    +2.608    +1.605    +1.557    +1.354    ``u_crossing.read_pointer[1]``
 ==================================== ========= ========= ========= ========= ============================================
 
 The delivered column is release 1.4's with fill (the loop-closure record).
-The fill's largest loss at any endpoint is 0.226 ns, on one with more
+The fill's largest loss at any endpoint is 0.214 ns, on one with more
 slack; release 1.3's method, that loss taken off the worst slack, would
-give +0.126 ns at 130 MHz. The worst class is now the score stream into
-the sequencer's pass gate (``score_valid``, +0.352 ns, +0.338 ns with
+give +0.138 ns at 130 MHz. The worst class is now the score stream into
+the sequencer's pass gate (``score_valid``, +0.352 ns, +0.340 ns with
 fill), 0.30 ns below release 1.4's and 0.39 ns below run 44's: the gate
 takes its clock at the beam loop's tap, 0.83 ns after the edge at the slow
 corner, while the input's budget of 3.5 ns counts from the clock's arrival
@@ -299,9 +320,9 @@ Overflow at global route           in the south gaps, within       1 gcell at pl
                                    free tracks                     tracks within free tracks (52)
 Feeds; IR drop                     621; about 0.1%                 621; 0.069%, 0.078% at 130 (54)
 Spares; prune-term reach           412; within 120 um              412; 6 to 25 um (43)
-Metal2 global; Activ               over 35%; over 35.40%           36.24%; 37.71% (52)
+Metal2 global; Activ               over 35%; over 35.40%           35.40%; 37.71% (60)
 Cells placed; wire                 about 47,609; about 3.5 m       47,782; 3.86 m (54)
-Workload at 115 MHz                about 0.5 mW under 50.30 mW     48.99 mW, 49.12 mW with fill (54,
-                                                                   58); 50.56 mW in run 44
-Always-on at 115 MHz               about 2.8 mW                    2.27 mW (58)
+Workload at 115 MHz                about 0.5 mW under 50.30 mW     48.99 mW, 49.11 mW with fill (54,
+                                                                   62); 50.56 mW in run 44
+Always-on at 115 MHz               about 2.8 mW                    2.27 mW (62)
 ================================== =============================== =================================

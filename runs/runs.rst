@@ -63,11 +63,17 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 52  9f5dc3a                route     +0.21 (3)  0       +0.04    11       0     0.90         inv_8 leaves: 48.99 mW, compact-floorplan.rst
 53  9f5dc3a (clone)        rebuild   n/a        n/a     n/a      n/a      n/a   0.91         delivered DEFs equal release 1.4's, run53-rebuild.txt
 54  2ef467e                record    +0.35 (5)  0       +0.09    11       0     0.90         four compact configurations recorded, run54-record.txt
-55  layout of run 52       whole DRC n/a        n/a     n/a      n/a      open  0.90         compact base, run55-deck.txt
-56  layout of run 52       whole DRC n/a        n/a     n/a      n/a      open  0.90         compact ECO, run56-eco-deck.txt
-57  layout of run 52       density   n/a        n/a     n/a      n/a      0     0.90         density rules pass but TM2.c, run57-density.txt
-58  layout of run 52       power     n/a        n/a     n/a      n/a      n/a   0.90         fill effect and always-on, run58-power.txt
-59  2ef467e (clone)        release   +0.35 (5)  0       +0.09    11       0     0.90         compact, both grades, run59-release.txt
+55  layout of run 52       whole DRC n/a        n/a     n/a      n/a      210k  0.90         fails MxFil.a1 on 0.6 um fill, run55-deck.txt
+56  layout of run 52       whole DRC n/a        n/a     n/a      n/a      210k  0.90         the same, ECO, run56-eco-deck.txt
+57  layout of run 52       density   n/a        n/a     n/a      n/a      0     0.90         density rules, 0.6 um fill, run57-density.txt
+58  layout of run 52       power     n/a        n/a     n/a      n/a      n/a   0.90         fill effect, 0.6 um fill, run58-power.txt
+59  2ef467e (clone)        release   +0.35 (5)  0       +0.09    11       0     0.90         115 MHz pair passed; stopped on run 55
+60  5437d1a                route     +0.21 (3)  0       +0.05    11       0     0.90         fill squares 1 um and over, same wires
+61  layout of run 60       density   n/a        n/a     n/a      n/a      0     0.90         density rules pass but TM2.c, run61-density.txt
+62  layout of run 60       power     n/a        n/a     n/a      n/a      n/a   0.90         fill effect, always-on, ECO masks, run62-power.txt
+63  layout of run 60       whole DRC n/a        n/a     n/a      n/a      open  0.90         compact base, run63-deck.txt
+64  layout of run 60       whole DRC n/a        n/a     n/a      n/a      open  0.90         compact ECO, run64-eco-deck.txt
+65  5437d1a (clone)        release   +0.35 (5)  0       +0.09    11       0     0.90         compact, both grades, run65-release.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
