@@ -137,6 +137,9 @@ sequencer's pass gate (+0.352 ns, +0.340 ns with fill), with the token
 memory read 0.01 ns above it (``g_lane[4].u_lane.token_word[18]``); the
 beam loop has +0.795 ns against +0.399 ns delivered (runs/compact-
 floorplan.rst, Sign-off). At 115 MHz the same gate is the worst endpoint.
+The gate had +0.743 ns at 130 MHz in run 44; the lighter clock leaves made
+the tree stage's hold repair turn the ``score_valid`` input buffer, which
+the score intake's short hold paths share, into a delay cell (run 68).
 
 Cells and wire. The derivative has 173 cells more than release 1.4's
 47,609, from the same netlist:

@@ -295,8 +295,11 @@ fill), 0.30 ns below release 1.4's and 0.39 ns below run 44's: the gate
 takes its clock at the beam loop's tap, 0.83 ns after the edge at the slow
 corner, while the input's budget of 3.5 ns counts from the clock's arrival
 at the port registers (2.07 ns on this path), so the path loses the tree
-between them (the sign-off command's setup report). What moved it by 0.39
-ns from run 44 was not traced further. The token read follows 0.01 ns
+between them (the sign-off command's setup report). Run 68 traced the 0.39
+ns from run 44: with the lighter leaves the tree stage's hold repair made
+the input buffer of ``score_valid``, shared with the score intake's short
+hold paths, a delay cell (0.62 ns against 0.21 ns), while the clock shifts
+cancelled (runs/run68-pass-gate-trace.rst). The token read follows 0.01 ns
 above it; the memories' clock lead at the routed stage is 0.24 to 0.45 ns
 at the slow corner (0.33 to 0.40 ns in run 43).
 

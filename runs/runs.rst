@@ -74,6 +74,7 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 63  layout of run 60       whole DRC n/a        n/a     n/a      n/a      open  0.90         compact base, run63-deck.txt
 64  layout of run 60       whole DRC n/a        n/a     n/a      n/a      open  0.90         compact ECO, run64-eco-deck.txt
 65  5437d1a (clone)        release   +0.35 (5)  0       +0.09    11       0     0.90         compact, both grades, run65-release.txt
+68  layouts of 44, 65      trace     +0.35 (5)  n/a     n/a      n/a      n/a   0.90         pass gate's 0.39 ns, run68-pass-gate-trace.rst
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -172,3 +173,9 @@ Records
   blue, whose gaps show the memories, the clock tree's keep-out and the
   densest routing, Activ fill round the core in yellow, and the TopMetal1
   straps
+- compact-floorplan.rst: how the compact derivative's floorplan was
+  designed and closed (runs 40 to 65), with its pictures compact-place.png,
+  compact-congestion.png and layout-compact.png and the run files
+  run43-eco-layers.txt to run65-release.txt
+- run68-pass-gate-trace.rst: the compact pass gate's loss at 130 MHz from
+  run 44 to release 1.5 traced to a delay cell on the ``score_valid`` input
