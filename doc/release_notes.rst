@@ -29,11 +29,12 @@ derivative's fill squares at 1 um and over (5437d1a). Two candidates are
 replaced: dfd57dc (runs 44 and 47) passed every sign-off check but drew
 50.70 mW in the workload with fill, over the target, and 2ef467e (runs 54
 to 59) failed the kit's whole deck on its 0.6 um fill squares (MxFil.a1).
-Rebuilt from a fresh clone of 9f5dc3a, the delivered base's and ECO's DEFs
-have release 1.4's SHA-256 (``af62b836...``, ``57b38c74...``) and their GDS
-files hold the same records but for the dates (``scripts/gds_same.py``, run
-53, as run 48 at 6cf4cdd), so release 1.4's sign-off of the four delivered
-configurations stands (runs 35 to 39). The compact derivative's four
+Rebuilt from a fresh clone of 5437d1a with an empty ``build/`` and HOME
+(``make final eco``), the delivered base's and ECO's DEFs have release
+1.4's SHA-256 (``af62b836...``, ``57b38c74...``) and their GDS files hold
+the same records but for the dates (``scripts/gds_same.py``, run 69, as
+runs 48 and 53 at 6cf4cdd and 9f5dc3a), so release 1.4's sign-off of the
+four delivered configurations stands (runs 35 to 39). The compact derivative's four
 configurations (``kws_decoder_compact``, ``kws_decoder_compact-eco`` with
 the derivative's limits, and ``kws_decoder_compact_130``,
 ``kws_decoder_compact_130-eco`` with the 130 MHz grade's) were recorded in

@@ -216,7 +216,7 @@ after the repair at global route had added 2,026 (1,351 in run 43). Run 52 kept 
 more than release 1.4) and more setup, so the derivative takes
 ``sg13g2_inv_8`` (``clock_leaf_cells`` in ``flow/outline_compact.tcl``;
 the delivered outline keeps ``sg13g2_inv_16``, and its rebuilt DEFs still
-equal release 1.4's, run 53). The placement and the trial global route at
+equal release 1.4's, runs 53 and 69). The placement and the trial global route at
 placement are run 43's; the route stage's global route ended with 11
 tracks over the reserved capacity (157 in run 43), all within free tracks,
 the detailed route with no DRC marker, and no routed ECO round.

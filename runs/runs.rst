@@ -75,6 +75,7 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 64  layout of run 60       whole DRC n/a        n/a     n/a      n/a      open  0.90         compact ECO, run64-eco-deck.txt
 65  5437d1a (clone)        release   +0.35 (5)  0       +0.09    11       0     0.90         compact, both grades, run65-release.txt
 68  layouts of 44, 65      trace     +0.35 (5)  n/a     n/a      n/a      n/a   0.90         pass gate's 0.39 ns, run68-pass-gate-trace.rst
+69  5437d1a (clone)        rebuild   n/a        n/a     n/a      n/a      n/a   0.91         delivered DEFs equal release 1.4's, run69-rebuild.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -176,6 +177,7 @@ Records
 - compact-floorplan.rst: how the compact derivative's floorplan was
   designed and closed (runs 40 to 65), with its pictures compact-place.png,
   compact-congestion.png and layout-compact.png and the run files
-  run43-eco-layers.txt to run65-release.txt
+  run43-eco-layers.txt to run65-release.txt, and run69-rebuild.txt (the
+  delivered outline rebuilt at release 1.5's commit)
 - run68-pass-gate-trace.rst: the compact pass gate's loss at 130 MHz from
   run 44 to release 1.5 traced to a delay cell on the ``score_valid`` input
