@@ -783,7 +783,8 @@ the port registers.
      - The derivative's fill on Metal2 to Metal4 keeps the kit's 0.42 um
        spaces (run 42's trials). Its 0.6 um squares broke the kit's 1 um
        filler width (MxFil.a1, runs 55 and 56) and were taken out.
-     - density rules on both filled GDS, runs 45 and 57
+     - density rules on both filled GDS, runs 45, 57 and 61; the kit's
+       whole deck, MxFil.a1 among its rules, runs 66 and 67 (0 markers)
    * - C2
      - The ECO's prune-term spares. On run 41, lanes 2 and 4's prune terms
        lay 132 to 200 um from their beam clusters, which stand at the loads

@@ -42,7 +42,11 @@ run 54 and signed off at the release bars from a fresh clone in run 65,
 with every project check of ``make signoff``. The derivative therefore
 serves both grades. Run 65's layouts differ from run 54's in the fill
 alone, which the sign-off extraction leaves out, so run 54's record stands
-(the base DEF without its fill has run 52's SHA-256, run 60).
+(the base DEF without its fill has run 52's SHA-256, run 60). The density
+rules pass on both filled GDS files but for the chip's TM2.c (run 61), and
+the kit's whole DRC deck with the extra rules, the fill-shape rules among
+them, finds no marker on either (runs 66 and 67, 2.7 hours each on two
+jobs; runs 63 and 64 were ended unfinished by a session's stop).
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +113,8 @@ alone, which the sign-off extraction leaves out, so run 54's record stands
      - the same
    * - Density rules; whole DRC deck
      - pass but TM2.c; no marker
-     - pass but TM2.c (run 61); extra rules not finished, the rest no marker (run 63)
-     - pass but TM2.c; the same (run 64)
+     - pass but TM2.c (run 61); 0 (run 66)
+     - pass but TM2.c (run 61); 0 (run 67)
      - pass but TM2.c; 0
    * - Activ; lowest Metal2 window; Metal2 global
      - 35%; 25%; 35%

@@ -1247,7 +1247,8 @@ that raised the Metal2 fill from 444,752 to 496,122 um2, about 1.5 points
 of the die. Release 1.5's first candidate also drew 0.6 um squares (526,786
 um2), which the kit's extra rules refuse: a filler shape on Metal2 to
 Metal4 must be 1 um wide (MxFil.a1, runs 55 and 56), so the squares stay
-at 1 um and over. Activ rose to 37.94%
+at 1 um and over; with them the kit's whole deck finds no marker on either
+filled GDS of release 1.5 (runs 66 and 67). Activ rose to 37.94%
 (35.40% delivered) on that base, with the memories' larger share of the
 die.
 

@@ -236,7 +236,9 @@ squares stay at 1 um and over (commit 5437d1a). The layout up to the fill
 is run 52's: the base DEF without its FILLS section has the same SHA-256
 (run 60). Run 60's fill holds 506,278 um2 of Metal2 (535,867 um2 before)
 in 97,777 shapes (179,969), and the base 403,580 fill shapes in all
-(613,761).
+(613,761). The kit's whole deck, with its 272 extra rules, then found no
+marker on either of release 1.5's filled GDS files (runs 66 and 67, 2.7
+hours each on two jobs).
 
 Sign-off
 --------

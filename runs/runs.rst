@@ -71,9 +71,11 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 60  5437d1a                route     +0.21 (3)  0       +0.05    11       0     0.90         fill squares 1 um and over, same wires
 61  layout of run 60       density   n/a        n/a     n/a      n/a      0     0.90         density rules pass but TM2.c, run61-density.txt
 62  layout of run 60       power     n/a        n/a     n/a      n/a      n/a   0.90         fill effect, always-on, ECO masks, run62-power.txt
-63  layout of run 60       whole DRC n/a        n/a     n/a      n/a      open  0.90         compact base, run63-deck.txt
-64  layout of run 60       whole DRC n/a        n/a     n/a      n/a      open  0.90         compact ECO, run64-eco-deck.txt
+63  layout of run 60       whole DRC n/a        n/a     n/a      n/a      open  0.90         compact base; ended by a stop, run 66
+64  layout of run 60       whole DRC n/a        n/a     n/a      n/a      open  0.90         compact ECO; ended by a stop, run 67
 65  5437d1a (clone)        release   +0.35 (5)  0       +0.09    11       0     0.90         compact, both grades, run65-release.txt
+66  layout of run 60       whole DRC n/a        n/a     n/a      n/a      0     0.90         compact base, 862 rules, run66-deck.txt
+67  layout of run 60       whole DRC n/a        n/a     n/a      n/a      0     0.90         compact ECO, 862 rules, run67-eco-deck.txt
 68  layouts of 44, 65      trace     +0.35 (5)  n/a     n/a      n/a      n/a   0.90         pass gate's 0.39 ns, run68-pass-gate-trace.rst
 69  5437d1a (clone)        rebuild   n/a        n/a     n/a      n/a      n/a   0.91         delivered DEFs equal release 1.4's, run69-rebuild.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
@@ -177,7 +179,7 @@ Records
 - compact-floorplan.rst: how the compact derivative's floorplan was
   designed and closed (runs 40 to 65), with its pictures compact-place.png,
   compact-congestion.png and layout-compact.png and the run files
-  run43-eco-layers.txt to run65-release.txt, and run69-rebuild.txt (the
+  run43-eco-layers.txt to run67-eco-deck.txt, and run69-rebuild.txt (the
   delivered outline rebuilt at release 1.5's commit)
 - run68-pass-gate-trace.rst: the compact pass gate's loss at 130 MHz from
   run 44 to release 1.5 traced to a delay cell on the ``score_valid`` input
