@@ -268,9 +268,11 @@ Reset           Minimum low time            Notes
                                             resets never touch the DMA stages
 =============== =========================== =============================================
 
-After ``rst_n`` rises, a 512-cycle token clear starts two cycles later, and
-``score_ready`` stays low until it ends. No frame is decoded until the ring
-half has resent the register image (41 entries), which starts once both
+After ``rst_n`` rises, a 512-cycle token clear starts at the third ``clk``
+edge that samples ``rst_n`` high, so ``score_ready`` can be high at the
+earliest after the 515th such edge, and it stays low until the clear ends. No
+frame is decoded until the ring half has resent the register image (5 + 9 x
+KW_LANES entries, 41 with four keyword lanes), which starts once both
 ``rst_n`` and ``ring_rst_n`` are high. The arcs in the macros survive a core
 reset, so the host need not reload the graph. A ring reset alone restores the
 registers to their reset values, so the decoder stops after its current pass

@@ -74,14 +74,14 @@ Last-beat hold
 
 ``score_ready`` depends only on internal state, never combinationally on
 ``score_valid`` or ``score_last``. It is low during core reset and during a
-token clear.
+token clear. In every other cycle it is high.
 
 Whether a frame is decoded is decided at its first beat. It is decoded when
 the run bit is set, the register image is in after a core reset, and the
 intake is not resynchronizing. Every other frame is taken at the same pace and
 discarded. A decoded frame whose pass is not started because the run bit was
 cleared meanwhile, or because a token clear ran, is dropped without a trace at
-the ports.
+the ports. Such a frame still counts as busy from its last beat to P.
 
 Framing errors
   A beat with ``score_last`` high before beat 31 ends the frame early. It is
@@ -169,8 +169,10 @@ that window would be lost to every node downstream.
 Registers
 ---------
 
-The ring node's register file is the master copy. Writes reach the core
-through an asynchronous FIFO of 32 entries, in the order they were made.
+The ring node's register file is the master copy. It takes every write to
+this node, also one that the core drops (run set, FIFO full, core in reset),
+and the next register image sends that value. Writes reach the core through
+an asynchronous FIFO of 32 entries, in the order they were made.
 
 ================ ============== ===== ======= ==================================================
 Address          Name           Kind  Reset   Fields
@@ -186,9 +188,10 @@ Address          Name           Kind  Reset   Fields
 0x010 + 8(l-1)+k THRESH[l][k]   RW    0x0000  [15:0] signed threshold per frame of keyword k in lane l
 ================ ============== ===== ======= ==================================================
 
-Reads of write-only and unused addresses return 0. Thresholds exist for the
-keyword lanes that are built (``KW_LANES``), and writes beyond them are
-ignored. An ARC_COUNT above 256 counts as 256.
+Reads of write-only and unused addresses return 0. ARC_COUNT and THRESH exist
+for the lanes that are built (``KW_LANES``). The others read 0, and a THRESH
+write beyond them waits like any THRESH write and is then ignored. An
+ARC_COUNT above 256 counts as 256.
 
 STATUS bits
 
@@ -211,13 +214,15 @@ cycles late.
 Write classes and when they take effect
   The core applies a register write (CTRL, BEAM, ARC_ADDR, ARC_DATA0,
   ARC_DATA1) in the first cycle in which no pass is busy. A THRESH write also
-  waits until the confidence unit has tested every token of the last pass. A
-  pass therefore runs, and its frame is scored, with the values in force at
-  its start. A graph write (ARC_DATA2 and ARC_COUNT) waits like a register
-  write and is then applied only if the run bit is clear. Otherwise it is dropped and sets ``lost_write``. A graph write
-  also starts a token clear. A STATUS write takes effect when it reaches the
-  core, in any cycle. When the core is idle, a write takes effect at most three
-  ring cycles and six clk cycles after its data word leaves the ring node.
+  waits until the confidence unit has finished the test of every token of the
+  last pass, that is until after cycle E+4+j of the last token j. A pass
+  therefore runs, and its frame is scored, with the values in force at its
+  start. A graph write (ARC_DATA2 and ARC_COUNT) waits like a register write
+  and is then applied only if the run bit is clear. Otherwise it is dropped
+  and sets ``lost_write``. A graph write also starts a token clear. A STATUS
+  write takes effect when it reaches the core, in any cycle. When the core is
+  idle, a write takes effect at most three ring cycles and six clk cycles
+  after its data word leaves the ring node.
 
 Causes of lost_write
   - a write that finds the FIFO full. It holds 32 entries, and the ring can
@@ -232,16 +237,18 @@ Causes of lost_write
 Register image
   After either reset, once both are released, the ring half sends the whole
   register image through the FIFO: CTRL with run cleared, BEAM, ARC_COUNT of
-  each lane, every THRESH, CTRL as it is, and an end marker (41 entries). The
-  image sender pushes an entry only while at least 27 entries are free, and
-  writes from the ring go first, so the image never takes room that a host
-  writing at the full rate needs.
+  each lane, every THRESH, CTRL as it is, and an end marker (5 + 9 x
+  ``KW_LANES`` entries, 41 with four keyword lanes). The image sender pushes
+  an entry only while at least 27 entries are free, and writes from the ring
+  go first, so the image never takes room that a host writing at the full
+  rate needs.
   After a core reset no frame is decoded until the end marker has arrived.
   After a ring reset alone the image holds the reset values, so the decoder
   stops after its current pass. Writes that still wait in the FIFO when
-  ``ring_rst_n`` falls are applied only if the core takes them within the two
-  ``clk`` cycles in which it sees the ring reset; the rest are dropped
-  without ``lost_write``, and the host writes them again.
+  ``ring_rst_n`` falls are applied only if the core takes them at one of the
+  first two ``clk`` edges after the fall (the third, when its synchronizer
+  resolves late); the rest are dropped without ``lost_write``, and the host
+  writes them again.
 
 Loading a graph
   The host clears run, writes ARC_ADDR once per lane, and then ARC_DATA0,
@@ -271,7 +278,8 @@ Reset        Minimum low time        While it is low
 ============ ======================= ========================================================
 rst_n        250 ns, both clocks run ``score_ready`` and ``det_valid`` are low. The ring node
                                      answers reads, shows STATUS.core_reset, keeps its
-                                     registers and drops graph writes (lost_write)
+                                     registers, which still take writes, and drops graph
+                                     writes to the core (lost_write)
 ring_rst_n   250 ns, both clocks run ``ring_out_valid`` is low and ring words are ignored. The
                                      core goes on decoding with the registers it has
 dma_rst_n    4 clk cycles            ``dma_out_valid`` is low. Decoding and the ring go on.
@@ -282,11 +290,14 @@ dma_rst_n    4 clk cycles            ``dma_out_valid`` is low. Decoding and the 
 
 ``rst_n`` is sampled by ``clk``: its assertion first stops every memory access
 through clocked enables, and one cycle later clears the rest of the core, so no
-macro sees its address change inside its hold window. The 250 ns cover this,
-the two-stage synchronizers of both clocks (five ring cycles for the ring half
-to see a core reset), and the FIFO's pointers. The first ``clk`` cycle after
-release in which ``score_ready`` can be high follows the 512-cycle token clear,
-which starts two cycles after ``rst_n`` rises.
+macro sees its address change inside its hold window. ``score_ready`` and
+``det_valid`` fall with ``rst_n`` at once, before any ``clk`` edge. The 250 ns
+cover this, the two-stage synchronizers of both clocks (five ring cycles for
+the ring half to see a core reset), and the FIFO's pointers. The first ``clk``
+cycle after release in which ``score_ready`` can be high follows the
+512-cycle token clear, which starts at the third ``clk`` edge that samples
+``rst_n`` high, so ``score_ready`` can be high at the earliest after the 515th
+such edge.
 
 After ``rst_n`` alone the core comes back with dead tokens, frame number 0, a
 seed of live zero and an empty confidence and detection queue. The arcs are
@@ -305,9 +316,9 @@ Further rules
   set.
 - A write to an address outside the register, graph and STATUS classes is
   taken from the FIFO in any cycle and ignored.
-- A graph write that is dropped changes nothing: no arc is written, the index
-  does not step and no clear starts. For lanes that are not built, graph
-  writes are classed by address as usual and have no other effect.
+- A graph write that the core drops writes no arc, does not step the index
+  and starts no clear. For lanes that are not built, graph writes are classed
+  by address as usual and start a token clear, but write no arc or count.
 - STATUS.busy covers a pass (from its frame's last beat to its end) and a
   token clear. The confidence unit testing the last frame's tokens does not
   count.
@@ -348,7 +359,9 @@ Register write against pass start                A write applied before cycle P 
                                                  of P is free, and the bench does not depend on it
 Graph write during a token clear                 The clear starts again from the beginning
 Push to a full detection queue                   Dropped, det_overflow set, even if a word leaves that cycle
-Push to a full confidence queue                  Dropped, conf_overflow set. Only a graph with more than
+Push to a full confidence queue                  Dropped, conf_overflow set, even if a test takes an entry in
+                                                 that cycle. The tokens of one cycle are taken in lane order
+                                                 while there is room. Only a graph with more than
                                                  eight final states in a lane can fill the queue
 Ring write and image entry in one ring cycle     The ring write goes first
 rst_n and ring_rst_n together                    Both domains restart. The image is sent once both are released

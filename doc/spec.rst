@@ -116,10 +116,11 @@ A dead token is written as ``0x00400000`` (start 0).
 Token passing
 -------------
 
-Pass k decodes frame k, counted from 0 after every token clear. It reads the
-previous bank of each lane's token memory (bank ``(k+1) mod 2``) and writes
-the current one (bank ``k mod 2``). Arc i of every lane is taken for i from 0
-to 255, arcs at or past the lane's ARC_COUNT are not fetched, and such an arc
+Pass k decodes frame k, counted from 0 after every token clear. Frames that
+are discarded or dropped take no number. It reads the previous bank of each
+lane's token memory (bank ``(k+1) mod 2``) and writes the current one (bank
+``k mod 2``). Arc i of every lane is taken for i from 0 to 255, arcs at or
+past the lane's ARC_COUNT are not fetched, and such an arc
 makes no candidate and belongs to no group.
 
 Candidate
