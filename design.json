@@ -49,7 +49,8 @@
       "+test=stream +seed=8",
       "+test=saturation +seed=9",
       "+test=status +seed=10",
-      "+test=reset_writes +seed=11"
+      "+test=reset_writes +seed=11",
+      "+test=image_race +seed=12 +watchdog_us=1500"
     ]
   },
   "spec": "doc/spec.rst",

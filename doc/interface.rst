@@ -219,17 +219,18 @@ Write classes and when they take effect
   therefore runs, and its frame is scored, with the values in force at its
   start. A graph write (ARC_DATA2 and ARC_COUNT) waits like a register write
   and is then applied only if the run bit is clear. Otherwise it is dropped
-  and sets ``lost_write``. A graph write also starts a token clear. A STATUS
-  write takes effect when it reaches the core, in any cycle. When the core is
-  idle, a write takes effect at most three ring cycles and six clk cycles
-  after its data word leaves the ring node.
+  and sets ``lost_write``. An entry of the register image is the exception
+  (see Register image). A graph write that is applied also starts a token
+  clear. A STATUS write takes effect when it reaches the core, in any cycle.
+  When the core is idle, a write takes effect at most three ring cycles and
+  six clk cycles after its data word leaves the ring node.
 
 Causes of lost_write
   - a write that finds the FIFO full. It holds 32 entries, and the ring can
     deliver at most 27 writes while a pass and its tests hold the FIFO (about
     307 clk cycles), so this happens only when writes arrive at the full rate
     across several passes that follow each other within 300 cycles
-  - a graph write while the run bit is set in the core
+  - a graph write from the ring while the run bit is set in the core
   - a write to ARC_COUNT, ARC_ADDR or ARC_DATA that arrives while the core is
     in reset
   - a core reset while a graph write is still in the FIFO
@@ -242,6 +243,14 @@ Register image
   an entry only while at least 27 entries are free, and writes from the ring
   go first, so the image never takes room that a host writing at the full
   rate needs.
+  Each entry reads the ring node's register as it is when the entry is
+  pushed, and the FIFO marks it as an entry of the image. The core applies
+  every image entry, whatever the run bit: a ring write that overtakes the
+  image, a CTRL write with run set among them, never makes the core drop an
+  image entry or set ``lost_write``, and an ARC_COUNT entry starts a token
+  clear as any applied graph write does. By the end marker the core thus
+  holds every register as the ring node holds it, whatever the host wrote
+  after either reset.
   After a core reset no frame is decoded until the end marker has arrived.
   After a ring reset alone the image holds the reset values, so the decoder
   stops after its current pass. Writes that still wait in the FIFO when
@@ -352,7 +361,8 @@ Requests                                         Outcome
 History read against history write               The write of frame f's reference is made in cycle E, and the
                                                  confidence reads begin in E+1, so every read sees it
 Graph write against a pass                       The write waits in the FIFO until the pass ends, then is
-                                                 applied if run is clear, else dropped with lost_write
+                                                 applied if run is clear or it is an image entry, else
+                                                 dropped with lost_write
 Register write against pass start                A write applied before cycle P counts for the pass. One that
                                                  arrives later waits for the pass to end. Which of the two
                                                  happens to a write that reaches the core within a few cycles

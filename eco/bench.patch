@@ -1,19 +1,18 @@
 diff -ru a/design.json b/design.json
---- a/design.json	2026-12-23 15:53:36.266609094 +0000
-+++ b/design.json	2026-12-23 15:53:36.275188741 +0000
-@@ -49,7 +49,8 @@
-       "+test=stream +seed=8",
+--- a/design.json	2026-12-25 19:58:11.585384717 +0000
++++ b/design.json	2026-12-25 20:15:50.328965516 +0000
+@@ -50,7 +50,7 @@
        "+test=saturation +seed=9",
        "+test=status +seed=10",
--      "+test=reset_writes +seed=11"
-+      "+test=reset_writes +seed=11",
-+      "+test=eco +seed=12"
+       "+test=reset_writes +seed=11",
+-      "+test=image_race +seed=12 +watchdog_us=1500"
++      "+test=image_race,eco +seed=12"
      ]
    },
    "spec": "doc/spec.rst",
 diff -ru a/tb/kws_tb.sv b/tb/kws_tb.sv
---- a/tb/kws_tb.sv	2026-12-23 15:53:36.269179676 +0000
-+++ b/tb/kws_tb.sv	2026-12-23 15:53:36.275522445 +0000
+--- a/tb/kws_tb.sv	2026-12-25 19:58:11.588305665 +0000
++++ b/tb/kws_tb.sv	2026-12-25 20:15:50.329580136 +0000
 @@ -18,6 +18,7 @@
    real clk_high, clk_low;
    bit clk_stopped = 1'b0;                  // clk is held low in place of its rising edges
@@ -78,14 +77,14 @@ diff -ru a/tb/kws_tb.sv b/tb/kws_tb.sv
      case (name)
        "history", "sweep": watchdog_us = 2600.0;
        "saturation": watchdog_us = 1500.0;
-+      "eco": watchdog_us = 900.0;
++      "image_race,eco": watchdog_us = 2400.0;
        "workload", "graph": watchdog_us = 1000.0;
        default: watchdog_us = 700.0;
      endcase
 diff -ru a/tb/kws_tests.svh b/tb/kws_tests.svh
---- a/tb/kws_tests.svh	2026-12-23 15:53:36.269334699 +0000
-+++ b/tb/kws_tests.svh	2026-12-23 15:53:39.985810615 +0000
-@@ -478,6 +478,117 @@
+--- a/tb/kws_tests.svh	2026-12-25 19:58:11.588484920 +0000
++++ b/tb/kws_tests.svh	2026-12-25 20:15:52.570619292 +0000
+@@ -511,6 +511,117 @@
      end
    endtask
  
@@ -203,11 +202,17 @@ diff -ru a/tb/kws_tests.svh b/tb/kws_tests.svh
    task automatic run_test(input string name);
      case (name)
        "workload":   test_workload();
-@@ -491,6 +602,7 @@
+@@ -525,6 +636,13 @@
        "saturation": test_saturation();
        "status":     test_status();
        "reset_writes": test_reset_writes();
 +      "eco":        test_eco();
++      // The bench takes twelve runs at most, so in this revision the ECO's
++      // test follows the base's image_race test in one run.
++      "image_race,eco": begin
++        test_image_race();
++        test_eco();
++      end
        default:      fail({"unknown test ", name});
      endcase
    endtask

@@ -24,6 +24,7 @@ module config_crossing
   output logic        cfg_valid,
   output logic [9:0]  cfg_addr,
   output logic [15:0] cfg_data,
+  output logic        cfg_image,
   input  logic        cfg_pop,
   output logic        image_pending,
   input  logic [5:0]  core_status
@@ -40,8 +41,9 @@ module config_crossing
 
   // FIFO STORAGE
   // Written in the ring domain and never reset. The core reads the head only
-  // once the synchronized write pointer has passed it.
-  logic [DEPTH-1:0][25:0] entries;
+  // once the synchronized write pointer has passed it. The top bit marks an
+  // entry of the register image.
+  logic [DEPTH-1:0][26:0] entries;
   logic                   entry_clk;
 
   // RING SIDE
@@ -59,7 +61,7 @@ module config_crossing
   logic                    graph_class;
   logic                    ring_push;
   logic                    image_push;
-  logic [25:0]             push_entry;
+  logic [26:0]             push_entry;
   logic                    graph_queued;       // last graph write not yet seen read
   logic [POINTER_BITS-1:0] graph_end;          // write pointer just past it
   logic                    image_active;
@@ -73,7 +75,7 @@ module config_crossing
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] read_next;
-  logic [25:0]             head;
+  logic [26:0]             head;
   logic                    head_valid;
   logic                    head_marker;
   logic                    pop;
@@ -137,12 +139,14 @@ module config_crossing
   // Address 0x3FF is the image's end marker, so a ring write there is not
   // passed on. Ring writes go ahead of image entries, and the image leaves
   // room for the writes that the ring can deliver while a pass holds the FIFO.
+  // A ring write can thus land between image entries; the image's entries are
+  // marked so that the core applies them whatever such a write has set.
   assign ring_request = write_valid && write_addr != MARKER_ADDRESS;
   assign graph_class = (write_addr >= ADDR_ARC_COUNT && write_addr <= ADDR_ARC_COUNT_LAST)
                     || (write_addr >= ADDR_ARC_ADDR && write_addr <= ADDR_ARC_DATA2);
   assign ring_push = ring_request && core_running && !full;
   assign image_push = image_active && core_running && image_room && !ring_push;
-  assign push_entry = ring_push ? {write_addr, write_data} : {image_addr, image_value};
+  assign push_entry = ring_push ? {1'b0, write_addr, write_data} : {1'b1, image_addr, image_value};
   assign write_next = write_pointer + 1'b1;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -266,6 +270,7 @@ module config_crossing
   assign cfg_valid = head_valid && !head_marker;
   assign cfg_addr = head[25:16];
   assign cfg_data = head[15:0];
+  assign cfg_image = head[26];
 
   // POP
   // The end marker is taken here and never reaches the core

@@ -12,6 +12,7 @@ module frame_sequencer
   input  logic        cfg_valid,
   input  logic [9:0]  cfg_addr,
   input  logic [15:0] cfg_data,
+  input  logic        cfg_image,          // the write is an entry of the register image
   output logic        cfg_pop,
   input  logic        image_pending,
   output logic [5:0]  core_status,
@@ -138,7 +139,9 @@ module frame_sequencer
   assign may_apply = !pass_busy && (confidence_idle || !write_thresh);
   assign cfg_pop = cfg_valid && (may_apply || !(register_class || graph_class));
   assign apply = cfg_valid && may_apply;
-  assign graph_apply = apply && graph_class && !run;
+  // A graph write from the ring is dropped while run is set. An entry of the
+  // register image is not: a ring write that set run may have overtaken it.
+  assign graph_apply = apply && graph_class && (!run || cfg_image);
   assign clear_start = graph_apply;
 
   // CLOCK GATES
@@ -367,7 +370,7 @@ module frame_sequencer
       status_ready <= 1'b0;
       status_busy <= 1'b0;
     end else begin
-      lost_write <= (apply && graph_class && run) || (lost_write && !(cfg_valid && write_status && cfg_data[0]));
+      lost_write <= (apply && graph_class && run && !cfg_image) || (lost_write && !(cfg_valid && write_status && cfg_data[0]));
       det_lost <= det_overflow || (det_lost && !(cfg_valid && write_status && cfg_data[1]));
       conf_lost <= conf_overflow || (conf_lost && !(cfg_valid && write_status && cfg_data[2]));
       framing <= frame_error || (framing && !(cfg_valid && write_status && cfg_data[3]));

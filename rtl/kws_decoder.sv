@@ -52,6 +52,7 @@ module kws_decoder #(
   logic        cfg_valid;
   logic [9:0]  cfg_addr;
   logic [15:0] cfg_data;
+  logic        cfg_image;
   logic        cfg_pop;
   logic        image_pending;
   logic [5:0]  core_status;
@@ -198,6 +199,7 @@ module kws_decoder #(
     .cfg_valid     (cfg_valid),
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),
+    .cfg_image     (cfg_image),
     .cfg_pop       (cfg_pop),
     .image_pending (image_pending),
     .core_status   (core_status)
@@ -236,6 +238,7 @@ module kws_decoder #(
     .cfg_valid            (cfg_valid),
     .cfg_addr             (cfg_addr),
     .cfg_data             (cfg_data),
+    .cfg_image            (cfg_image),
     .cfg_pop              (cfg_pop),
     .image_pending        (image_pending),
     .core_status          (core_status),

@@ -249,6 +249,39 @@
     end
   endtask
 
+  // WRITES JUST AFTER A RESET
+  // A ring write in each ring cycle after rst_n rises lands among the register image's entries, and a
+  // setup sent in each ring cycle after the ring's idle time at a ring reset lands among the image of
+  // reset values. The image must restore every register either way: the graph decodes as before and no
+  // write is lost.
+  task automatic test_image_race();
+    load_case("cr_base");
+    send_setup(1'b1);
+    poll_ready();
+    for (int delay = 0; delay < 12; delay++) begin
+      pulse_core_reset(250.0);
+      ring_wait(delay);
+      ring_write(CTRL, shadow_read(CTRL));
+      ring_drain();
+      wait_flush();
+      poll_ready();
+      status_expect(16'h0001, 16'h0000, $sformatf("lost_write after a CTRL write %0d ring cycles after rst_n", delay));
+      start_segment();
+      finish_segment();
+      end_check();
+    end
+    for (int delay = 0; delay < 6; delay++) begin
+      pulse_ring_reset(250.0);
+      ring_wait(delay);
+      send_setup(1'b0);
+      poll_ready();
+      status_expect(16'h0001, 16'h0000, $sformatf("lost_write after a setup %0d ring cycles after ring_rst_n", delay));
+      start_segment();
+      finish_segment();
+      end_check();
+    end
+  endtask
+
   // STREAMS AND REGISTERS
   task automatic test_stream();
     run_stream_case("s_det_overflow", 4'b1000);
@@ -487,6 +520,7 @@
       "core_reset": test_core_reset();
       "resets":     test_resets();
       "sweep":      test_sweep();
+      "image_race": test_image_race();
       "stream":     test_stream();
       "saturation": test_saturation();
       "status":     test_status();
