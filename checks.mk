@@ -72,11 +72,13 @@ gate-check:
 CI_STEPS += gate-check
 
 # ECO CHECK ON BAD INPUTS
-# The ECO check runs on small DEFs made for each of its rules, and must pass
-# the good ones and fail every bad one.
+# The ECO check runs on small DEFs made for each of its rules, and the spare
+# sites check on small patch reports and settings; each must pass the good
+# ones and fail every bad one.
 .PHONY: eco-check-inputs
 eco-check-inputs:
 	@python3 tests/eco_check_inputs.py
+	@python3 tests/spare_sites_inputs.py
 
 CI_STEPS += eco-check-inputs
 

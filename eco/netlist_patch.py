@@ -3,6 +3,7 @@
 SCORE_BITS = 23
 EXEMPT_LANES = range(1, 5)      # lane 0 holds the filler and takes no exemption
 BEAM_REACH = 120.0              # the prune terms lie on the loop's one-cycle path
+RING_REACH = 600.0              # ring_clk (50 ns): the ring node's and the image's gates have time for the wire
 
 # Random states almost never give a header address of 0, so the searches for
 # its decodes also run with address bits 8:0 held at 0, and the write decode
@@ -89,24 +90,28 @@ def prune_forms(lane):
     def above(view):
         return view.eco.at_least_signed(view.bits(f"u_beam.carry_score[{lane}]", 0, SCORE_BITS),
                                         view.bits("u_beam.threshold", 0, SCORE_BITS))
+    def surviving(view):
+        return above(view) & view.reg(f"u_beam.carry_valid[{lane}]")
     return [("not above", lambda view: ~above(view)),
-            ("not surviving", lambda view: ~(above(view) & view.reg(f"u_beam.carry_valid[{lane}]")))]
+            ("not surviving", lambda view: ~surviving(view)),
+            ("above", above),
+            ("surviving", surviving)]
 
 
 def build(eco):
     # CTRL[2] IN THE RING NODE
     _, (write_ctrl, *_) = eco.find("write to CTRL", [("as is", write_to_ctrl)], biases=[WRITE_HEADER])
-    control = eco.flop("u_ring_node.control[2]", like="u_ring_node.control[0]")
-    control.d = eco.gate("mux2", "CTRL[2] write", near=control, S=write_ctrl, A0=control.q, A1=eco.port("ring_in_data[2]"))
+    control = eco.flop("u_ring_node.control[2]", like="u_ring_node.control[0]", reach=RING_REACH)
+    control.d = eco.gate("mux2", "CTRL[2] write", reach=RING_REACH, near=control, S=write_ctrl, A0=control.q, A1=eco.port("ring_in_data[2]"))
 
     # CTRL[2] ON A RING READ
     # The bit is ORed into the word register's next value while a read of
     # CTRL is taken.
     _, (taken, *_) = eco.find("ring read taken", [("as is", read_taken)])
     _, (is_ctrl, *_) = eco.find("header address is CTRL", [("as is", header_is_ctrl)], biases=[ADDRESS_LOW])
-    read_ctrl = eco.gate("and2", "ring read of CTRL", A=taken, B=is_ctrl)
+    read_ctrl = eco.gate("and2", "ring read of CTRL", reach=RING_REACH, A=taken, B=is_ctrl)
     word_next = eco.pin("u_ring_node.word[2]", "D")
-    eco.gate("a21o", "CTRL[2] on the ring read", replaces=word_next, A1=read_ctrl, A2=control.q, B1=word_next)
+    eco.gate("a21o", "CTRL[2] on the ring read", reach=RING_REACH, replaces=word_next, A1=read_ctrl, A2=control.q, B1=word_next)
 
     # CTRL[2] IN THE REGISTER IMAGE
     # Image data bit 2 takes the bit whenever the image address is CTRL.
@@ -123,11 +128,11 @@ def build(eco):
     form, (push, *_) = eco.find("ring push", [("not pushing", lambda view: ~ring_push(view)), ("pushing", ring_push)],
                                 biases=[WRITE_HEADER])
     if form == "pushing":
-        push = eco.gate("inv", "no ring push", A=push)
-    low_clear = eco.gate("nor4", "image address 3:0 clear", A=address[0], B=address[1], C=address[2], D=address[3])
-    high_clear = eco.gate("nor3", "image address 9:4 clear", A=address[4], B=address[5], C=address[6])
-    image_ctrl = eco.gate("and3", "CTRL[2] into the image", A=low_clear, B=high_clear, C=control.q)
-    eco.gate("a21o", "image side of entry bit 2", replaces=image_nets[0], A1=image_ctrl, A2=push, B1=image_nets[0])
+        push = eco.gate("inv", "no ring push", reach=RING_REACH, A=push)
+    low_clear = eco.gate("nor4", "image address 3:0 clear", reach=RING_REACH, A=address[0], B=address[1], C=address[2], D=address[3])
+    high_clear = eco.gate("nor3", "image address 9:4 clear", reach=RING_REACH, A=address[4], B=address[5], C=address[6])
+    image_ctrl = eco.gate("and3", "CTRL[2] into the image", reach=RING_REACH, A=low_clear, B=high_clear, C=control.q)
+    eco.gate("a21o", "image side of entry bit 2", reach=RING_REACH, replaces=image_nets[0], A1=image_ctrl, A2=push, B1=image_nets[0])
 
     # SYNCHRONIZER INTO CLK
     first = eco.flop("u_exempt_sync.first_stage", like="u_crossing.u_write_pointer_sync.first_stage[0]",
@@ -143,7 +148,8 @@ def build(eco):
                         S=eco.reg("u_sequencer.fetch_start"), A0=exempt.q, A1=second.q)
 
     # Each exempted lane's prune term: the base net that carries "not above
-    # T" (or "not surviving") is held low for a valid final arc.
+    # T" (or "not surviving") is held low for a valid final arc, and one that
+    # carries "above T" (or "surviving") is held high.
     for lane in EXEMPT_LANES:
         final = eco.reg(f"u_beam.carry_final[{lane}]")
         valid = eco.reg(f"u_beam.carry_valid[{lane}]")
@@ -151,10 +157,10 @@ def build(eco):
         if len(nets) != 1:
             raise SystemExit(f"eco: lane {lane} prune term has {len(nets)} separate drivers {nets}")
         cluster = f"spare_beam_lane{lane}_"
-        if form == "not above":
-            hold = eco.gate("nand2", f"lane {lane} final arc exempt", reach=BEAM_REACH, near=nets[0], prefer=cluster,
-                            A=exempt.q, B=final)
-        else:
-            hold = eco.gate("nand3", f"lane {lane} final arc exempt", reach=BEAM_REACH, near=nets[0], prefer=cluster,
-                            A=exempt.q, B=final, C=valid)
-        eco.gate("and2", f"lane {lane} prune term", replaces=nets[0], reach=BEAM_REACH, prefer=cluster, A=nets[0], B=hold)
+        held_low = form.startswith("not ")
+        exempt_gate = ("nand" if held_low else "and") + ("2" if form.endswith("above") else "3")
+        exempt_pins = dict(A=exempt.q, B=final) if form.endswith("above") else dict(A=exempt.q, B=final, C=valid)
+        hold = eco.gate(exempt_gate, f"lane {lane} final arc exempt", reach=BEAM_REACH, near=nets[0], prefer=cluster,
+                        **exempt_pins)
+        eco.gate("and2" if held_low else "or2", f"lane {lane} prune term", replaces=nets[0], reach=BEAM_REACH,
+                 prefer=cluster, A=nets[0], B=hold)

@@ -92,12 +92,15 @@ proc spare_pin {inst_name pin net_name} {
   incr ::spare_pins
 }
 
+# A prune term net leaves do-not-touch too, which held it through the
+# base's repair for this patch.
 proc move_loads {from_name to_name} {
   set from [find_net $from_name]
   set to [find_net $to_name]
   if {[llength [$from getBTerms]]} {
     error "net $from_name drives a port, which the patch does not move"
   }
+  $from setDoNotTouch 0
   foreach iterm [$from getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect

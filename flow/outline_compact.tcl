@@ -27,22 +27,18 @@ set south_edge_tier {arc0 score0 score1 arc1}
 set south_inner_tier {token0 arc4 history token1}
 
 # SPARES
-# A cluster whose site falls on a memory moves beside it (lane 0's registers
-# lie round its token memory).
-set spare_site_off_macros 1
-
 # In the smaller beam region each exempted lane's prune term lay up to 186
 # um from its cluster at the carry valid's loads, beyond the loop's 120 um
 # reach, and the crossing's ring half spread west, 545 um from the image
 # logic that the ECO extends. These clusters are sited on the synthesized
-# nets that the ECO patch rewires (release 1.4's patch report); the patch
-# report of each build names them again, and the ECO check compares.
+# nets that the ECO patch rewires. The patch report of each build names
+# them again, and the ECO check compares.
 set spare_site_nets {
-  beam_lane1    _13652_
-  beam_lane2    _13505_
-  beam_lane3    _13355_
-  beam_lane4    _13232_
-  crossing_ring _17466_
+  beam_lane1    _12441_
+  beam_lane2    _12618_
+  beam_lane3    _12312_
+  beam_lane4    _11985_
+  crossing_ring _17261_
 }
 
 # FILL

@@ -27,6 +27,17 @@ set_wire_rc -signal -layers $estimate_layers
 set_wire_rc -clock -layers $estimate_layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PRUNE TERMS
+# Kept through every repair for the ECO (settings.tcl)
+foreach name $prune_term_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    puts "ERROR: no prune term net $name in the netlist"
+    exit 1
+  }
+  $net setDoNotTouch 1
+}
+
 # REGIONS
 lassign [block_box getCoreArea] core_x0 core_y0 core_x1 core_y1
 set centre_x [expr {($core_x0 + $core_x1) / 2.0}]

@@ -156,7 +156,7 @@ set spare_tie_fanout 8
 set spare_band_width 40.0
 set spare_spread_max 60.0
 set spare_offset_max 150.0
-set spare_site_off_macros 0
+set spare_site_off_macros 1
 set spare_site_nets {}
 set spare_clusters {
   beam_lane0     loads     u_beam.carry_valid[0]                       0 {}                                  {}
@@ -181,6 +181,15 @@ set spare_clusters {
   lane3          registers {^g_lane\\?\[3\\?\]\.}                      2 {^g_lane\\?\[3\\?\]\.}              gated
   lane4          registers {^g_lane\\?\[4\\?\]\.}                      2 {^g_lane\\?\[4\\?\]\.}              gated
 }
+
+# PRUNE TERMS
+# The synthesized nets of the exempted lanes' prune terms, which the ECO
+# patch rewires (its report names them). The repairs restructure the beam
+# loop's one-cycle path, and in a layout of this netlist they took lane 3's
+# net away with no other net left that carries the term, so placement marks
+# these nets dont_touch. A new synthesis must update them; the ECO stage's
+# site check compares them with the patch.
+set prune_term_nets {_12441_ _12618_ _12312_ _11985_}
 
 # OUTLINE
 # The compact derivative (OUTLINE=compact) replaces the floorplan settings

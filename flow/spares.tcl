@@ -175,11 +175,11 @@ proc spare_overlap {row_y x0 x1} {
   return 0
 }
 
-# A site that falls on a macro or its halo, where no row runs, moves to the
-# nearest point beyond the halo inside the core, so that the cluster fills
-# the rows on one side of it rather than on two (in the compact outline a
-# lane's registers can surround its token memory). The delivered outline
-# keeps its sites as released (spare_site_off_macros 0).
+# A site that falls on a macro or its halo, where no row runs, or within half
+# a band of them, moves to the nearest point half a band beyond the halo
+# inside the core, so that the cluster has rows on every side of its site (a
+# lane's registers can surround its token memory, and a site just under a
+# memory's edge left a cluster room on one side only).
 proc site_off_macros {x y} {
   global macro_halo_x macro_halo_y spare_band_width
   lassign [block_box getCoreArea] core_x0 core_y0 core_x1 core_y1
@@ -190,8 +190,8 @@ proc site_off_macros {x y} {
     lassign [inst_box $inst] x0 y0 x1 y1
     set x0 [expr {$x0 - $macro_halo_x - $spare_band_width / 2.0}]
     set x1 [expr {$x1 + $macro_halo_x + $spare_band_width / 2.0}]
-    set y0 [expr {$y0 - $macro_halo_y}]
-    set y1 [expr {$y1 + $macro_halo_y}]
+    set y0 [expr {$y0 - $macro_halo_y - $spare_band_width / 2.0}]
+    set y1 [expr {$y1 + $macro_halo_y + $spare_band_width / 2.0}]
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
       set moves {}
       foreach move [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Checks that the nets on which the layout sited its spare clusters are the nets that the ECO patch rewires."""
+"""Checks that the nets on which the layout sited its spare clusters, and the prune term nets that it kept
+through its repairs, are the nets that the ECO patch rewires."""
 import argparse
 import re
 import sys
@@ -18,6 +19,15 @@ def site_nets(paths):
         if match:
             words = match.group(1).split()
             nets = dict(zip(words[0::2], words[1::2]))
+    return nets
+
+
+def kept_nets(paths):
+    nets = None
+    for path in paths:
+        match = re.search(r"^set prune_term_nets \{(.*?)\}", open(path).read(), re.M | re.S)
+        if match:
+            nets = match.group(1).split()
     return nets
 
 
@@ -41,11 +51,19 @@ def main():
                 break
         else:
             faults.append(f"{cluster}: no ECO use is known for it")
+    kept = kept_nets(args.settings)
+    if kept is None:
+        faults.append("the settings give no prune_term_nets")
+    else:
+        rewired = re.findall(r"# lane \d+ prune term: .* on (\S+)", patch)
+        if sorted(kept) != sorted(rewired):
+            faults.append(f"prune term nets kept {' '.join(kept)}, the patch rewires {' '.join(rewired)}")
     for fault in faults:
         print(f"spare sites: {fault}")
     if faults:
         return 1
-    print(f"spare sites: {len(nets)} clusters sited on the nets that the patch rewires")
+    print(f"spare sites: {len(nets)} clusters sited on the nets that the patch rewires, and its "
+          f"{len(kept)} prune term nets kept")
     return 0
 
 
