@@ -264,12 +264,8 @@ global_connect
 detailed_placement
 
 # TREES BELOW THE TAPS
-# The tree builder builds each tree for the leaf cell that it is given and
-# sizes the leaves by load afterwards. The delivered outline gives it
-# sg13g2_inv_16; an outline's settings may name another.
-if {![info exists clock_leaf_cells]} {
-  set clock_leaf_cells sg13g2_inv_16
-}
+# The tree builder builds each tree for the leaf cell that it is given
+# (clock_leaf_cells in the settings) and sizes the leaves by load afterwards.
 # The kit's fanout limit of eight binds the leaves. Leaves of the beam loop,
 # of the ring_clk gates and of every free tap tree keep one pin free for the
 # ECO's new registers. Trees below the clock gates come first, so that the

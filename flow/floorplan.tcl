@@ -18,14 +18,25 @@ set memories [find_macros]
 # so that the utilization stays at its target (rounding both up put the
 # compact derivative's die 6,000 um2 over its goal). Where the macro tiers
 # need more than the utilization target gives, the core grows to fit them.
+# An outline that the chip has placed (core_size) is kept as it is, if it
+# holds the macro tiers; the floorplan check holds its utilization to the
+# band round the target.
 lassign [scan_equivalent_area] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 lassign [macro_tiers_extent $memories] least_width least_height
-set core_width [expr {max($core_width, $least_width)}]
-set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set rows [expr {max(round($core_area / $core_width / $row_height), ceil($least_height / $row_height - 1e-6))}]
-set core_height [expr {$rows * $row_height}]
+if {[llength $core_size]} {
+  lassign $core_size core_width core_height
+  if {$core_width < $least_width - 1e-6 || $core_height < $least_height - 1e-6} {
+    puts "ERROR: the core of $core_width x $core_height um does not hold the macro tiers ($least_width x $least_height um)"
+    exit 1
+  }
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+  set core_width [expr {max($core_width, $least_width)}]
+  set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+  set rows [expr {max(round($core_area / $core_width / $row_height), ceil($least_height / $row_height - 1e-6))}]
+  set core_height [expr {$rows * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 initialize_floorplan -site $site \

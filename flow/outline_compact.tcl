@@ -1,8 +1,10 @@
 # FLOORPLAN
-# Sized as the delivered outline, at 65%. The edge tiers' side gaps close
-# to 9.6 um so that the north edge tier's two score pin gaps (70 um each)
-# fit the 2:1 core's width of 2,612 um.
+# Sized as the delivered outline, at 65%, and kept at release 1.5's core,
+# which the chip has placed. The edge tiers' side gaps close to 9.6 um so
+# that the north edge tier's two score pin gaps (70 um each) fit the 2:1
+# core's width of 2,612 um.
 set target_utilization 0.65
+set core_size {2611.68 1304.10}
 set macro_side_gap 9.6
 set score_pin_gap_min 66.0
 set centre_band_min 420.0
@@ -48,13 +50,3 @@ set spare_site_nets {
 # and over: the kit's extra rules (MxFil.a1) ask 1 um of filler width, which
 # the 0.6 um squares of release 1.5's first candidate broke.
 set fill_rules_name fill_rules_compact.json
-
-# CLOCK LEAVES
-# An sg13g2_inv_16 leaf presents 43.5 fF to the tree above it, about the load
-# that it drives (7.3 register clock pins of about 3 fF and a cluster of some
-# 62 um of wire), and the tree builder sizes the levels above the leaves for
-# it. The derivative gives the builder sg13g2_inv_8 (22.5 fF): the gated
-# trees are built with lighter levels above their leaves, and the pass over
-# the tap trees, which balances the gated trees against them, still sizes most
-# leaves up to sg13g2_inv_16 but keeps fewer sg13g2_buf_16 above them.
-set clock_leaf_cells sg13g2_inv_8

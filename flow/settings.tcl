@@ -66,6 +66,10 @@ set estimate_layers {Metal2 Metal3}
 set target_utilization 0.50
 set utilization_band 0.03
 set aspect_ratio 2.0
+# The chip has placed the block with release 1.4's outline, which the
+# floorplan keeps (0.500 utilization then; the register image's mark bit
+# would have widened the core by three sites).
+set core_size {2977.44 1489.32}
 set die_margin_x 10.08
 set die_margin_y 11.34
 set pin_channel 60.0
@@ -139,6 +143,20 @@ set scan_swap {
   sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
+
+# CLOCK LEAVES
+# An sg13g2_inv_16 leaf presents 43.5 fF to the tree above it, about the load
+# that it drives (7.3 register clock pins of about 3 fF and a cluster of some
+# 62 um of wire), and the tree builder sizes the levels above the leaves for
+# it. Given sg13g2_inv_8 (22.5 fF), it builds the gated trees with lighter
+# levels above their leaves, and the pass over the tap trees, which balances
+# the gated trees against them, still sizes most leaves up to sg13g2_inv_16
+# but keeps fewer sg13g2_buf_16 above them. In the compact derivative this
+# cut the clock tree's workload power from 15.13 to 13.49 mW. The delivered
+# outline kept sg13g2_inv_16 until its layout for the register image
+# repair, whose tree then grew to 1,847 cells (1,657 in release 1.4) and
+# drew 1.9 mW more.
+set clock_leaf_cells sg13g2_inv_8
 
 # SPARES
 # One gate of each type a cluster, with tie cells of at most eight loads.
