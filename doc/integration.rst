@@ -105,9 +105,10 @@ rail centres at:
 - VSS: y = 112.5 + 150 k um, k = 0 to 9, which gives 390 feed points
 
 These points are the ``[power]`` sources of the sign-off configuration. The
-static drop with ideal supplies at them was 0.076% (0.913 mV) on VDD and
-0.068% (0.816 mV) on VSS at the typical corner on the sustained workload (run
-5), against the specification's 3% on each rail. The drops of the block and
+static drop with ideal supplies at them is 0.105% (1.26 mV) on VDD and
+0.103% (1.23 mV) on VSS at the typical corner on the sustained workload at
+115 MHz (release 1.6, run 76; 0.076% and 0.068% in run 5), against the
+specification's 3% on each rail. The drops of the block and
 the chip add, so the chip's grid may take at most the rest of the 3% at the
 block's edge. Rails at other positions, or fewer of them, change the feed and
 need a new drop run.
@@ -202,24 +203,25 @@ Every budget counts from the mean clock arrival at the block's port
 registers, as the chip's budgets do. The chip's tree must therefore balance
 its own leaves against those registers, which means taking the ``clk`` and
 ``ring_clk`` pins as sinks with the block's mean insertion delay. The
-figures are release 1.4's (the sign-off command's reference register at
-each corner, run 35), and the same at both grades:
+figures are release 1.6's (the sign-off command's reference register at
+each corner, run 76), and the same at both grades:
 
 ========== ======= ======= =======
 Clock      Slow    Typical Fast
 ========== ======= ======= =======
-clk        2.264   1.463   1.010
-ring_clk   1.482   0.945   0.635
+clk        2.325   1.502   1.036
+ring_clk   1.436   0.924   0.628
 ========== ======= ======= =======
 
-Release 1.3's were 2.281, 1.471 and 1.014 ns on ``clk`` and 1.525, 0.982
-and 0.670 ns on ``ring_clk``. Delays are in ns, as the sign-off command
-measures them. At the slow corner the ``clk`` skew is 0.476 ns, and its
-port-skew figure is 0.323 ns (0.219 ns in release 1.3). The register at that
-distance is a beam-loop register, which the tree clocks 0.25 to 0.31 ns
-ahead of the lanes by plan; the command's clock check passes. The
-project's clock report, which takes the registers on the functional port
-paths only, puts them within 0.120 ns of their mean.
+Release 1.4's were 2.264, 1.463 and 1.010 ns on ``clk`` and 1.482, 0.945
+and 0.635 ns on ``ring_clk``; release 1.6's tree is new, with lighter
+leaves. Delays are in ns, as the sign-off command measures them. At the
+slow corner the ``clk`` skew is 0.354 ns, and its port-skew figure is 0.223
+ns (0.323 ns in release 1.4). The register at that distance is a beam-loop
+register, which the tree clocks ahead of the lanes by plan; the command's
+clock check passes. The project's clock report, which takes the registers
+on the functional port paths only, puts them within 0.104 ns of their
+mean.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -525,11 +527,12 @@ spares nearest its site, as ``eco/netlist_patch.py`` does for the exemption.
 Compact derivative
 ------------------
 
-The compact derivative (release 1.5) is the same block in a smaller
+The compact derivative (from release 1.5) is the same block in a smaller
 outline for chips that need it: 2,631.84 by 1,326.78 um (core 2,611.68 by
 1,304.10 um; die 3,491,873 um2 against 4,532,371 um2). The figures here
-are from run 60's layout (run 52's, with the fill mended) and its sign-off
-runs (run 54, recorded, and run 65, the release run). Nothing else
+are from release 1.6's layout and its sign-off runs (run 75, recorded, and
+run 77, the release run); release 1.6 keeps release 1.5's outline and
+pins. Nothing else
 changes for the chip: the netlist, function, cycle timing, ports, pin
 sides and order, pin layers and pitch, port budgets, constraints, reset
 rules, test access and the ECO revision's behaviour are the delivered
@@ -576,7 +579,7 @@ With the chip grid as above (TopMetal2 rails every 150 um, VDD at y = 37.5
 + 150 k um and VSS at y = 112.5 + 150 k um, k = 0 to 8) the block is fed at
 315 VDD and 306 VSS points, which ``signoff/kws_decoder_compact.supply.toml``
 holds. The sign-off command's static drop at these feeds is 0.069% of the
-supply at 115 MHz and 0.078% at 130 MHz on the sustained workload (run 54),
+supply at 115 MHz and 0.077% at 130 MHz on the sustained workload (run 77),
 against the specification's 3%; as for the delivered outline the chip's
 rail positions are assumed, and other positions need a new drop run.
 
@@ -588,17 +591,17 @@ the same set of views as the delivered outline into
 ``build/kws_decoder_compact/views`` and ``build/kws_decoder_compact-eco/views``.
 The timing models and SPEF are the derivative's own; the chip must not mix
 them with the delivered outline's. The sign-off command's reference arrival at the
-port registers (run 54), in ns:
+port registers (run 77), in ns:
 
 ========== ======= ======= ======= ==========================
 Clock      Slow    Typical Fast    Delivered (slow, typ, fast)
 ========== ======= ======= ======= ==========================
-clk        1.968   1.283   0.888   2.264, 1.463, 1.010
-ring_clk   1.873   1.181   0.781   1.482, 0.945, 0.635
+clk        1.984   1.290   0.892   2.325, 1.502, 1.036
+ring_clk   1.466   0.954   0.659   1.436, 0.924, 0.628
 ========== ======= ======= ======= ==========================
 
-Its port-skew figure is 0.153 ns (0.323 ns delivered). The ``clk``
-arrival is 0.30 ns earlier than delivered, and the ``ring_clk`` arrival
-0.39 ns later (0.14 ns later in run 44, before the tree's leaf cell
-changed; that tree reaches the configuration crossing's ring half in the
-west band); the ring ports' 20 ns budgets take it.
+Its port-skew figure is 0.171 ns (0.223 ns delivered). The ``clk``
+arrival is 0.34 ns earlier than delivered, and the ``ring_clk`` arrival
+0.03 ns later; the ring ports' 20 ns budgets take it. Release 1.5's
+arrivals were 1.968, 1.283 and 0.888 ns on ``clk`` and 1.873, 1.181 and
+0.781 ns on ``ring_clk`` (run 54).

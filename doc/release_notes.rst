@@ -13,6 +13,169 @@ checks that ``make signoff`` runs on the routed DEF and the clock report).
 Every other figure is the sign-off command's. The port budgets are its
 ``sdc`` check and its ``slack`` check.
 
+Release 1.6
+-----------
+
+Release 1.6 mends the register image. After ``rst_n`` alone, a ring write
+that reached the crossing in the image's first ring cycles went into the
+FIFO ahead of the image's ARC_COUNT entries, since ring writes go first. A
+CTRL write with run set made the core drop those entries as graph writes
+that meet run, so lanes kept the count of 0 that the core reset had left,
+and ``lost_write`` was set. The FIFO entry now carries a bit that marks an
+image entry, and the core applies every image entry whatever run is
+(doc/interface.rst, Register image). The bench gains the specification's
+``test_image_race`` (``+test=image_race +seed=12 +watchdog_us=1500``),
+which fails on release 1.5's RTL and passes now; the ECO revision runs it
+before its own test in one run, as the bench takes twelve runs at most.
+
+The netlist therefore changes (33,664 synthesized cells against 33,666, and
+32 more flops in the FIFO entries), and both outlines are laid out again,
+each in both revisions, on their released cores and with their released
+pins and memories. Release 1.6 is commit cfad8ae; later commits add only
+records and documents. The eight configurations (``kws_decoder``,
+``kws_decoder-eco``, ``kws_decoder_130``, ``kws_decoder_130-eco`` and the
+four compact ones) were recorded in run 75 and signed off at the release
+bars from fresh clones with empty ``build/`` folders and HOMEs, with every
+project check of ``make signoff``: the delivered outline in run 76 and
+the compact derivative in run 77. The fill's effect, the always-on
+estimate and the layers of the stepping are run 80's. The kit's whole DRC
+deck with its extra rules, the fill-shape rules among them, finds no marker
+on the delivered base's and ECO's filled GDS files (runs 78 and 79, 862
+rules each, 1.7 hours each on two jobs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Delivered, base and ECO
+     - Compact, base and ECO
+     - Release 1.5 (delivered; compact)
+   * - Setup slack, 115 MHz, slow corner; with fill per endpoint
+     - not negative
+     - +1.300 ns; +1.299 ns
+     - +1.369 ns; +1.361 and +1.360 ns
+     - +1.402, +1.343; +1.355, +1.343 ns
+   * - Setup slack, 130 MHz; with fill per endpoint
+     - not negative
+     - +0.297 ns; +0.296 ns (token memory read)
+     - +0.366 ns (token memory read); +0.358 and +0.357 ns (beam loop)
+     - +0.399, +0.340; +0.352, +0.340 ns
+   * - Hold, fast corner, both modes
+     - not negative
+     - +0.104 ns
+     - +0.138 ns
+     - +0.089; +0.091 ns
+   * - Workload, typical, 115 MHz; with fill
+     - not above 50.49 mW with fill
+     - 49.24 mW; 49.43 mW
+     - 48.49 mW; 48.61 mW
+     - 50.30, 50.49; 48.99, 49.11 mW
+   * - Workload at 130 MHz; with fill
+     - reported
+     - 55.47 mW; 55.69 mW
+     - 54.63 mW; 54.76 mW
+     - 56.67, 56.88; 55.19, 55.33 mW
+   * - Always-on at one frame every 10 ms, fill counted
+     - 3.0 mW at 115 MHz; 3.39 mW at 130 MHz
+     - 2.78 and 3.12 mW
+     - 2.20 and 2.45 mW
+     - 2.81 and 3.15; 2.27 and 2.54 mW
+   * - Die; pins
+     - as released
+     - 4,532,371 um2; 418 pins as released
+     - 3,491,873 um2; 418 pins as released
+     - the same
+   * - Cells placed; wire length
+     - reported
+     - 47,951; 3.89 m
+     - 47,432; 3.82 m
+     - 47,609, 3.95 m; 47,782, 3.86 m
+   * - Frame interval, finish
+     - 300 and 280 cycles
+     - 292 and 272
+     - 292 and 272
+     - the same
+   * - Static IR drop (115, 130 MHz)
+     - 3%
+     - 0.105%, 0.118%
+     - 0.069%, 0.077%
+     - 0.075%; 0.069%, 0.078%
+   * - DRC, LVS, antenna
+     - none
+     - 0, match, 0
+     - 0, match, 0
+     - the same
+   * - Whole DRC deck; density rules
+     - no marker; pass but TM2.c
+     - 0 (runs 78, 79); density rules open (run 81)
+     - open (runs 81 to 83)
+     - 0; pass but TM2.c, both
+   * - Port registers from the mean latency, slow and fast
+     - 0.3 ns
+     - 0.104 and 0.058 ns
+     - 0.155 and 0.040 ns
+     - 0.120 and 0.037; 0.142 and 0.057 ns
+   * - ECO cells added, moved, resized, removed; masks
+     - 0; metal and vias only
+     - 0; Metal2 to Metal5 with fill, Via1 to Via4
+     - 0; Metal2 to Metal5 with fill, Via1 to Via4
+     - the same
+   * - Coverage; mutants all and control
+     - 90%; 85% and 70%
+     - 100%, 98.7%; 29 of 30, 15 of 20
+     - the same
+     - the same
+
+Where the margins moved. The layouts are new: placement, the clock tree
+and repair ran on the changed netlist. In the delivered outline the
+first layout of it (run 71, at e8f0b95) passed every check at 115 MHz but
+the record: its clock tree had 1,847 cells against release 1.4's 1,657 and
+drew 16.85 mW against 14.89 mW, so the workload came to 52.21 mW. The
+delivered tree builder now takes the derivative's ``sg13g2_inv_8`` leaves
+(release 1.5's runs 51 and 52): it makes 1,599 cells, the clock network
+draws 13.93 mW, and the workload is 49.24 mW, 1.06 mW under release 1.4's,
+with always-on 2.78 mW. At 130 MHz
+the delivered outline's worst endpoint is a token memory read into lane
+2's ``token_word`` (+0.297 ns against +0.399 ns on the beam loop); at 115
+MHz setup is +1.300 ns. The compact derivative's worst at 130 MHz is also
+a token memory read, into lane 4 (+0.366 ns), and with each endpoint's
+fill loss the beam loop's threshold register (+0.358 ns); the sequencer's
+pass gate, release 1.5's worst (run 68), is no longer the limit. Hold rose to +0.104
+and +0.138 ns. The same first layout had also sized the delivered core
+three sites wider (two in the compact outline), as the mark bits raise
+the cell area: the floorplan now keeps each outline's released core.
+
+Flow changes, each for what the new netlist showed (runs 70 to 73):
+
+- the released cores are kept (``core_size`` in the settings);
+- the delivered clock tree's leaf cell is ``sg13g2_inv_8``, as the
+  derivative's;
+- a spare cluster whose site lies on a memory, its halo or within half a
+  band of them moves half a band beyond the halo, in both outlines (lane
+  4's cluster in the delivered outline spread 60.5 um against the 60 um
+  limit);
+- placement marks the four prune term nets do-not-touch, since the repairs
+  had rebuilt lane 3's away, and the ECO stage clears the mark where it
+  moves their loads; the ECO's site check compares them with the patch
+  (``tests/spare_sites_inputs.py`` runs that check on bad inputs);
+- the ECO patch also takes a prune term in its positive form, and gives the
+  ring domain's gates a reach of 600 um;
+- the compact spare sites and both ECO crossings name this netlist's nets
+  and spare flops.
+
+Rebuilding release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a fresh clone of cfad8ae with an empty ``build/``, one command for
+each outline: ``make signoff SIGNOFF_FLAGS=--release`` (delivered, 55
+minutes in run 76) and ``make signoff OUTLINE=compact
+SIGNOFF_FLAGS=--release`` (compact, 47 minutes in run 77). Then,
+for each outline, ``make fill-effect``, ``make always-on``, ``make
+density-rules``, ``make deck`` and ``make eco-layers``, with
+``OUTLINE=compact`` for the derivative. Run one outline's sign-off at a
+time: a pair of sign-off runs takes up to about 30 GB.
+
 Release 1.5
 -----------
 

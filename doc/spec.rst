@@ -366,7 +366,10 @@ Change                                       Spares
                                              selected by the pass start
 each of lanes 1 to 4                         a nand2 (nand3 where the base net is "not
                                              surviving") and an and2 that holds the
-                                             base's "not above T" low for a final arc
+                                             base's "not above T" low for a final arc;
+                                             where the base net carries "above T"
+                                             ("surviving"), an and2 (and3) and an or2
+                                             that hold it high
 ============================================ ==========================================
 
 Beyond that, every unit gets a share for changes not yet known: one cluster
@@ -394,8 +397,9 @@ placement, at the centroid of what each one serves, and holds them there:
 
 Each cell of a cluster goes on a legal site of the row segments nearest its
 site, with a gap of its own width after it, in a band 40 um wide. A site
-that falls on a macro tier (the intake's and lane 3's) moves to the nearest
-rows, about 100 um away. The place stage fails if a cluster's centroid lies
+that falls on a macro or its halo, or within half a band (20 um) of them,
+moves to the nearest point half a band beyond the halo, so that the cluster
+has rows on every side of its site. The place stage fails if a cluster's centroid lies
 over 150 um from its site or a cell over 60 um from that centroid. The cells
 are FIRM, so the later placement steps legalize the logic around them and never
 move them, and the gates and tie cells are marked do-not-touch so that repair
@@ -418,6 +422,14 @@ stage. A cluster's flops stay next to each other in their chain, so two of
 them can become a synchronizer's stages. The six free-clock spares are the
 only always-on cost of the flops.
 
+Prune terms. The repairs restructure the beam loop's one-cycle path, and
+can take away the net that carries a lane's prune term with no other net
+left that carries it. The place stage therefore marks the four synthesized
+prune term nets do-not-touch (``prune_term_nets`` in the flow's settings),
+and the ECO stage clears the mark where it moves their loads. The names are
+those of the current synthesis; the ECO patch's site check compares them
+with the nets that the patch rewires.
+
 ECO mapping. The ECO's netlist patch is written gate by gate in spare types.
 The patch script finds each base net that the patch reads or replaces by its
 values over random register states. A rare decode (a ring address) is also
@@ -427,7 +439,9 @@ fresh random states, and the ECO's equivalence check proves the result. For
 each new gate it takes the nearest free spare of that type to a guide point:
 the loads of the net that the gate takes over, the flop that it feeds, or
 else the centroid of its drivers. The reach is 120 um for the beam loop's
-gates (about 0.15 ns of wire on the loop) and 300 um elsewhere. For each new
+gates (about 0.15 ns of wire on the loop), 600 um for the gates of the ring
+node and the register image, which run on ``ring_clk`` (50 ns), and 300 um
+elsewhere. For each new
 register it takes the nearest free spare flop whose clock comes from the same
 gate or port as the register named in the patch, and moves its ``RESET_B``
 to the right reset where that differs. When no spare of a type is in reach
@@ -607,7 +621,12 @@ are clocked about 0.4 ns ahead of the registers around them. ``ring_clk`` stays
 in the south centre with its few hundred registers. The leaves of the beam
 loop's gate, of the ``ring_clk`` gates and of every free area tree keep no
 more than seven sinks, so that a spare flop can be moved onto a leaf of
-another clock in metal under the kit's fanout limit of eight.
+another clock in metal under the kit's fanout limit of eight. The tree
+builder is given ``sg13g2_inv_8`` as its leaf cell and sizes the leaves by
+load afterwards; with it the levels above the leaves come out lighter (the
+compact derivative from release 1.5, the delivered outline from release
+1.6, whose clock network draws 13.93 mW in the workload against release
+1.4's 14.89 mW; runs 71 and 75).
 
 Clocks and resets
 -----------------
@@ -891,7 +910,9 @@ stepping reuses every front-end mask of the base.
 Verification
 ~~~~~~~~~~~~
 
-The patched bench keeps every base run and adds ``+test=eco``. With the bit
+The patched bench keeps every base test and adds the ECO's own. The bench
+takes twelve runs at most, so the ECO's test runs after the base's
+``image_race`` test in one run (``+test=image_race,eco``). With the bit
 clear it repeats base cases and expects the base output. With the bit set, a
 keyword candidate below ``T`` whose arc is final survives and can reach a
 detection, while ``B`` and ``T`` move as in the base. It writes the bit in
@@ -1007,8 +1028,8 @@ Costs, clock tree, spares and fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fixes add repair cells and no RTL logic. The synthesized netlist is
-release 1.3's (31,552 logic cells). The routed base has 47,609 cells
-against 47,069: setup repair's resized, cloned and re-mapped logic (+453)
+release 1.3's (31,552 logic cells). Release 1.4's routed base had 47,609
+cells against 47,069: setup repair's resized, cloned and re-mapped logic (+453)
 and buffers (+176), 14 more antenna diodes, and 41 fewer hold delays and 43
 fewer clock-tree cells with the new placement. At 115 MHz the workload
 takes 50.30 mW without fill (50.53 mW in release 1.3), since the clock
@@ -1218,8 +1239,9 @@ Spares
 ~~~~~~
 
 The same 21 clusters, 412 cells and types. Each cluster's site follows the
-placed logic that it serves; where that falls on a memory (lane 0's
-registers lie round its token memory) the site moves beside the memory.
+placed logic that it serves; where that falls on a memory or within half a
+band of it (lane 0's registers lie round its token memory) the site moves
+beside the memory, as in the delivered outline.
 
 In the delivered outline each beam cluster stands at the loads of its
 lane's carry valid register, and the ECO's prune-term gates for lanes 1 to
@@ -1229,8 +1251,8 @@ um from their clusters, beyond the loop's 120 um reach, and the crossing's
 ring half spread west, 545 um from the image logic that the ECO extends,
 against the patch's 300 um. The derivative therefore sites these five
 clusters on the synthesized nets that the ECO patch rewires (lanes 1 to 4
-prune terms and the image side of the FIFO entry's bit 2, as release 1.4's
-patch report names them), and the ECO stage checks that its patch rewires
+prune terms and the image side of the FIFO entry's bit 2, as the patch
+report on the current synthesized netlist names them), and the ECO stage checks that its patch rewires
 exactly those nets (``scripts/spare_sites_check.py``). Lane 0 holds the
 filler and takes no exemption, so its beam cluster stays at its carry.
 
@@ -1267,6 +1289,8 @@ routes made its capacitance 4.4% higher, so the shorter wires saved
 nothing, and with the delivered tree's ``sg13g2_inv_16`` leaves the
 workload was 50.56 mW (run 44). The derivative's tree builder is therefore
 given ``sg13g2_inv_8`` leaves, for which it builds lighter levels above
-them: the clock tree draws 13.49 mW against 14.89 mW delivered, the
-workload is 48.99 mW (49.11 mW with fill) and always-on 2.27 mW (runs 54
-and 62).
+them: the clock tree drew 13.49 mW against 14.89 mW delivered, the
+workload was 48.99 mW (49.11 mW with fill) and always-on 2.27 mW in
+release 1.5 (runs 54 and 62). In release 1.6, whose delivered outline takes
+the same leaves, the derivative's workload is 48.49 mW (48.61 mW with fill)
+against 49.24 mW delivered, and always-on 2.20 mW (runs 75 and 80).

@@ -331,3 +331,25 @@ Workload at 115 MHz                about 0.5 mW under 50.30 mW     48.99 mW, 49.
                                                                    62); 50.56 mW in run 44
 Always-on at 115 MHz               about 2.8 mW                    2.27 mW (62)
 ================================== =============================== =================================
+
+Release 1.6: the repaired netlist
+---------------------------------
+
+The register image repair changed the netlist, so the derivative was laid
+out again with the same floorplan settings. Its core now stays at
+release 1.5's 2,611.68 by 1,304.10 um (``core_size``), since the larger
+cell area would have widened it by two sites. The first layout of the new
+netlist (run 70) showed that the sited clusters named release 1.4's nets,
+which the new synthesis gives to other nets, and that the ring node's
+registers lay round a centroid 343 um from the control register that the
+ECO widens; the ring domain's gates now take spares within 600 um, and the
+sites name this netlist's prune term and image nets. The CTS stage's setup
+repair also rebuilt lane 3's prune term away, so placement keeps the four
+prune term nets. Its global route ended 91 tracks over the adjusted capacity,
+all within free tracks (11 in run 52), and detailed routing left no
+marker. In the flow's view at 130 MHz the route stage came to -0.124 ns
+and its ECO round closed it to +0.055 ns with fill; the sign-off
+command gives +0.366 ns on a token memory read (+0.358 ns with the fill
+per endpoint, on the beam loop's threshold register), and the pass gate is
+no longer the limit. The workload is 48.49 mW (48.61 mW with fill) and always-on 2.20
+mW (runs 75 and 80); the release run is run 77.

@@ -78,6 +78,17 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 67  layout of run 60       whole DRC n/a        n/a     n/a      n/a      0     0.90         compact ECO, 862 rules, run67-eco-deck.txt
 68  layouts of 44, 65      trace     +0.35 (5)  n/a     n/a      n/a      n/a   0.90         pass gate's 0.39 ns, run68-pass-gate-trace.rst
 69  5437d1a (clone)        rebuild   n/a        n/a     n/a      n/a      n/a   0.91         delivered DEFs equal release 1.4's, run69-rebuild.txt
+70  4d8c07c                route     n/a        n/a     n/a      n/a      n/a   0.91         new netlist: spares, prune term, run71-clock-power.rst
+71  e8f0b95 (clone)        release   +1.33 (4)  0       +0.11    n/a      0     0.92         record fails, workload 52.21 mW, same file
+72  a13a86a (clone)        tree      n/a        n/a     n/a      n/a      n/a   0.91         release 1.5's tree: 1,657 cells, same file
+73  4432816                timing    +0.30 (5)  0       +0.10    n/a      n/a   0.91         inv_8 leaves, released cores: 49.24 mW, same file
+74  4432816 (clone)        release   n/a        n/a     n/a      n/a      n/a   0.91         --release --record refused; project checks pass
+75  4432816                record    +0.30 (5)  0       +0.10    n/a      0     0.91         eight configurations recorded, run75-record.txt
+76  cfad8ae (clone)        release   +0.30 (5)  0       +0.10    2 (7)    0     0.91         delivered, both grades, run76-release.txt
+77  cfad8ae (clone)        release   +0.37 (5)  0       +0.14    91 (7)   0     0.91         compact, both grades, run77-release.txt
+78  layout of 76           whole DRC n/a        n/a     n/a      n/a      0     0.91         delivered base, 862 rules, run78-deck.txt
+79  layout of 76           whole DRC n/a        n/a     n/a      n/a      0     0.91         delivered ECO, 862 rules, run79-eco-deck.txt
+80  layouts of 76, 77      power     n/a        n/a     n/a      n/a      n/a   0.91         fill effect, always-on, ECO masks, run80-power.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -87,7 +98,8 @@ extraction, both modes. (4) the sign-off command's extraction, worst of both
 modes; the overflow column of runs 4 and 5 is the global route after the
 tree. (5) the sign-off command's extraction, ``clk`` at
 7.692 ns, the base. (6) one track over the adjusted capacity, within free
-tracks.
+tracks. (7) tracks over the adjusted capacity at the route stage's global
+route, all within free tracks.
 
 Records
 -------
@@ -167,11 +179,12 @@ Records
   from run 24's DEFs. Ten stand in the beam region at the centre (the four
   lanes' prune terms and ``exempt_pass``), the rest by the ring node and the
   configuration crossing in the south
-- signoff.csv: the main figures of the four configurations, written by the
-  sign-off command's ``--record`` in run 35 (release 1.3's and 1.2's were
-  run 24's, release 1.1's run 18's, release 1.0's runs 5, 8 and 12),
-  against which later runs are compared
-- layout.png: the filled base of run 36 (release 1.4) from its GDS, drawn
+- signoff.csv: the main figures of the eight configurations, written by the
+  sign-off command's ``--record`` in run 75 (release 1.5's compact ones
+  were run 54's, release 1.4's run 35's, release 1.3's and 1.2's run 24's,
+  release 1.1's run 18's, release 1.0's runs 5, 8 and 12), against which
+  later runs are compared
+- layout.png: the filled base of run 76 (release 1.6) from its GDS, drawn
   by ``make fill-picture`` (``scripts/fill_picture.py``): Metal3 fill in
   blue, whose gaps show the memories, the clock tree's keep-out and the
   densest routing, Activ fill round the core in yellow, and the TopMetal1
@@ -180,6 +193,17 @@ Records
   designed and closed (runs 40 to 65), with its pictures compact-place.png,
   compact-congestion.png and layout-compact.png and the run files
   run43-eco-layers.txt to run67-eco-deck.txt, and run69-rebuild.txt (the
-  delivered outline rebuilt at release 1.5's commit)
+  delivered outline rebuilt at release 1.5's commit); its picture
+  layout-compact.png is release 1.6's base (run 77)
 - run68-pass-gate-trace.rst: the compact pass gate's loss at 130 MHz from
   run 44 to release 1.5 traced to a delay cell on the ``score_valid`` input
+- run71-clock-power.rst: runs 70 to 73, the repaired netlist's first
+  layouts, the delivered clock tree that grew with them, and the flow
+  changes that followed
+- run75-record.txt, run76-release.txt, run77-release.txt: release 1.6, the
+  eight configurations recorded, then ``make signoff
+  SIGNOFF_FLAGS=--release`` from fresh clones of each outline
+- run78-deck.txt, run79-eco-deck.txt: the kit's whole DRC deck on release
+  1.6's filled delivered base and ECO GDS
+- run80-power.txt: release 1.6's fill effect per endpoint, always-on
+  estimate and ECO layers in both outlines
