@@ -459,10 +459,12 @@ Registers    ``CTRL[2]`` (``end_exempt``) at 0x000, reset 0 with the ring half,
              behaves as the base, cycle for cycle. A write counts from the next
              pass start
 Flops        four spare scan flops take the new registers: ``u_ring_node.control[2]``
-             on ``spare_ring_node_flop0`` (ring node's register file gate), the two
+             on ``spare_ring_node_flop1`` (ring node's register file gate), the two
              stages of ``u_exempt_sync`` on ``spare_crossing_core_flop3`` and
              ``flop1`` (free ``clk``), and ``u_beam.exempt_pass`` on
-             ``spare_beam_flop1`` (beam loop's gate), in release 1.4. They were
+             ``spare_beam_flop1`` (beam loop's gate), in release 1.6's delivered
+             outline (``spare_ring_node_flop0`` for ``control[2]`` in release
+             1.4; the compact outline's are in its ECO crossing). They were
              already on their clocks and chains, so chain lengths and order are
              the base's
 Timing       one new crossing from ``ring_clk`` to ``clk`` through the two-flop
