@@ -89,6 +89,7 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 78  layout of 76           whole DRC n/a        n/a     n/a      n/a      0     0.91         delivered base, 862 rules, run78-deck.txt
 79  layout of 76           whole DRC n/a        n/a     n/a      n/a      0     0.91         delivered ECO, 862 rules, run79-eco-deck.txt
 80  layouts of 76, 77      power     n/a        n/a     n/a      n/a      n/a   0.91         fill effect, always-on, ECO masks, run80-power.txt
+81  layouts of 76, 77      density   n/a        n/a     n/a      n/a      0     0.91         density rules pass but TM2.c, run81-density.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -207,3 +208,5 @@ Records
   1.6's filled delivered base and ECO GDS
 - run80-power.txt: release 1.6's fill effect per endpoint, always-on
   estimate and ECO layers in both outlines
+- run81-density.txt: the sign-off command's density rules and the density
+  figures on release 1.6's four filled GDS files
