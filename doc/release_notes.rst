@@ -40,8 +40,8 @@ project check of ``make signoff``: the delivered outline in run 76 and
 the compact derivative in run 77. The fill's effect, the always-on
 estimate and the layers of the stepping are run 80's. The kit's whole DRC
 deck with its extra rules, the fill-shape rules among them, finds no marker
-on the delivered base's and ECO's filled GDS files (runs 78 and 79, 862
-rules each, 1.7 hours each on two jobs), and the density rules pass on all
+on any of the four filled GDS files (runs 78, 79, 82 and 83, 862 rules
+each, 1.3 to 1.8 hours each on two jobs), and the density rules pass on all
 four filled GDS files but for the chip's TM2.c (run 81). Metal2's global
 density is 42.75% delivered and 35.45% compact (35% the kit's least), its
 lowest window 27.48% and 29.14% (25%), and Activ 35.40% and 37.70%.
@@ -112,7 +112,7 @@ lowest window 27.48% and 29.14% (25%), and Activ 35.40% and 37.70%.
    * - Whole DRC deck; density rules
      - no marker; pass but TM2.c
      - 0 (runs 78, 79); pass but TM2.c (run 81)
-     - open (runs 82, 83); pass but TM2.c (run 81)
+     - 0 (runs 82, 83); pass but TM2.c (run 81)
      - 0; pass but TM2.c, both
    * - Port registers from the mean latency, slow and fast
      - 0.3 ns

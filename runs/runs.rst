@@ -90,8 +90,8 @@ Run Commit                 Stage     WNS        TNS     Hold     Overflow DRC   
 79  layout of 76           whole DRC n/a        n/a     n/a      n/a      0     0.91         delivered ECO, 862 rules, run79-eco-deck.txt
 80  layouts of 76, 77      power     n/a        n/a     n/a      n/a      n/a   0.91         fill effect, always-on, ECO masks, run80-power.txt
 81  layouts of 76, 77      density   n/a        n/a     n/a      n/a      0     0.91         density rules pass but TM2.c, run81-density.txt
-82  layout of 77           whole DRC n/a        n/a     n/a      n/a      open  0.91         compact base; running at the stop
-83  layout of 77           whole DRC n/a        n/a     n/a      n/a      open  0.91         compact ECO; running at the stop
+82  layout of 77           whole DRC n/a        n/a     n/a      n/a      0     0.91         compact base, 862 rules, run82-deck.txt
+83  layout of 77           whole DRC n/a        n/a     n/a      n/a      0     0.91         compact ECO, 862 rules, run83-eco-deck.txt
 === ====================== ========= ========== ======= ======== ======== ===== ============ ====================================
 
 (1) ideal clocks and fan-out wires, before any repair. (2) ideal clocks,
@@ -212,3 +212,5 @@ Records
   estimate and ECO layers in both outlines
 - run81-density.txt: the sign-off command's density rules and the density
   figures on release 1.6's four filled GDS files
+- run82-deck.txt, run83-eco-deck.txt: the kit's whole DRC deck on release
+  1.6's filled compact base and ECO GDS
