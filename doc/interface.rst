@@ -249,8 +249,8 @@ Register image
   image, a CTRL write with run set among them, never makes the core drop an
   image entry or set ``lost_write``, and an ARC_COUNT entry starts a token
   clear as any applied graph write does. By the end marker the core thus
-  holds every register as the ring node holds it, whatever the host wrote
-  after either reset.
+  holds every register as the ring node holds it, unless the core dropped a
+  ring write to it (see Causes of lost_write).
   After a core reset no frame is decoded until the end marker has arrived.
   After a ring reset alone the image holds the reset values, so the decoder
   stops after its current pass. Writes that still wait in the FIFO when
